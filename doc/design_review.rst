@@ -1,0 +1,94 @@
+=========================
+Laitila-DDP Design Review
+=========================
+
+The architecture plan of Laitila-DDP was reviewed before design work, against the requirements, by
+working concrete cases through it. Each finding that could be shown with a failing case was fixed in
+the plan, and the fixes are part of the Laitila-DDP Specification.
+
+1 Findings
+==========
+
+The findings are listed in the following table with the fix and the test or run that covers each.
+Rows 1 to 10 come from the first review of the plan and rows 11 to 13 from a second review. The last
+column names what covers a case, not a result.
+
+===  ========================================  ========  ==================================  =============================
+No.  Failing case                              Severity  Fix                                 Covered by
+===  ========================================  ========  ==================================  =============================
+1    A 65-byte frame with a 64-byte window     High      Window bytes at or beyond length -  ``test=masked``, reference
+     hashes FCS bytes 61 to 63, so tap copies            4 count as zero. The digest is      model
+     that differ only in a masked field get              final on the beat that holds byte
+     different digests and both are kept.                ``HDR_BYTES`` + 3, or on the eop
+     Every frame shorter than the window plus            beat.
+     four bytes is hit, the 65-byte workload
+     included.
+2    A sweep that takes one read slot in 32    High      The sweep takes no read slot. It    ``test=one_shard``,
+     leaves a shard 31 lookups in 64 cycles,             reads and clears single entries in  ``test=latency``,
+     so a port sending a 64-byte frame every             write slots, on macros that the     ``make model``
+     two cycles into one shard drops                     lookup pipeline does not write in   (``model/shard_pipeline.m``)
+     ``rx_ready``. A lookup that meets the               that slot.
+     sweep slot reaches edge 15.
+3    A ring read during a core reset alone     High      The core-side agent runs on         ``test=core_reset``,
+     raises a request that no acknowledge                ``clk`` and is reset only by the    ``test=resets``, sign-off
+     answers, and ``ring_in_ready`` stays low            ring reset. While the core is in    clock-domain crossing check
+     for the whole reset. A core reset that              reset it answers with status 1.
+     clears the acknowledge between                      Response fields are held while the
+     synchronizer stages hands the ring side             acknowledge is high.
+     data that changed asynchronously.
+4    A core reset restarts the time base       Medium    After a core reset the shard        ``test=core_reset``,
+     while the tables keep their entries, so             writes zeros into all 256 sets of   ``scripts/xcheck.sh``
+     an expired entry becomes live again and             every way before it accepts a
+     a recent one looks old. At power-up the             lookup, with ``rx_ready`` and
+     tables are unknown, and ``st_dup`` and              ``lq_valid`` low until then.
+     ``tx_valid`` become unknown in a
+     four-state simulation.
+5    A configuration bank or counter behind a  Medium    Every clock gate's enable is ORed   ``test=core_reset`` (register
+     clock gate gets no edge during reset and            with its domain's reset.            reads after the reset),
+     keeps its old or unknown value.                                                         ``scripts/xcheck.sh``
+6    A residue checker built like the          Medium    The reflected register is compared  ``test=slicing``
+     generator, with the reflected register,             with 0xDEBB20E3, the same value
+     and compared with 0xC704DD7B fails every            bit-reversed, and the convention
+     good frame, so every survivor leaves                is stated beside the constant.
+     with an inverted FCS.
+7    Frame A waits at a busy shard while the   Low       The verdict table drives ``st_``    ``test=order``
+     later frame B goes to an idle one, so               in frame order, one report per
+     B's verdict returns first. ``st_``                  cycle, with the latency unchanged.
+     carries no frame number, so a report is
+     lost or cannot be matched.
+8    At 150 × 130 µm the twelve macros leave   High      The outline is derived from the     First slice synthesis and
+     3,586 µm² for cells at 52%, while the               synthesized cell area at 52%,       first slice placement,
+     XOR trees, scan flops and hold buffers              first estimated at 165 × 136 µm.    recorded under ``runs/`` when
+     alone need about 4,460 µm² (about 31,000            If the slice stays above 27,000     they have been made
+     cells). No window from 48 to 96 bytes               cells at 48 bytes, the planned
+     reaches 27,000 cells.                               size is corrected, without padding
+                                                         or cutting.
+9    About 287 wires per slice give about      High      The band is 80 µm, the crossbar     First top global route,
+     1,766 at a cut beside the crossbar. A 60            shares M4 and M6, the timestamp     recorded under ``runs/`` when
+     µm band offers about 1,640 derated M4               broadcast becomes a one-bit tick,   it has been made
+     and M6 tracks (108% demand), and 15 µm              and the side strips are 12 µm. The
+     side strips exceed the 12 µm channel                outline becomes 714 × 372 µm.
+     limit.
+10   The 96 macros draw 176 mW and the block   Medium    The 3% is split as 0.75% in the     Sign-off IR check at both
+     about 1.2 to 1.4 W/mm², which gives an              slice and 2.25% at the top, and     levels, in the full sign-off
+     estimated 2.1 to 2.3% drop at the top               each bump is given as source        run
+     with point-fed bumps, against a top                 points across its pad.
+     share of 2.0%.
+11   With a timing register added between the  High      The scoreboard forwards every       ``make model``
+     macro read and the compare, an update               update that a later read cannot     (``model/shard_pipeline.m``),
+     lands one slot later, so two later                  yet see, newest first, and holds    ``test=one_shard``
+     lookups read the set before it. A                   two.
+     scoreboard that forwards only the
+     previous update lets the second copy
+     through.
+12   Misses to sets whose way 0 is not live    High      An insert skips the way that the    ``make model``
+     write way 0 in every write slot, so the             sweep waits to read or clear        (``model/shard_pipeline.m``),
+     sweep can be held off way 0 until an                whenever another way of the set is  ``test=ageing``
+     expired entry there wraps and becomes               not live.
+     live again.
+13   The rest of a frame cut by a core reset   Medium    After a core reset the slice        ``test=core_reset``,
+     has no defined treatment. Its rx beats              discards rx beats until a ``sop``.  ``test=resets``
+     arrive without a ``sop``, and the tx                The tx receiver drops an
+     frame in flight has no eop beat.                    unfinished frame at reset or at
+                                                         the next ``sop``.
+===  ========================================  ========  ==================================  =============================
