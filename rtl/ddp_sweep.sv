@@ -1,0 +1,127 @@
+// ============================================================================
+// ddp_sweep.sv  Clears expired table entries in write slots
+// ============================================================================
+
+module ddp_sweep (
+  input  logic            clk,
+  input  logic            reset,
+
+  // Write slot and the lookup write in it
+  input  logic            write_slot,
+  input  logic            write_valid,
+  input  logic [2:0]      write_way,
+  input  logic [7:0]      write_set,
+
+  // Macro outputs, judged in the read slot after a sweep read
+  input  logic [7:0]      entry_valid,
+  input  logic [7:0]      entry_live,
+
+  // Macro controls for the write slot
+  output logic [7:0]      read_enable,
+  output logic [7:0]      clear_enable,
+  output logic [7:0][7:0] address,
+
+  // Way that a lookup insert avoids when it can
+  output logic            skip_valid,
+  output logic [2:0]      skip_way
+);
+
+  // Every way has its own set pointer, so a way that lookups keep writing
+  // holds up only itself. A pass ends when all eight pointers have wrapped.
+  logic [7:0][7:0] pointer;
+  logic [7:0]      done;
+  logic [7:0]      pending;
+  logic            inflight;
+  logic [2:0]      inflight_way;
+
+  logic [7:0]      written;
+  logic [7:0]      cancel;
+  logic [7:0]      clear_pick;
+  logic [7:0]      read_pick;
+  logic [7:0]      clear_candidates;
+  logic [7:0]      read_candidates;
+  logic            pass_end;
+
+  // ==========================================================================
+  // Choices in a write slot
+  // ==========================================================================
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      written[w] = write_valid & (write_way == 3'(w));
+      cancel[w]  = pending[w] & written[w] & (write_set == pointer[w]);
+    end
+  end
+
+  assign clear_candidates = pending & ~written;
+  assign clear_pick       = clear_candidates & (~clear_candidates + 8'd1);
+  assign read_candidates  = ~done & ~pending & ~written & ~clear_pick;
+  assign read_pick        = read_candidates & (~read_candidates + 8'd1);
+
+  assign clear_enable = write_slot ? clear_pick : 8'd0;
+  assign read_enable  = write_slot ? read_pick : 8'd0;
+  assign address      = pointer;
+
+  assign pass_end = (&done) & ~(|pending) & ~inflight;
+
+  // ==========================================================================
+  // Lookup skip way
+  // ==========================================================================
+
+  always_comb begin
+    skip_valid = 1'b0;
+    skip_way   = 3'd0;
+    for (int w = 7; w >= 0; w--) begin
+      if (pending[w] | ~done[w]) begin
+        skip_valid = 1'b1;
+        skip_way   = 3'(w);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pointer      <= '0;
+      done         <= '0;
+      pending      <= '0;
+      inflight     <= 1'b0;
+      inflight_way <= 3'd0;
+    end else if (write_slot) begin
+      for (int w = 0; w < 8; w++) begin
+        if (cancel[w] | clear_pick[w]) begin
+          pending[w] <= 1'b0;
+          pointer[w] <= pointer[w] + 8'd1;
+          if (pointer[w] == 8'hFF) begin
+            done[w] <= 1'b1;
+          end
+        end
+      end
+      inflight <= |read_pick;
+      for (int w = 0; w < 8; w++) begin
+        if (read_pick[w]) begin
+          inflight_way <= 3'(w);
+        end
+      end
+    end else begin
+      if (inflight) begin
+        if (entry_valid[inflight_way] & ~entry_live[inflight_way]) begin
+          pending[inflight_way] <= 1'b1;
+        end else begin
+          pointer[inflight_way] <= pointer[inflight_way] + 8'd1;
+          if (pointer[inflight_way] == 8'hFF) begin
+            done[inflight_way] <= 1'b1;
+          end
+        end
+      end
+      inflight <= 1'b0;
+      if (pass_end) begin
+        done <= '0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,96 @@
+# ============================================================================
+# ddp_slice.toml  Sign-off configuration of the slice partition
+# ============================================================================
+
+include = "signoff/ddp_slice.limits.toml"
+design  = "designs/ddp_slice.json"
+patience = 4
+
+[files]
+synth = "build/ddp_slice/results/asap7/ddp_slice/base/1_2_yosys.v"
+odb   = "build/ddp_slice/results/asap7/ddp_slice/base/6_final.odb"
+gds   = "build/ddp_slice/results/asap7/ddp_slice/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ddp_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ddp_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------------
+# Spine-side ports keep 35% of the cycle inside the slice and leave 65% to
+# the top. Port-side streams carry the top's 400 ps and its wire to the pin.
+[[timing.port]]
+name      = "lq_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name      = "lk_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name      = "vd_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name      = "vr_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name      = "rx_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "tx_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "st_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and the chains stitched after placement"

@@ -1,0 +1,62 @@
+# ============================================================================
+# ddp_top.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/ddp_top.limits.toml"
+design  = "designs/ddp_top.json"
+patience = 8
+
+[files]
+synth = "build/ddp_top/results/asap7/ddp_top/base/1_2_yosys.v"
+odb   = "build/ddp_top/results/asap7/ddp_top/base/6_final.odb"
+gds   = "build/ddp_top/results/asap7/ddp_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ddp_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ddp_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "ddp_slice"
+lef  = "build/ddp_slice/views/ddp_slice.lef"
+gds  = "build/ddp_slice/results/asap7/ddp_slice/base/6_final.gds"
+lib  = { slow = "build/ddp_slice/views/ddp_slice_slow.lib", fast = "build/ddp_slice/views/ddp_slice_fast.lib", typical = "build/ddp_slice/views/ddp_slice_typical.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each taken through a two-flop synchronizer per clock"
+
+[[crossing]]
+scheme = "static"
+from   = ["ring_id"]
+reason = "board strap, held for as long as the block is powered"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and the chains stitched after placement"
