@@ -46,6 +46,7 @@
       "rtl/ddp_ring_agent.sv",
       "rtl/ddp_ring_node.sv",
       "rtl/ddp_top.sv",
+      "tb/ddp_tb_pkg.sv",
       "tb/ddp_top_tb.sv"
     ],
     "inc": [],
@@ -54,7 +55,8 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ddp_ref.py",

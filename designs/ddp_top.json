@@ -58,6 +58,7 @@
   "bench": {
     "top": "ddp_top_tb",
     "files": [
+      "tb/ddp_tb_pkg.sv",
       "tb/ddp_top_tb.sv"
     ],
     "inc": [],
@@ -74,8 +75,10 @@
       "+test=order",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=resets +seed=1"
-    ]
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ddp_ref.py",
