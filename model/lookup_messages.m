@@ -10,6 +10,9 @@
 -- per source a source can then fill its FIFO behind a head that waits for a
 -- credit, which is the case the lq_ready rule must survive. At 4 credits the
 -- same case needs 4 frame numbers per source, and the run exceeds 5 minutes.
+-- The shard may take a lookup in any cycle, which covers the read slots. Its
+-- verdict is one register deep, and the credit returns through two flops
+-- where the design has three. A longer return only holds a credit longer.
 
 const
   SOURCES     : 2;
@@ -148,8 +151,7 @@ end;
 
 ruleset launch0 : launch_t; launch1 : launch_t; take0 : boolean; take1 : boolean do
 rule "edge"
-  -- a launch needs the slice's copy of lq_ready, no launch in the previous
-  -- cycle and a free frame number; a take needs a queued lookup
+  -- Launch rule of the slice, and a take needs a queued lookup
   (launch0 = 0 | (launch_ready(0) & !sys.source[0].lq.valid
                   & !sys.source[0].outstanding[sys.source[0].next_frame])) &
   (launch1 = 0 | (launch_ready(1) & !sys.source[1].lq.valid
@@ -252,7 +254,7 @@ begin
     nx.lq_ready[i] := (n = 0);
   end;
 
-  -- Shard slices: queue, credit pulse, verdict
+  -- Shard slices: queue, credit, verdict
   for d : shard_t do
     q := sys.shard[d].count;
     if take[d] then

@@ -178,26 +178,31 @@ module ddp_fcs_gen
   assign stage_input[0] = state_next;
 
   for (genvar g = 1; g < STAGES; g++) begin : g_unpad
-    localparam logic [32*32-1:0] BACK_LOW  = state_matrix(1 << (2 * g - 2), 1'b1);
-    localparam logic [32*32-1:0] BACK_HIGH = state_matrix(1 << (2 * g - 1), 1'b1);
+    localparam logic [32*32-1:0] BACK_LOW = state_matrix(1 << (2 * g - 2), 1'b1);
 
     logic [4:0]  padding;
     logic [31:0] value;
     logic [31:0] low_term;
     logic [31:0] after_low;
-    logic [31:0] high_term;
 
     assign padding = 5'(6'd32 - stage_bytes[g-1]);
     assign value   = stage_crc_value[g-1];
 
     for (genvar o = 0; o < 32; o++) begin : g_row
-      assign low_term[o]  = ^(value & BACK_LOW[32*o +: 32]);
-      assign high_term[o] = ^(after_low & BACK_HIGH[32*o +: 32]);
+      assign low_term[o] = ^(value & BACK_LOW[32*o +: 32]);
     end
 
     assign after_low = padding[2*g-2] ? low_term : value;
 
     if (2 * g - 1 < 5) begin : g_high
+      localparam logic [32*32-1:0] BACK_HIGH = state_matrix(1 << (2 * g - 1), 1'b1);
+
+      logic [31:0] high_term;
+
+      for (genvar o = 0; o < 32; o++) begin : g_row
+        assign high_term[o] = ^(after_low & BACK_HIGH[32*o +: 32]);
+      end
+
       assign stage_output[g-1] = padding[2*g-1] ? high_term : after_low;
     end else begin : g_last
       assign stage_output[g-1] = after_low;

@@ -30,26 +30,21 @@ module ddp_reset_sync
     .sync_out (core_sync_n)
   );
 
-  // Distribution tree, three flops to every slice and to the spine. Index
-  // NUM_SLICES is the spine's branch.
-  logic                  stage1_n;
-  logic [NUM_SLICES:0]   stage2_n;
-  logic [NUM_SLICES:0]   stage3_n;
+  // Three flops to every slice's srst_n and to the spine. The slices
+  // register srst_n once more at their pins, so the spine takes a fourth
+  // flop and leaves reset on the same edge as the slices.
+  logic stage1_n;
+  logic stage2_n;
+  logic stage3_n;
 
   always_ff @(posedge clk) begin
-    stage1_n <= core_sync_n;
-    stage2_n <= {(NUM_SLICES + 1){stage1_n}};
-    stage3_n <= stage2_n;
+    stage1_n   <= core_sync_n;
+    stage2_n   <= stage1_n;
+    stage3_n   <= stage2_n;
+    core_reset <= !stage3_n;
   end
 
-  assign slice_srst_n = stage3_n[NUM_SLICES-1:0];
-
-  // Every slice registers srst_n once more at its pin. The spine's branch
-  // gets the same extra flop, so the spine and the slices leave reset on
-  // the same edge.
-  always_ff @(posedge clk) begin
-    core_reset <= !stage3_n[NUM_SLICES];
-  end
+  assign slice_srst_n = {NUM_SLICES{stage3_n}};
 
   // ==========================================================================
   // Ring reset, into ring_clk and into clk

@@ -29,9 +29,9 @@ module ddp_ring_agent
   localparam logic [1:0] STATUS_OK       = 2'd0;
   localparam logic [1:0] STATUS_IN_RESET = 2'd1;
 
-  // An access that sees no cfg_ack within this many cycles is answered as
-  // if the core were in reset. The units answer within four cycles, so only
-  // a core reset that swallowed the access runs into it.
+  // A unit that gives no cfg_ack (a slice during its table clear may do so)
+  // would hold the ring, so an access still waiting after this many cycles
+  // is answered with status 1. Every unit answers within four cycles.
   localparam int WAIT_LIMIT = 8;
 
   // ==========================================================================
@@ -69,7 +69,7 @@ module ddp_ring_agent
   // only in the cycle that the synchronized request is first seen.
   logic start;
 
-  assign start = state == IDLE && request_sync && !acknowledge;
+  assign start = state == IDLE && request_sync;
 
   always_ff @(posedge clk) begin
     if (start) begin

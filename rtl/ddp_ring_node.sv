@@ -163,8 +163,7 @@ module ddp_ring_node
     end
   end
 
-  // Held from start until the response is sent; the agent reads them only
-  // while request is high.
+  // Request fields
   always_ff @(posedge ring_clk) begin
     if (start) begin
       held_write   <= head_type == TYPE_WRITE;

@@ -136,13 +136,11 @@ module ddp_shard (
   // ==========================================================================
 
   logic             update_valid;
-  logic [2:0]       update_way;
-  logic             write_valid;
+  logic [7:0]       chosen;
+  logic [7:0]       write_ways;
   logic [7:0]       write_set;
-  logic [2:0]       write_way;
   logic [63:0]      write_word;
-  logic [1:0]       forward_match;
-  logic [1:0][2:0]  forward_way;
+  logic [1:0][7:0]  forward_ways;
   logic [1:0]       forward_hit;
   logic [1:0]       forward_live;
   logic [1:0][14:0] forward_age;
@@ -161,19 +159,17 @@ module ddp_shard (
     .shift         (table_ready & ~write_slot),
     .update_valid  (update_valid),
     .update_set    (s2_set),
-    .update_way    (update_way),
+    .update_ways   (chosen),
     .update_tag    (s2_tag),
     .update_stamp  (s2_stamp),
-    .write_valid   (write_valid),
+    .write_ways    (write_ways),
     .write_set     (write_set),
-    .write_way     (write_way),
     .write_word    (write_word),
     .lookup_set    (s1_set),
     .lookup_tag    (s1_tag),
     .now           (now_q),
     .window        (window_q),
-    .forward_match (forward_match),
-    .forward_way   (forward_way),
+    .forward_ways  (forward_ways),
     .forward_hit   (forward_hit),
     .forward_live  (forward_live),
     .forward_age   (forward_age)
@@ -191,8 +187,7 @@ module ddp_shard (
     .clk          (clk),
     .reset        (reset | ~table_ready),
     .write_slot   (write_slot),
-    .write_valid  (write_valid),
-    .write_way    (write_way),
+    .write_ways   (write_ways),
     .write_set    (write_set),
     .entry_valid  (entry_valid),
     .entry_live   (entry_live),
@@ -216,7 +211,7 @@ module ddp_shard (
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      lookup_write[w]    = table_ready & write_slot & write_valid & (write_way == 3'(w));
+      lookup_write[w]    = table_ready & write_slot & write_ways[w];
       sram_enable[w]     = 1'b0;
       sram_write[w]      = 1'b0;
       sram_address[w]    = head_set;
@@ -277,8 +272,7 @@ module ddp_shard (
   logic [WAYS-1:0]       s2_hit;
   logic [WAYS-1:0]       s2_live;
   logic [WAYS-1:0][14:0] s2_age;
-  logic [1:0]            s2_forward_match;
-  logic [1:0][2:0]       s2_forward_way;
+  logic [1:0][7:0]       s2_forward_ways;
   logic [1:0]            s2_forward_hit;
   logic [1:0]            s2_forward_live;
   logic [1:0][14:0]      s2_forward_age;
@@ -300,8 +294,7 @@ module ddp_shard (
       s2_stamp         <= now_q;
       s2_hit           <= entry_live & tag_equal;
       s2_live          <= entry_live;
-      s2_forward_match <= forward_match;
-      s2_forward_way   <= forward_way;
+      s2_forward_ways  <= forward_ways;
       s2_forward_hit   <= forward_hit;
       s2_forward_live  <= forward_live;
       s2_forward_age   <= forward_age;
@@ -324,7 +317,7 @@ module ddp_shard (
       view_live[w] = s2_live[w];
       view_age[w]  = s2_age[w];
       for (int e = 1; e >= 0; e--) begin
-        if (s2_forward_match[e] & (s2_forward_way[e] == 3'(w))) begin
+        if (s2_forward_ways[e][w]) begin
           view_hit[w]  = s2_forward_hit[e];
           view_live[w] = s2_forward_live[e];
           view_age[w]  = s2_forward_age[e];
@@ -339,7 +332,6 @@ module ddp_shard (
   logic [WAYS-1:0] free_way;
   logic [WAYS-1:0] candidates;
   logic [WAYS-1:0] preferred;
-  logic [WAYS-1:0] chosen;
 
   assign dup = |view_hit;
 
@@ -361,15 +353,6 @@ module ddp_shard (
   assign candidates = (|free_way) ? free_way : oldest_way;
   assign preferred  = (|(candidates & ~skip_mask)) ? (candidates & ~skip_mask) : candidates;
   assign chosen     = preferred & (~preferred + 8'd1);
-
-  always_comb begin
-    update_way = 3'd0;
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if (chosen[w]) begin
-        update_way = 3'(w);
-      end
-    end
-  end
 
   assign update_valid = s2_valid & ~dup;
 

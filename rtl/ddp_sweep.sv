@@ -8,8 +8,7 @@ module ddp_sweep (
 
   // Write slot and the lookup write in it
   input  logic            write_slot,
-  input  logic            write_valid,
-  input  logic [2:0]      write_way,
+  input  logic [7:0]      write_ways,
   input  logic [7:0]      write_set,
 
   // Macro outputs, judged in the read slot after a sweep read
@@ -34,7 +33,6 @@ module ddp_sweep (
   logic            inflight;
   logic [2:0]      inflight_way;
 
-  logic [7:0]      written;
   logic [7:0]      cancel;
   logic [7:0]      clear_pick;
   logic [7:0]      read_pick;
@@ -48,14 +46,13 @@ module ddp_sweep (
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      written[w] = write_valid & (write_way == 3'(w));
-      cancel[w]  = pending[w] & written[w] & (write_set == pointer[w]);
+      cancel[w] = pending[w] & write_ways[w] & (write_set == pointer[w]);
     end
   end
 
-  assign clear_candidates = pending & ~written;
+  assign clear_candidates = pending & ~write_ways;
   assign clear_pick       = clear_candidates & (~clear_candidates + 8'd1);
-  assign read_candidates  = ~done & ~pending & ~written & ~clear_pick;
+  assign read_candidates  = ~done & ~pending & ~write_ways & ~clear_pick;
   assign read_pick        = read_candidates & (~read_candidates + 8'd1);
 
   assign clear_enable = write_slot ? clear_pick : 8'd0;

@@ -38,23 +38,23 @@ module ddp_timebase
   // Distribution
   // ==========================================================================
 
-  // One flop per slice and one for the spine. The spine's copy then passes
-  // a second flop that stands for the slice's ts_tick port register, so
-  // TIME_NOW and every slice's count step on the same edge.
-  logic [NUM_SLICES:0] branch_q;
-  logic                local_q;
+  // The spine's copy passes a second flop that stands for the slice's
+  // ts_tick port register, so TIME_NOW and every slice's count step on the
+  // same edge.
+  logic branch_q;
+  logic local_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      branch_q <= '0;
+      branch_q <= 1'b0;
       local_q  <= 1'b0;
     end else begin
-      branch_q <= {(NUM_SLICES + 1){tick_q}};
-      local_q  <= branch_q[NUM_SLICES];
+      branch_q <= tick_q;
+      local_q  <= branch_q;
     end
   end
 
-  assign slice_tick = branch_q[NUM_SLICES-1:0];
+  assign slice_tick = {NUM_SLICES{branch_q}};
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -18,174 +18,161 @@ module ddp_xbar
   localparam int CREDITS      = 4;
   localparam int PAYLOAD_BITS = LQ_BITS - SHARD_BITS;
 
+  // Source FIFO heads, seen by every arbiter
+  logic [NUM_SLICES-1:0]   head_target [NUM_SLICES];
+  logic [LK_BITS-1:0]      head_lookup [NUM_SLICES];
+  logic [NUM_SLICES-1:0]   pop;
+
+  // Grants, indexed [shard][source]
+  logic [NUM_SLICES-1:0]   grant [NUM_SLICES];
+
   // ==========================================================================
   // Source FIFOs
   // ==========================================================================
 
   // Two entries per source. The head is always entry 0 and keeps its target
-  // decoded, so the arbiters read flops only. lq_data is {shard, payload}.
-  logic [NUM_SLICES-1:0][1:0]              fifo_count;
-  logic [NUM_SLICES-1:0][PAYLOAD_BITS-1:0] head_payload;
-  logic [NUM_SLICES-1:0][NUM_SLICES-1:0]   head_target;
-  logic [NUM_SLICES-1:0][LQ_BITS-1:0]      second_entry;
-  logic [NUM_SLICES-1:0]                   pop;
+  // shard decoded, so the arbiters start from flops.
+  for (genvar source = 0; source < NUM_SLICES; source++) begin : g_source
 
-  function automatic logic [NUM_SLICES-1:0] decode_shard(input logic [SHARD_BITS-1:0] shard);
-    logic [NUM_SLICES-1:0] target;
-    target        = '0;
-    target[shard] = 1'b1;
-    return target;
-  endfunction
+    logic [1:0]              count;
+    logic [PAYLOAD_BITS-1:0] head_payload;
+    logic [LQ_BITS-1:0]      second;
+    logic [SHARD_BITS-1:0]   incoming_shard;
+    logic [SHARD_BITS-1:0]   second_shard;
 
-  always_ff @(posedge clk) begin
-    for (int source = 0; source < NUM_SLICES; source++) begin
+    assign incoming_shard = lq_data[source][LQ_BITS-1 -: SHARD_BITS];
+    assign second_shard   = second[LQ_BITS-1 -: SHARD_BITS];
+
+    always_ff @(posedge clk) begin
       if (reset) begin
-        fifo_count[source]  <= 2'd0;
-        head_target[source] <= '0;
-        lq_ready[source]    <= 1'b0;
+        count                <= 2'd0;
+        head_target[source]  <= '0;
+        lq_ready[source]     <= 1'b0;
       end else begin
         case ({pop[source], lq_valid[source]})
           2'b01: begin
-            fifo_count[source] <= fifo_count[source] + 2'd1;
-            lq_ready[source]   <= 1'b0;
-            if (fifo_count[source] == 2'd0) begin
-              head_target[source] <= decode_shard(lq_data[source][LQ_BITS-1 -: SHARD_BITS]);
+            count            <= count + 2'd1;
+            lq_ready[source] <= 1'b0;
+            if (count == 2'd0) begin
+              head_target[source] <= NUM_SLICES'(1) << incoming_shard;
             end
           end
           2'b10: begin
-            fifo_count[source] <= fifo_count[source] - 2'd1;
-            lq_ready[source]   <= (fifo_count[source] == 2'd1);
-            if (fifo_count[source] == 2'd2) begin
-              head_target[source] <= decode_shard(second_entry[source][LQ_BITS-1 -: SHARD_BITS]);
+            count            <= count - 2'd1;
+            lq_ready[source] <= count == 2'd1;
+            if (count == 2'd2) begin
+              head_target[source] <= NUM_SLICES'(1) << second_shard;
             end else begin
               head_target[source] <= '0;
             end
           end
           2'b11: begin
             lq_ready[source] <= 1'b0;
-            if (fifo_count[source] == 2'd2) begin
-              head_target[source] <= decode_shard(second_entry[source][LQ_BITS-1 -: SHARD_BITS]);
+            if (count == 2'd2) begin
+              head_target[source] <= NUM_SLICES'(1) << second_shard;
             end else begin
-              head_target[source] <= decode_shard(lq_data[source][LQ_BITS-1 -: SHARD_BITS]);
+              head_target[source] <= NUM_SLICES'(1) << incoming_shard;
             end
           end
           default: begin
-            lq_ready[source] <= (fifo_count[source] == 2'd0);
+            lq_ready[source] <= count == 2'd0;
           end
         endcase
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int source = 0; source < NUM_SLICES; source++) begin
-      if (pop[source] && fifo_count[source] == 2'd2) begin
-        head_payload[source] <= second_entry[source][PAYLOAD_BITS-1:0];
-      end else if (lq_valid[source] && (pop[source] || fifo_count[source] == 2'd0)) begin
-        head_payload[source] <= lq_data[source][PAYLOAD_BITS-1:0];
+    always_ff @(posedge clk) begin
+      if (pop[source] && count == 2'd2) begin
+        head_payload <= second[PAYLOAD_BITS-1:0];
+      end else if (lq_valid[source] && (pop[source] || count == 2'd0)) begin
+        head_payload <= lq_data[source][PAYLOAD_BITS-1:0];
       end
-
       if (lq_valid[source]) begin
-        second_entry[source] <= lq_data[source];
+        second <= lq_data[source];
       end
     end
-  end
 
-  // ==========================================================================
-  // Credits
-  // ==========================================================================
+    assign head_lookup[source] = {SHARD_BITS'(source), head_payload};
 
-  logic [NUM_SLICES-1:0]       credit_q;
-  logic [NUM_SLICES-1:0][2:0]  credits;
-  logic [NUM_SLICES-1:0]       grant_any;
+    logic [NUM_SLICES-1:0] granted_by;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      credit_q <= '0;
-    end else begin
-      credit_q <= lk_credit;
+    for (genvar shard = 0; shard < NUM_SLICES; shard++) begin : g_grant
+      assign granted_by[shard] = grant[shard][source];
     end
+
+    assign pop[source] = granted_by != '0;
+
   end
 
-  always_ff @(posedge clk) begin
-    for (int shard = 0; shard < NUM_SLICES; shard++) begin
+  // ==========================================================================
+  // Arbiters and credits, one per shard
+  // ==========================================================================
+
+  for (genvar shard = 0; shard < NUM_SLICES; shard++) begin : g_shard
+
+    logic                  credit_q;
+    logic [2:0]            credits;
+    logic [NUM_SLICES-1:0] request;
+    logic [NUM_SLICES-1:0] request_above;
+    logic [NUM_SLICES-1:0] above;
+    logic                  granted;
+
+    // Credit count
+    always_ff @(posedge clk) begin
       if (reset) begin
-        credits[shard] <= 3'(CREDITS);
+        credit_q <= 1'b0;
+        credits  <= 3'(CREDITS);
       end else begin
-        case ({grant_any[shard], credit_q[shard]})
-          2'b10:   credits[shard] <= credits[shard] - 3'd1;
-          2'b01:   credits[shard] <= credits[shard] + 3'd1;
-          default: credits[shard] <= credits[shard];
+        credit_q <= lk_credit[shard];
+        case ({granted, credit_q})
+          2'b10:   credits <= credits - 3'd1;
+          2'b01:   credits <= credits + 3'd1;
+          default: credits <= credits;
         endcase
       end
     end
-  end
 
-  // ==========================================================================
-  // Round-robin arbiters, one per shard
-  // ==========================================================================
+    // Round-robin grant, sources after the last grant first
+    for (genvar source = 0; source < NUM_SLICES; source++) begin : g_request
+      assign request[source] = head_target[source][shard];
+    end
 
-  // above[shard] marks the sources after the last one granted; they win
-  // before the rest, so every waiting head is granted within eight grants.
-  logic [NUM_SLICES-1:0][NUM_SLICES-1:0] request;
-  logic [NUM_SLICES-1:0][NUM_SLICES-1:0] grant;
-  logic [NUM_SLICES-1:0][NUM_SLICES-1:0] above;
-
-  function automatic logic [NUM_SLICES-1:0] lowest_set(input logic [NUM_SLICES-1:0] vector);
-    return vector & (~vector + 1'b1);
-  endfunction
-
-  always_comb begin
-    for (int shard = 0; shard < NUM_SLICES; shard++) begin
-      for (int source = 0; source < NUM_SLICES; source++) begin
-        request[shard][source] = head_target[source][shard];
-      end
-      if (credits[shard] == 3'd0) begin
+    always_comb begin
+      request_above = request & above;
+      if (credits == 3'd0) begin
         grant[shard] = '0;
-      end else if ((request[shard] & above[shard]) != '0) begin
-        grant[shard] = lowest_set(request[shard] & above[shard]);
+      end else if (request_above != '0) begin
+        grant[shard] = request_above & (~request_above + 1'b1);
       end else begin
-        grant[shard] = lowest_set(request[shard]);
+        grant[shard] = request & (~request + 1'b1);
       end
-      grant_any[shard] = grant[shard] != '0;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int shard = 0; shard < NUM_SLICES; shard++) begin
+    assign granted = grant[shard] != '0;
+
+    always_ff @(posedge clk) begin
       if (reset) begin
-        above[shard] <= '1;
-      end else if (grant_any[shard]) begin
-        above[shard] <= ~((grant[shard] << 1) - 1'b1);
+        above <= '1;
+      end else if (granted) begin
+        above <= ~((grant[shard] << 1) - 1'b1);
       end
     end
-  end
 
-  always_comb begin
-    for (int source = 0; source < NUM_SLICES; source++) begin
-      pop[source] = 1'b0;
-      for (int shard = 0; shard < NUM_SLICES; shard++) begin
-        pop[source] = pop[source] | grant[shard][source];
-      end
-    end
-  end
+    // The grant drives the shard slice's lk port straight from the source
+    // FIFO head, and the slice's lk input register takes it at the next edge.
+    logic [LK_BITS-1:0] lookup;
 
-  // ==========================================================================
-  // Lookup drive
-  // ==========================================================================
-
-  // The grant drives the shard slice's lk port straight from the source
-  // FIFO head, and the slice's lk input register takes it at the next edge.
-  always_comb begin
-    for (int shard = 0; shard < NUM_SLICES; shard++) begin
-      lk_valid[shard] = grant_any[shard];
-      lk_data[shard]  = '0;
+    always_comb begin
+      lookup = '0;
       for (int source = 0; source < NUM_SLICES; source++) begin
-        if (grant[shard][source]) begin
-          lk_data[shard] = lk_data[shard] | {source[SHARD_BITS-1:0], head_payload[source]};
-        end
+        lookup = lookup | ({LK_BITS{grant[shard][source]}} & head_lookup[source]);
       end
     end
+
+    assign lk_data[shard] = lookup;
+
+    assign lk_valid[shard] = granted;
+
   end
 
 endmodule
