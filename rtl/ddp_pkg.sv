@@ -5,7 +5,7 @@
 package ddp_pkg;
 
   // Header window
-  localparam int HDR_BYTES = 64;
+  localparam int HDR_BYTES = 48;
   localparam int HDR_BEATS = (HDR_BYTES + 31) / 32;
 
   // Stream and frame numbering
