@@ -46,7 +46,7 @@ check-scripts:
 model:
 	mkdir -p build/model
 	for m in shard_pipeline lookup_messages; do \
-	  rumur model/$$m.m --output build/model/$$m.c && \
+	  rumur --threads 2 model/$$m.m --output build/model/$$m.c && \
 	  cc -O2 -mcx16 -o build/model/$$m build/model/$$m.c -lpthread && \
 	  timeout 300 build/model/$$m || exit 1; \
 	done

@@ -2,14 +2,19 @@
 -- shard_pipeline.m  Shard lookup pipeline, scoreboard and sweep per cycle
 -- ============================================================================
 
--- One rule firing is one rising edge of clk. The table is cut down to one
--- set of two ways, three tags and a 3-bit timestamp. A stored timestamp is
--- kept as its age (now - ts, modulo 8) and every tick advances all of them,
--- which gives the same compare results as the absolute form with eight
--- times fewer states. The reference table applies every lookup atomically,
--- in lookup order, at the cycle in which the shard registers the verdict.
--- It keeps elapsed ticks per entry, saturated just past the window, so an
--- entry that expired stays expired even when its 3-bit age wraps.
+-- One rule firing is one rising edge of clk. A stored stamp is kept as its
+-- age, and every tick advances all of them. This gives the same compare
+-- results as stamps and a running count, with eight times fewer states.
+
+-- The reference table applies each lookup at once, in lookup order, when the
+-- shard chooses its way. It keeps elapsed ticks per entry, saturated past
+-- the window, so an expired entry stays expired when its 3-bit age wraps.
+-- The shard's way is copied into it once it has been checked to be legal,
+-- so the order among equally old entries is left free.
+
+-- Left out: the set and stamp compares of a full-size table (one set only),
+-- WINDOW writes while lookups are in flight, and the delay of the credit
+-- return, which the message model covers.
 
 const
   WAYS      : 2;

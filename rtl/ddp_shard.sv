@@ -21,8 +21,8 @@ module ddp_shard (
   output logic        table_ready
 );
 
-  localparam int WAYS         = 8;
-  localparam int LOOKUP_BITS  = 63;
+  localparam int WAYS        = 8;
+  localparam int LOOKUP_BITS = 63;
 
   // ==========================================================================
   // Slots, table clear and time base
@@ -85,9 +85,9 @@ module ddp_shard (
 
   // A lookup that finds the queue empty at a read slot goes straight to the
   // macros, so the read is at edge 6 when the slot allows it.
-  assign pop    = table_ready & ~write_slot & (~queue_empty | lookup_valid);
-  assign bypass = queue_empty;
-  assign head   = bypass ? lookup_word : queue_head;
+  assign pop      = table_ready & ~write_slot & (~queue_empty | lookup_valid);
+  assign bypass   = queue_empty;
+  assign head     = bypass ? lookup_word : queue_head;
   assign head_set = head[LOOKUP_BITS-4 -: 8];
 
   ddp_lookup_queue #(
@@ -125,8 +125,10 @@ module ddp_shard (
     end
   end
 
+  // Loaded in every read slot, so the enable comes from the slot flop and
+  // not from the later pop decision.
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (~write_slot) begin
       {s1_source, s1_set, s1_tag, s1_frame} <= head;
     end
   end
@@ -310,20 +312,17 @@ module ddp_shard (
   logic [WAYS-1:0]       view_live;
   logic [WAYS-1:0][14:0] view_age;
 
-  // Newest update last, so it wins
-  always_comb begin
-    for (int w = 0; w < WAYS; w++) begin
-      view_hit[w]  = s2_hit[w];
-      view_live[w] = s2_live[w];
-      view_age[w]  = s2_age[w];
-      for (int e = 1; e >= 0; e--) begin
-        if (s2_forward_ways[e][w]) begin
-          view_hit[w]  = s2_forward_hit[e];
-          view_live[w] = s2_forward_live[e];
-          view_age[w]  = s2_forward_age[e];
-        end
-      end
-    end
+  // Entry 0 is the newer update, so it wins
+  for (genvar w = 0; w < WAYS; w++) begin : g_view
+    assign view_hit[w]  = s2_forward_ways[0][w] ? s2_forward_hit[0]
+                        : s2_forward_ways[1][w] ? s2_forward_hit[1]
+                        :                         s2_hit[w];
+    assign view_live[w] = s2_forward_ways[0][w] ? s2_forward_live[0]
+                        : s2_forward_ways[1][w] ? s2_forward_live[1]
+                        :                         s2_live[w];
+    assign view_age[w]  = s2_forward_ways[0][w] ? s2_forward_age[0]
+                        : s2_forward_ways[1][w] ? s2_forward_age[1]
+                        :                         s2_age[w];
   end
 
   logic            dup;
@@ -348,6 +347,9 @@ module ddp_shard (
     end
   end
 
+  // A miss avoids the way that the sweep still has to visit whenever another
+  // candidate exists, so that inserts cannot hold the sweep off one macro.
+  // Which of several equally old entries is evicted then depends on the sweep.
   assign skip_mask  = skip_valid ? (8'd1 << skip_way) : 8'd0;
   assign free_way   = ~view_live;
   assign candidates = (|free_way) ? free_way : oldest_way;

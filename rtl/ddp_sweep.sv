@@ -30,8 +30,7 @@ module ddp_sweep (
   logic [7:0][7:0] pointer;
   logic [7:0]      done;
   logic [7:0]      pending;
-  logic            inflight;
-  logic [2:0]      inflight_way;
+  logic [7:0]      inflight;
 
   logic [7:0]      cancel;
   logic [7:0]      clear_pick;
@@ -59,7 +58,7 @@ module ddp_sweep (
   assign read_enable  = write_slot ? read_pick : 8'd0;
   assign address      = pointer;
 
-  assign pass_end = (&done) & ~(|pending) & ~inflight;
+  assign pass_end = (&done) & ~(|pending) & ~(|inflight);
 
   // ==========================================================================
   // Lookup skip way
@@ -85,8 +84,7 @@ module ddp_sweep (
       pointer      <= '0;
       done         <= '0;
       pending      <= '0;
-      inflight     <= 1'b0;
-      inflight_way <= 3'd0;
+      inflight     <= '0;
     end else if (write_slot) begin
       for (int w = 0; w < 8; w++) begin
         if (cancel[w] | clear_pick[w]) begin
@@ -97,24 +95,21 @@ module ddp_sweep (
           end
         end
       end
-      inflight <= |read_pick;
-      for (int w = 0; w < 8; w++) begin
-        if (read_pick[w]) begin
-          inflight_way <= 3'(w);
-        end
-      end
+      inflight <= read_pick;
     end else begin
-      if (inflight) begin
-        if (entry_valid[inflight_way] & ~entry_live[inflight_way]) begin
-          pending[inflight_way] <= 1'b1;
-        end else begin
-          pointer[inflight_way] <= pointer[inflight_way] + 8'd1;
-          if (pointer[inflight_way] == 8'hFF) begin
-            done[inflight_way] <= 1'b1;
+      for (int w = 0; w < 8; w++) begin
+        if (inflight[w]) begin
+          if (entry_valid[w] & ~entry_live[w]) begin
+            pending[w] <= 1'b1;
+          end else begin
+            pointer[w] <= pointer[w] + 8'd1;
+            if (pointer[w] == 8'hFF) begin
+              done[w] <= 1'b1;
+            end
           end
         end
       end
-      inflight <= 1'b0;
+      inflight <= '0;
       if (pass_end) begin
         done <= '0;
       end
