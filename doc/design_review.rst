@@ -10,12 +10,13 @@ the plan, and the fixes are part of the Laitila-DDP Specification.
 ==========
 
 The findings are listed in the following table with the fix and the test or run that covers each.
-Rows 1 to 10 come from the first review of the plan and rows 11 to 13 from a second review. The last
-column names what covers a case, not a result.
+Rows 1 to 10 come from the first review of the plan and rows 11 to 13 from a second review. Row 14
+comes from the shard pipeline model (Laitila-DDP Specification, section 8.4). The last column names
+what covers a case, not a result.
 
-===  ========================================  ========  ==================================  =============================
+===  ========================================  ========  ==================================  ==================================
 No.  Failing case                              Severity  Fix                                 Covered by
-===  ========================================  ========  ==================================  =============================
+===  ========================================  ========  ==================================  ==================================
 1    A 65-byte frame with a 64-byte window     High      Window bytes at or beyond length -  ``test=masked``, reference
      hashes FCS bytes 61 to 63, so tap copies            4 count as zero. The digest is      model
      that differ only in a masked field get              final on the beat that holds byte
@@ -26,9 +27,9 @@ No.  Failing case                              Severity  Fix                    
 2    A sweep that takes one read slot in 32    High      The sweep takes no read slot. It    ``test=one_shard``,
      leaves a shard 31 lookups in 64 cycles,             reads and clears single entries in  ``test=latency``,
      so a port sending a 64-byte frame every             write slots, on macros that the     ``make model``
-     two cycles into one shard drops                     lookup pipeline does not write in   (``model/shard_pipeline.m``)
-     ``rx_ready``. A lookup that meets the               that slot.
-     sweep slot reaches edge 15.
+     two cycles into one shard drops                     lookup pipeline does not write in   (``model/shard_pipeline.m``),
+     ``rx_ready``. A lookup that meets the               that slot.                          shard unit bench
+     sweep slot reaches edge 15.                                                             (``tb/unit/shard_tb.sv``)
 3    A ring read during a core reset alone     High      The core-side agent runs on         ``test=core_reset``,
      raises a request that no acknowledge                ``clk`` and is reset only by the    ``test=resets``, sign-off
      answers, and ``ring_in_ready`` stays low            ring reset. While the core is in    clock-domain crossing check
@@ -51,24 +52,26 @@ No.  Failing case                              Severity  Fix                    
      and compared with 0xC704DD7B fails every            bit-reversed, and the convention
      good frame, so every survivor leaves                is stated beside the constant.
      with an inverted FCS.
-7    Frame A waits at a busy shard while the   Low       The verdict table drives ``st_``    ``test=order``
-     later frame B goes to an idle one, so               in frame order, one report per
-     B's verdict returns first. ``st_``                  cycle, with the latency unchanged.
-     carries no frame number, so a report is
-     lost or cannot be matched.
-8    At 150 × 130 µm the twelve macros leave   High      The outline is derived from the     First slice synthesis and
-     3,586 µm² for cells at 52%, while the               synthesized cell area at 52%,       first slice placement,
-     XOR trees, scan flops and hold buffers              first estimated at 165 × 136 µm.    recorded under ``runs/`` when
-     alone need about 4,460 µm² (about 31,000            If the slice stays above 27,000     they have been made
-     cells). No window from 48 to 96 bytes               cells at 48 bytes, the planned
-     reaches 27,000 cells.                               size is corrected, without padding
-                                                         or cutting.
+7    Frame A waits at a busy shard while the   Low       The verdict table drives ``st_``    ``test=order``, verdict unit
+     later frame B goes to an idle one, so               in frame order, at most one report  bench
+     B's verdict returns first. ``st_``                  per cycle, as soon as the oldest    (``tb/unit/verdict_tb.sv``)
+     carries no frame number, so a report is             unreported frame has its verdict,
+     lost or cannot be matched.                          with the latency unchanged. The
+                                                         egress releases a frame only after
+                                                         its report.
+8    At 150 × 130 µm the twelve macros leave   High      The outline is derived from the     First ASAP7 synthesis of
+     3,586 µm² for cells at 52%, while the               synthesized area at 52%, about      ``ddp_slice``, first slice
+     XOR trees, scan flops and hold buffers              191 × 136 µm. ``HDR_BYTES`` is 48,  placement (recorded under
+     alone need about 4,460 µm² (about 31,000            and the planned slice size is       ``runs/`` when made),
+     cells). No window from 48 to 96 bytes               corrected to the synthesized        ``scripts/check_utilization.tcl``
+     reaches 27,000 cells.                               52,315 cells, without padding or
+                                                         cutting.
 9    About 287 wires per slice give about      High      The band is 80 µm, the crossbar     First top global route,
      1,766 at a cut beside the crossbar. A 60            shares M4 and M6, the timestamp     recorded under ``runs/`` when
      µm band offers about 1,640 derated M4               broadcast becomes a one-bit tick,   it has been made
      and M6 tracks (108% demand), and 15 µm              and the side strips are 12 µm. The
-     side strips exceed the 12 µm channel                outline becomes 714 × 372 µm.
-     limit.
+     side strips exceed the 12 µm channel                top outline follows from the slice
+     limit.                                              outline and the band.
 10   The 96 macros draw 176 mW and the block   Medium    The 3% is split as 0.75% in the     Sign-off IR check at both
      about 1.2 to 1.4 W/mm², which gives an              slice and 2.25% at the top, and     levels, in the full sign-off
      estimated 2.1 to 2.3% drop at the top               each bump is given as source        run
@@ -81,14 +84,27 @@ No.  Failing case                              Severity  Fix                    
      scoreboard that forwards only the
      previous update lets the second copy
      through.
-12   Misses to sets whose way 0 is not live    High      An insert skips the way that the    ``make model``
-     write way 0 in every write slot, so the             sweep waits to read or clear        (``model/shard_pipeline.m``),
-     sweep can be held off way 0 until an                whenever another way of the set is  ``test=ageing``
-     expired entry there wraps and becomes               not live.
-     live again.
+12   Misses to sets whose way 0 is not live    High      The sweep keeps one set pointer     ``make model``
+     write way 0 in every write slot, so the             for each way. A miss avoids the     (``model/shard_pipeline.m``),
+     sweep can be held off way 0 until an                skip way, the lowest way with       shard unit bench
+     expired entry there wraps and becomes               sweep work left, whenever another   (``tb/unit/shard_tb.sv``,
+     live again.                                         candidate exists, which is another  pass limit 8,868 cycles),
+                                                         way that is not live, or another    ``test=ageing``
+                                                         equally old way when every way is
+                                                         live. A pass takes at most 8,868
+                                                         cycles.
 13   The rest of a frame cut by a core reset   Medium    After a core reset the slice        ``test=core_reset``,
      has no defined treatment. Its rx beats              discards rx beats until a ``sop``.  ``test=resets``
      arrive without a ``sop``, and the tx                The tx receiver drops an
      frame in flight has no eop beat.                    unfinished frame at reset or at
                                                          the next ``sop``.
-===  ========================================  ========  ==================================  =============================
+14   A and B are written into one set in the   Medium    Ties are left free in the           shard unit bench
+     same tick while the sweep waits on way              specification and in the reference  (``tb/unit/shard_tb.sv``,
+     0, so the skip rule puts A in way 1 and             model, which takes the tie choice   eviction case), ``make model``
+     B in way 0. When a new tag C finds every            as an input.                        (``model/shard_pipeline.m``),
+     way live, the design replaces B and a                                                   ``make check-model``
+     reference that breaks ties to the lowest
+     way replaces A, so a later copy of A is
+     a duplicate in the design and kept in
+     the reference.
+===  ========================================  ========  ==================================  ==================================

@@ -4,8 +4,8 @@ Laitila-DDP Integration Notes
 
 Laitila-DDP is delivered as the hardened block ``ddp_top``, which contains eight placed copies of
 the hardened partition ``ddp_slice`` and the spine logic between them. The chip places ``ddp_top``
-as one macro of 714 × 372 µm. Its ports and registers are given in the Laitila-DDP Interface, and
-its function, floorplan and budgets in the Laitila-DDP Specification.
+as one macro. Its ports and registers are given in the Laitila-DDP Interface, and its function,
+floorplan and budgets in the Laitila-DDP Specification.
 
 1 Deliverables
 ==============
@@ -101,8 +101,8 @@ given in the following table.
 Reset           Minimum low       Synchronized                    Alone, it
 ==============  ================  ==============================  ========================================
 ``rst_n``       4 ``clk`` cycles  into ``clk``, then three        restarts the core and clears the tables
-                (4 ns)            pipeline flops to the spine     (256 cycles). A ring access during it
-                                  and each slice                  gets status 1.
+                (4 ns)            distribution flops to the       (256 cycles). A ring access to a slice
+                                  spine and each slice            or the spine during it gets status 1.
 ``ring_rst_n``  4 ``ring_clk``    into ``ring_clk`` and into      restarts the ring node. An access in
                 cycles (40 ns)    ``clk``                         flight gets no response, and the core is
                                                                   untouched.
@@ -131,16 +131,18 @@ Level          Share   Measured from
 
 The chip's bump plan must give the block at least the bump density assumed here. Macro power for the
 IR check is 2.0 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_64x64``, 176 mW for
-the 96 macros. The whole block is estimated at 0.32 to 0.37 W (planning estimate).
+the 96 macros. The power estimate of the whole block is given in the Laitila-DDP Specification,
+section 6.
 
 6 Floorplan, abutment and pins
 ==============================
 
-The block is a 714 × 372 µm rectangle (1.92:1). Slices 0 to 3 stand in the south row and slices 4 to
-7 in the north row, each opposite the pins of its own port. The spine band between the rows carries
-the ring, the replication bus and the clocks from west to east. Signals route on M1 to M7, and M8
-and M9 carry the power mesh, so the chip routes no signal over the block. The 10 µm strips along the
-north and south edges hold the port buffers.
+The block is a rectangle of about 2:1, whose outline is derived in the Laitila-DDP Specification,
+section 5.3. Slices 0 to 3 stand in the south row and slices 4 to 7 in the north row, each opposite
+the pins of its own port. The spine band between the rows carries the ring, the replication bus and
+the clocks from west to east. Signals route on M1 to M7, and M8 and M9 carry the power mesh, so the
+chip routes no signal over the block. The 10 µm strips along the north and south edges hold the port
+buffers.
 
 The pins are placed on the edges given in the following table.
 
@@ -196,5 +198,7 @@ about 2,750 scan flops (planning estimate), about 172 for each chain, so one pat
 8 Status
 ========
 
-No synthesis, layout or sign-off run of either level has been made at the time of writing, and no
-hand-off view exists yet. Sizes, power and chain lengths above are planning estimates.
+The first ASAP7 synthesis of ``ddp_slice`` has been made, and its cell count and area are given in
+the Laitila-DDP Specification, section 1. No layout or sign-off result is recorded here, and no
+hand-off view exists yet. The outline is derived from the synthesis, and power and chain lengths
+are planning estimates.

@@ -37,14 +37,19 @@ eop          1       Last beat of a frame. A one-beat frame has both ``sop`` and
 
 Invalid bytes are ignored on rx and driven to zero on tx. An rx frame is 5 to 16,383 bytes long, the
 last four being its FCS, and other lengths are outside this interface. ``rx_ready`` may change
-without a transfer. The slice may drop ``tx_valid`` between beats.
+without a transfer. ``rx_valid`` may fall between the beats of a frame, and the slice may drop
+``tx_valid`` between beats. The slice ignores ``rx_sop`` and ``rx_eop`` while ``rx_valid`` is 0,
+``rx_prof`` after the sop beat and ``rx_err`` before the eop beat.
 
 3 Ports of ddp_top
 ==================
 
 The ports of ``ddp_top`` are listed in the following table. The rx, tx and st ports connect straight
 to the ports of slice k without a top register, and the slice's registers next to its pins time
-them. The ``rep_`` and ``ring_`` ports are registered at the top.
+them. The ``rep_`` and ``ring_`` ports are registered at the top, except ``ring_out_ready``.
+``ring_out_ready`` enables the ring node's output register and the pop of its input buffer without
+a flop of its own, because a registered copy would arrive a cycle late, and the node would then need
+a further buffer entry to move one flit per cycle. It takes the ring ports' 4.5 ns input delay.
 
 ==================  ====  ======  =============  ====================================================
 Port                Dir   Width   Clock          Description
@@ -94,8 +99,8 @@ Port                Dir   Width   Clock          Description
 
 The ports of ``ddp_slice`` are listed in the following table. Each port is registered inside the
 slice next to its pin, inputs into a flop and outputs from a flop, ``srst_n`` included. The
-exceptions are ``clk``, ``scan_en``, ``scan_in`` and ``scan_out``. Ports on the port side face the
-die edge and ports on the spine side face the spine band.
+exceptions are ``clk``, ``scan_en``, ``scan_in``, ``scan_out`` and ``tx_ready``. Ports on the port
+side face the die edge and ports on the spine side face the spine band.
 
 =============  ====  ======  ======  ============================================================
 Port           Dir   Width   Side    Description
@@ -142,7 +147,10 @@ Port           Dir   Width   Side    Description
 =============  ====  ======  ======  ============================================================
 
 The spine-side ports get 350 ps of the cycle inside the slice and 650 ps at the top. The port-side
-ports take the top's 400 ps input and output delay.
+ports take the top's 400 ps input and output delay. ``tx_ready`` is used without a register first.
+It drives the clock gate of the tx port register and the read of the tx queue, because a stream at
+one beat per cycle cannot wait a cycle to learn whether its beat was taken. Its path from the pin to
+those two loads is timed with the other port-side inputs.
 
 5 Streams and reports
 =====================
@@ -150,17 +158,29 @@ ports take the top's 400 ps input and output delay.
 5.1 rx
 ------
 
-A beat is accepted at an edge where ``rx_valid`` and ``rx_ready`` are both 1. ``rx_ready`` is 0
-while the slice is in reset and during its table clear, and before a ``sop`` when no frame number is
-free. It may also fall while the frame buffer is full. The slice sustains one beat per cycle while
-``tx_ready`` is 1.
+A beat is accepted at an edge where ``rx_valid`` and ``rx_ready`` are both 1. ``rx_ready`` comes
+from a register and is 1 only while every condition in the following table holds. It can fall in
+the middle of a frame.
+
+=====================================================  =========================
+Condition                                              Limit
+=====================================================  =========================
+Core reset and table clear                             both over
+Beats held in the frame buffer                         at most 60 of 64
+Frame numbers held                                     at most 29 of 32
+Requests held in the slice's 8-entry request queue     at most 5
+=====================================================  =========================
+
+The slice sustains one beat per cycle while ``tx_ready`` is 1, and one frame every two cycles, which
+is the lookup rate of a shard.
 
 5.2 tx
 ------
 
 A beat is sent at an edge where ``tx_valid`` and ``tx_ready`` are both 1. Survivors leave in the
-order of their ``sop`` on rx, and duplicates send nothing. ``tx_valid`` is 0 in reset and during the
-table clear. The contents of each frame are given in the Laitila-DDP Specification, section 3.9.
+order of their ``sop`` on rx, and duplicates send nothing. The first tx beat of a frame follows its
+``st_`` report. ``tx_valid`` is 0 in reset and during the table clear. The contents of each frame
+are given in the Laitila-DDP Specification, section 3.9.
 
 5.3 st
 ------
@@ -168,7 +188,7 @@ table clear. The contents of each frame are given in the Laitila-DDP Specificati
 ``st_valid`` is high for one cycle for each frame whose ``sop`` was accepted, and ``st_dup`` is
 valid with it (1 for a duplicate). Reports come in frame order, at most one per cycle, so the n-th
 report after a reset belongs to the n-th frame whose ``sop`` was accepted after that reset. A frame
-discarded after a reset (Specification, section 2.4) is not reported.
+discarded after a reset (Laitila-DDP Specification, section 2.5) is not reported.
 
 6 Spine links
 =============
@@ -200,12 +220,11 @@ Word                Bits          Field
 6.1 Requests (lq)
 -----------------
 
-The slice launches a request by raising ``lq_valid`` for one cycle with ``lq_data`` stable in that
-cycle. It launches only in a cycle in which its registered copy of ``lq_ready`` is 1 and it did not
-launch in the previous cycle. The spine keeps a two-entry FIFO for each source and drives
-``lq_ready`` from a flop that is 1 when that FIFO is empty after the current edge. The spine
-captures every cycle in which ``lq_valid`` is 1, without a handshake, and the rule above keeps the
-FIFO from overflowing.
+The spine keeps a two-entry FIFO for each source and drives ``lq_ready`` from a flop that is 1 when
+that FIFO is empty after the current edge. The slice decides to launch a request in a cycle in
+which its registered copy of ``lq_ready`` is 1 and no launch was decided in the cycle before. ``lq_valid`` then rises from the output register in the next cycle, for one cycle, with
+``lq_data`` stable in that cycle. The spine captures every cycle in which ``lq_valid`` is 1, without
+a handshake, and the launch rule keeps the FIFO from overflowing.
 
 6.2 Lookups (lk)
 ----------------
@@ -215,7 +234,8 @@ The spine holds four credits for each shard after reset, spends one per lookup a
 each ``lk_credit`` pulse after its own register of it. The shard's four-entry queue therefore never
 overflows. ``lk_credit`` pulses for one cycle for each lookup that leaves the queue. For each shard
 a round-robin arbiter grants one source FIFO head in each cycle, if the shard has a credit, and a
-source is granted by at most one shard per cycle.
+source is granted by at most one shard per cycle. The arbiter looks first at the sources after the
+one it granted last, in increasing order of index, and after reset source 0 comes first.
 
 6.3 Verdicts (vd and vr)
 ------------------------
@@ -228,18 +248,24 @@ number of its eight bits set in one cycle, and the slice accepts all of them.
 --------
 
 ``ts_tick`` is a one-cycle pulse every ``TICK_DIV`` + 1 cycles. It reaches each slice through the
-same number of registers.
+same number of registers. The slice registers it at its pin, and its ``now`` steps at the second
+edge after the tick reaches the pin. ``TIME_NOW`` steps on the same edge.
 
 7 Configuration bus
 ===================
 
 The ring node's core-side agent drives the configuration bus of the slice that an access selects.
 ``cfg_valid`` is a one-cycle strobe, with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` valid in the
-same cycle. ``cfg_ack`` is a one-cycle pulse a fixed number of cycles, at most four, after
-``cfg_valid``, with ``cfg_rdata`` valid in the same cycle. The agent sends no new strobe before the
-acknowledge. A write takes effect no later than its acknowledge. ``cfg_ack`` stays 0 while the slice
-is in reset. During the table clear the registers are out of reset, and accesses are acknowledged as
-usual.
+same cycle. ``cfg_ack`` is a one-cycle pulse exactly two cycles after ``cfg_valid``, both seen at the
+slice pins, with ``cfg_rdata`` valid in the same cycle. ``cfg_rdata`` is 0 for a write, and the
+write takes effect at the edge that raises ``cfg_ack``. The agent sends no new strobe before the
+acknowledge. ``cfg_ack`` stays 0 while the slice is in reset. During the table clear the registers
+are out of reset, and accesses are acknowledged as usual while ``TABLE_READY`` reads 0.
+
+The agent answers an access with status 1 and data 0, without waiting further, when it sees the
+core reset at the start of the access or while it waits for ``cfg_ack``, and when no ``cfg_ack``
+has arrived 8 ``clk`` cycles after its strobe. When ``cfg_ack`` and the reset arrive in the same cycle, the
+acknowledge wins and the access completes with status 0.
 
 8 Ring
 ======
@@ -267,9 +293,11 @@ Bits     Field            Values
 
 A flit of type 0 or 1 whose destination equals ``ring_id`` is consumed, and exactly one response
 flit is later sent on ``ring_out_``. Every other flit, including a type 2 or 3 flit for this node,
-passes to ``ring_out_`` unchanged and in order. The node serves one request at a time, and a
-response leaves before any flit that arrived after its request, so flits behind a request may wait
-on ``ring_in_ready``. The response carries the fields in the following table.
+passes to ``ring_out_`` unchanged and in order. The node takes one flit per cycle into a two-entry
+input buffer, with ``ring_in_ready`` from a flop. It serves one request at a time. From the moment
+a request leaves the input buffer until its response is loaded into the output register, every
+later flit waits, so the response leaves before any flit that arrived after its request and flits
+behind it may wait on ``ring_in_ready``. The response carries the fields in the following table.
 
 ==============  ============================================================
 Field           Value
@@ -288,10 +316,13 @@ The unit field of the address selects the target as in the following table.
 ===========  ==============================  ====================================
 Unit [11:8]  Target                          Status
 ===========  ==============================  ====================================
-0 to 7       registers of slice k = unit     0, or 1 (section 11)
-8            registers of the spine          0, or 1 while the core is in reset
-9 to 15      none, no access is made         2
+0 to 7       registers of slice k = unit     0, or 1 (section 7 and section 11)
+8            registers of the spine          0, or 1 (section 7 and section 11)
+9 to 15      none, no access is made         2, also while the core is in reset
 ===========  ==============================  ====================================
+
+Requests to units 9 to 15 are answered on the ring side of the node and do not cross into
+``clk``.
 
 ``ring_in_ready`` and ``ring_out_valid`` are 0 while the ring side is in reset. The ring clock
 crossing is a four-phase request and acknowledge handshake with two-flop synchronizers. The request
@@ -303,23 +334,26 @@ fields are held while the request is high, and the response fields while the ack
 The behaviour of the ports in reset is given in the following table. Minimum lengths and the reset
 paths are given in the Laitila-DDP Specification, section 2.
 
-=====  ====================================  ==========================  ==========================
-Level  Ports                                 In reset                    After release
-=====  ====================================  ==========================  ==========================
-slice  ``rx_ready``, ``lq_valid``,           0 during the core reset     normal once the clear has
-       ``tx_valid``, ``st_valid``,           and the table clear         ended
-       ``lk_credit``, ``vd_valid``
-slice  ``cfg_ack``                           0 during the core reset     normal from the first
-                                                                         cycle after the reset,
-                                                                         also during the table
-                                                                         clear
-top    ``ring_in_ready``,                    0 while the ring side is    normal once the ring side
-       ``ring_out_valid``                    in reset                    has left reset
-top    ``rep_out``, ``scan_out``             unaffected                  unaffected
-=====  ====================================  ==========================  ==========================
+======  ====================================  ==========================  ==========================
+Level   Ports                                 In reset                    After release
+======  ====================================  ==========================  ==========================
+slice   ``rx_ready``, ``lq_valid``,           0 during the core reset     normal once the clear has
+        ``tx_valid``, ``st_valid``,           and the table clear         ended
+        ``lk_credit``, ``vd_valid``
+slice   ``cfg_ack``                           0 during the core reset     normal from the first
+                                                                          cycle after the reset,
+                                                                          also during the table
+                                                                          clear
+spine   ``lq_ready``                          0 during the core reset     normal from the first
+                                                                          cycle after the reset
+top     ``ring_in_ready``,                    0 while the ring side is    normal once the ring side
+        ``ring_out_valid``                    in reset                    has left reset
+top     ``rep_out``, ``scan_out``             unaffected                  unaffected
+======  ====================================  ==========================  ==========================
 
-``rst_n`` must be held low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4
-``ring_clk`` cycles, with both clocks running.
+The slice registers ``srst_n`` at its pin, so its outputs fall at the second edge after ``srst_n``
+falls there. ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at
+least 4 ``ring_clk`` cycles, with both clocks running.
 
 10 Registers
 ============
@@ -344,10 +378,12 @@ Address        Name              Access  Reset        Bits
                                                       profile p frames
 =============  ================  ======  ===========  ==================================================
 
-The counters are 32 bits wide, wrap, and are cleared only by the core reset. ``MASK`` words exist
-for w below ``HDR_BEATS``. Bits for bytes at or beyond ``HDR_BYTES`` read 0 and are not stored, and
-the words for w of ``HDR_BEATS`` or more read 0. At ``HDR_BYTES`` = 64, ``MASK[p][0]`` hides bytes 0
-to 31 and ``MASK[p][1]`` bytes 32 to 63. For example, ``MASK[2][1]`` of slice 5 is at ring address
+The counters are 32 bits wide, wrap, and are cleared only by the core reset. Their counting points
+are given in the Laitila-DDP Specification, section 3.10. ``MASK`` words exist for w below
+``HDR_BEATS``. Bits for bytes at or beyond ``HDR_BYTES`` read 0 and are not stored, and the words
+for w of ``HDR_BEATS`` or more read 0. At ``HDR_BYTES`` = 48, ``MASK[p][0]`` hides bytes 0 to 31 and
+bits 15:0 of ``MASK[p][1]`` hide bytes 32 to 47, while bits 31:16 of ``MASK[p][1]`` and the words
+``MASK[p][2]`` and ``MASK[p][3]`` read 0. For example, ``MASK[2][1]`` of slice 5 is at ring address
 0x0519.
 
 The spine's registers (ring unit 8) are listed in the following table.
@@ -380,55 +416,69 @@ No.  Case                            Outcome
 4    Lookup and sweep on one entry   The sweep clears only entries that are not live, and an insert
                                      into the entry between the sweep's read and its clear cancels
                                      the clear. No verdict changes.
-5    Copy near the end of the        A copy that reaches the shard within one tick of the first
+5    Miss to a set whose ways are    Which of the equally old entries is replaced is free, and the
+     all live, with several          shard's choice depends on its sweep. A later copy of the
+     equally old entries             replaced entry is kept, and a later copy of another of them is
+                                     a duplicate.
+6    Copy near the end of the        A copy that reaches the shard within one tick of the first
      window                          copy's entry reaching age W may be kept or dropped (free),
                                      because a testbench cannot see the cycle of the compare.
-6    ``WINDOW`` raised while         An entry that expired under the old value may or may not
+7    ``WINDOW`` raised while         An entry that expired under the old value may or may not
      expired entries remain          become live again, depending on whether the sweep has cleared
-                                     it (free).
-7    ``WINDOW``, ``MASK`` or         Frames in flight may see the old or the new value (free).
-     ``SLICE_LEN`` written while     Every frame whose ``sop`` is accepted after ``cfg_ack``, or
-     frames are in flight            after the ring response, sees the new value.
-8    ``TICK_DIV`` written            The current tick interval may end at the old or the new period
-                                     (free). Later intervals use the new period.
-9    Lookup and table clear          Cannot meet in ``ddp_top``. The core reset restarts all slices
+                                     it (free). Lowering ``WINDOW`` has no such effect.
+8    ``WINDOW``, ``MASK`` or         Frames in flight may see the old or the new value (free). The
+     ``SLICE_LEN`` written while     profile is sampled on the sop beat, each beat is masked as it
+     frames are in flight            arrives, ``SLICE_LEN`` is read when the frame leaves the
+                                     buffer, and ``WINDOW`` when the shard compares, so a frame can
+                                     see a ``MASK`` write in some of its beats only. Every frame
+                                     whose ``sop`` is accepted after ``cfg_ack``, or after the ring
+                                     response, sees the new value.
+9    ``TICK_DIV`` written            The interval in progress ends when its count reaches the new
+                                     value, or at once if the count has already passed it. Every
+                                     later interval uses the new period. A testbench accepts the
+                                     new period from any point within one old period after the
+                                     write.
+10   Lookup and table clear          Cannot meet in ``ddp_top``. The core reset restarts all slices
                                      and the spine together, all clears end on one edge, and no
                                      slice sends a request before its own clear has ended. A slice
                                      driven alone must see ``lk_valid`` = 0 until its clear has
                                      ended.
-10   Verdicts arriving together      All lanes of ``vr_`` are taken in the cycle they arrive. The
+11   Verdicts arriving together      All lanes of ``vr_`` are taken in the cycle they arrive. The
                                      reports follow in frame order, one per cycle, and a missing
                                      verdict of the oldest frame holds back the later ones.
-11   No free frame number or a full  ``rx_ready`` stays 0 until a frame number (before a ``sop``)
-     buffer                          or buffer space is free. No beat is lost.
-12   Counter read and a counted      The read returns the count before or after the event (free).
+12   No free frame number or a full  ``rx_ready`` stays 0 until the limits of section 5.1 are met
+     buffer                          again. No beat is lost.
+13   Counter read and a counted      The read returns the count before or after the event (free).
      event in one cycle
-13   Write to a read-only or unused  Ignored. The response has status 0 and carries the written
+14   Write to a read-only or unused  Ignored. The response has status 0 and carries the written
      address                         data.
-14   Second request to this node     It waits, with flits behind it, until the first response has
+15   Second request to this node     It waits, with flits behind it, until the first response has
      while one is served             left. Flits for other nodes keep their order.
-15   Ring access while the core is   Status 1, data 0, no register access.
-     in reset
-16   Core reset asserted while the   Status 1 and data 0, or status 0 if ``cfg_ack`` arrived first
-     agent waits for ``cfg_ack``     (free). A write that reached the slice is cleared by the
-                                     reset, so all registers hold their reset values afterwards.
-17   Ring access in the first cycle  The agent answers with status 1 until its own copy of the core
-     after the core reset ends       reset is released, and serves the spine's registers normally
-                                     from then on. For an access that crosses while the reset is
-                                     being released, either outcome is allowed (free). Slice
-                                     registers are served in the same way, also during the table
-                                     clear, when ``STATUS`` reads ``TABLE_READY`` = 0.
-18   Ring access during a ring       Flits inside the node are lost and the access in flight gets
+16   Ring access to units 0 to 8     Status 1, data 0, no register access. An access to units 9 to
+     while the core is in reset      15 gets status 2 as at any other time.
+17   Core reset asserted while the   Status 1 and data 0, or status 0 if ``cfg_ack`` arrived first
+     agent waits for ``cfg_ack``     or in the same cycle as the reset (free). A write that reached
+                                     the slice is cleared by the reset, so all registers hold their
+                                     reset values afterwards.
+18   Ring access just after the      The agent answers with status 1 until its own copy of the core
+     core reset ends                 reset is released, and serves the registers normally from then
+                                     on, also during the table clear, when ``STATUS`` reads
+                                     ``TABLE_READY`` = 0. An access handed to the node within 10
+                                     ``clk`` cycles after ``rst_n`` rises may get status 1 or 0
+                                     (free), and a retry of a status 1 access gets status 0.
+19   Ring access during a ring       Flits inside the node are lost and the access in flight gets
      reset                           no response. A configuration write already passed to the
                                      configuration bus completes. The core and the tables are
                                      untouched.
-19   Ring access in the first cycle  ``ring_in_ready`` rises once the ring side has left reset, and
+20   Ring access in the first cycle  ``ring_in_ready`` rises once the ring side has left reset, and
      after the ring reset ends       the first flit is served normally. The agent leaves reset no
                                      later than the ring side.
-20   Both resets together            Everything restarts, and the table clear follows the core
+21   Both resets together            Everything restarts, and the table clear follows the core
                                      reset.
-21   Core reset during an rx frame   Beats up to the next ``sop`` are accepted once the clear has
-                                     ended and dropped without a report or a count.
-22   Core reset during a tx frame    The frame ends without its eop beat. The receiver drops an
+22   Core reset during an rx frame   The frame is dropped without a report or a count if any of its
+                                     beats is transferred after ``srst_n`` falls at the slice pin.
+                                     Beats up to the next ``sop`` are accepted once the clear has
+                                     ended and dropped in the same way.
+23   Core reset during a tx frame    The frame ends without its eop beat. The receiver drops an
                                      unfinished frame at reset or at the next ``sop``.
 ===  ==============================  ==============================================================

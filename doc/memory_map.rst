@@ -79,7 +79,8 @@ Time                    Access
 Read slot (even cycle)  all eight macros read at the lookup's set
 Write slot (odd cycle)  at most one macro written by the lookup pipeline. The sweep may read
                         one entry and clear one entry, each on a macro that the lookup
-                        pipeline does not write in that slot.
+                        pipeline does not write in that slot, at the set pointer that the
+                        sweep keeps for that way.
 Table clear             after a core reset, all eight macros written with zeros at addresses 0
                         to 255, one address per cycle (256 cycles)
 ======================  ======================================================================

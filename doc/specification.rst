@@ -7,28 +7,44 @@ Laitila-DDP removes duplicate frames and cuts the surviving frames to a per-prof
 partition ``ddp_slice`` serves one port and holds one shard of the digest table. It is placed eight
 times in ``ddp_top``, whose remaining logic, the spine, holds the request crossbar, the verdict
 return, the ring node, the time base, the replication pipe and the reset synchronizers. Figures
-marked as planning estimates stand until a synthesis or layout run replaces them.
+marked as planning estimates stand until a synthesis or layout run replaces them, and each measured
+figure names the run that gave it.
 
 1 Levels and parameters
 =======================
 
-The two levels are sized as shown in the following table. Cell counts are planning estimates, and
-the limits are twice the estimates.
+The two levels are sized as shown in the following table. The slice count is from the first ASAP7
+synthesis at ``HDR_BYTES`` = 48. The spine has no ASAP7 count yet, so its figure is still the
+planning estimate, and the whole block is the eight slices plus the spine. The cell limits are twice
+the sizes first planned (27,000 and 16,000 cells) and are kept.
 
-=================  =========  ========  ==============================  ==========
-Level              Instances  Cells     Macros in each                  Cell limit
-=================  =========  ========  ==============================  ==========
-``ddp_slice``      8          27,000    8 ``fakeram_256x64``, 4         54,000
-                                        ``fakeregfile_64x64``
-``ddp_top`` spine  1          16,000    none of its own                 32,000
-Whole block                   232,000   96 in all
-=================  =========  ========  ==============================  ==========
+=================  =========  =========================  ==============================  ==========
+Level              Instances  Cells                      Macros in each                  Cell limit
+=================  =========  =========================  ==============================  ==========
+``ddp_slice``      8          52,315 (first synthesis)   8 ``fakeram_256x64``, 4         54,000
+                                                         ``fakeregfile_64x64``
+``ddp_top`` spine  1          16,000 (planning           none of its own                 32,000
+                              estimate, not measured)
+Whole block                   418,520 in the slices,     96 in all
+                              plus the spine
+=================  =========  =========================  ==============================  ==========
 
-The XOR trees of the hash and of the two CRCs need about 20,000 two-input XOR cells at a 64-byte
-window, and the slice holds about 31,000 cells before its control logic (planning estimate).
-``HDR_BYTES`` is set once, after the first synthesis, to bring the slice nearest 27,000 cells. If
-the slice stays above 27,000 cells at 48 bytes, the planned size in this section is corrected, and
-the design is neither padded nor cut.
+``HDR_BYTES`` was to be set after the first synthesis to the window that brings the slice nearest
+the planned 27,000 cells. The first ASAP7 synthesis of ``ddp_slice`` (OpenROAD-flow-scripts,
+hierarchical, worst-case corner) gave the counts in the following table, where the area includes the
+twelve macros.
+
+=============  ======  ====================
+``HDR_BYTES``  Cells   Cell and macro area
+=============  ======  ====================
+48             52,315  about 13,500 µm²
+64             53,182  13,620 µm²
+96             58,293  about 14,400 µm²
+=============  ======  ====================
+
+No window comes near 27,000 cells. ``HDR_BYTES`` is therefore 48, the nearest, and the planned slice
+size is corrected from about 27,000 to about 52,000 cells. The design is neither padded nor cut to
+reach a size.
 
 The package ``ddp_pkg`` holds the constants in the following table. The top instantiates
 ``ddp_slice`` without a parameter override, so ``HDR_BYTES`` is changed only in the package.
@@ -36,9 +52,9 @@ The package ``ddp_pkg`` holds the constants in the following table. The top inst
 =================  ========================  ==================================================
 Name               Value                     Meaning
 =================  ========================  ==================================================
-``HDR_BYTES``      64                        hashed header window in bytes, 48 to 96 in steps
-                                             of 8
-``HDR_BEATS``      (``HDR_BYTES`` + 31) /    beat positions with a hash matrix (2 at 64 bytes)
+``HDR_BYTES``      48                        hashed header window in bytes, 48 to 96 in steps
+                                             of 8 accepted
+``HDR_BEATS``      (``HDR_BYTES`` + 31) /    beat positions with a hash matrix (2 at 48 bytes)
                    32
 ``NUM_SLICES``     8                         ports, slices and shards
 ``FRAME_BITS``     5                         frame numbers 0 to 31 in each slice
@@ -79,12 +95,14 @@ the pin. All functional flops are reset synchronously, because no ASAP7 scan flo
 asynchronous reset. Each reset synchronizer is a two-flop synchronizer (``ddp_sync``) of the raw pin
 level.
 
-The core reset ``rst_n`` passes one synchronizer into ``clk`` and then three pipeline flops to the
-spine logic and to the ``srst_n`` input of each slice. Each slice registers ``srst_n`` next to its
-pin, like its other inputs, and that register drives the slice's internal reset. The spine logic
-must see the same number of flops, so that the spine and all eight slices leave reset on the same
-edge. The enable of each clock gate is ORed with the reset of its domain, so gated registers also
-receive the reset edge.
+The core reset ``rst_n`` passes one synchronizer into ``clk`` and then three distribution flops to
+the ``srst_n`` input of each slice. Each slice registers ``srst_n`` next to its pin, like its other
+inputs, and that register drives the slice's internal reset. The spine logic takes a fourth
+distribution flop in place of that register, so the spine and all eight slices enter and leave
+reset on the same edge. The reset is distributed by one flop chain that fans out to the slices, not
+by a branch of flops for each slice, because synthesis merges identical branch flops. The enable of
+each clock gate is ORed with the reset of its domain, so gated registers also receive the reset
+edge.
 
 The ring reset ``ring_rst_n`` is synchronized into ``ring_clk`` for the ring side of the ring node,
 and into ``clk`` for the core-side agent of the crossing. The agent runs on ``clk`` but is reset
@@ -93,23 +111,54 @@ only by the ring reset, so a core reset alone never disturbs a ring handshake in
 The minimum low time of each reset at its pin is given in the following table.
 
 ==============  ================  ============================================================
-Reset           Minimum low       Reason
+Reset           Minimum low       Derivation
 ==============  ================  ============================================================
-``rst_n``       4 ``clk`` cycles  The first synchronizer flop samples the low level at four
-                (4 ns)            edges. At most one of them lies near a transition of the
-                                  pin, so at least three samples are clean and the internal
-                                  reset lasts at least three cycles. One edge is enough for a
+``rst_n``       4 ``clk`` cycles  The first synchronizer flop sees a low pulse of T cycles at
+                (4 ns)            no fewer than T - 1 edges, because at most one edge lies
+                                  near a transition of the pin. Four cycles thus give at least
+                                  three cycles of internal reset, and the distribution flops
+                                  pass that length unchanged. One edge is enough for a
                                   synchronous flop.
-``ring_rst_n``  4 ``ring_clk``    Three clean samples in the ring-side synchronizer. On the
-                cycles (40 ns)    ``clk`` side the same pulse spans 40 cycles, which clears
-                                  the agent, both handshake synchronizers and the four-phase
-                                  handshake.
+``ring_rst_n``  4 ``ring_clk``    At least three ``ring_clk`` edges see the reset in the
+                cycles (40 ns)    ring-side synchronizer. On the ``clk`` side the same pulse
+                                  lasts about 40 cycles, which clears the agent, both
+                                  handshake synchronizers and the four-phase handshake. The
+                                  ``clk`` side leaves reset first.
 ==============  ================  ============================================================
 
 Neither reset has a maximum length. Both clocks must run while their reset is asserted, because all
 flops are reset synchronously.
 
-2.3 Each reset alone
+2.3 Reset timing at the pins
+----------------------------
+
+The reset paths give the timing at the pins in the following table. Edges are counted from the
+first edge of the named clock after the pin changes, and each count can be one edge longer when the
+change falls close to an edge.
+
+==================================  ===============================================  =====================
+Event                               Timing                                           Source
+==================================  ===============================================  =====================
+``srst_n`` low at the slice pins    edge 5 after ``rst_n`` falls                     reset path
+Slice and spine outputs low         edge 7 after ``rst_n`` falls, the second edge    reset path
+                                    after ``srst_n`` falls
+Spine and slice logic out of reset  7 ``clk`` edges after ``rst_n`` rises            measured in the ring
+                                                                                     unit bench
+First rx beat accepted              at least 262 ``clk`` cycles after ``rst_n``      reset path and table
+                                    rises                                            clear (section 2.5)
+Ring outputs low                    edge 3 of ``ring_clk`` after ``ring_rst_n``      reset path
+                                    falls (``ring_in_ready``, ``ring_out_valid``)
+``ring_in_ready`` high              4 ``ring_clk`` edges after ``ring_rst_n`` rises  measured in the ring
+                                                                                     unit bench
+First ring access answered          80 ns after it is sent, after both resets        measured in the ring
+                                                                                     unit bench
+==================================  ===============================================  =====================
+
+A testbench must allow for the synchronizers. The top-level testbench expects the core outputs
+low from 10 ``clk`` cycles after ``rst_n`` falls until 256 cycles after it rises, and the ring
+outputs low from the third ``ring_clk`` edge after ``ring_rst_n`` falls.
+
+2.4 Each reset alone
 --------------------
 
 The following table gives the effect of each reset alone. No port accepts a transfer while the logic
@@ -131,25 +180,29 @@ Both        Everything. The table clear follows the core  The replication pipe.
             reset.
 ==========  ============================================  ============================================
 
-2.4 Table clear and first access
+2.5 Table clear and first access
 --------------------------------
 
 After a core reset each shard writes zeros into all 256 sets of its eight ways, one set per cycle in
 all eight macros, before it accepts a lookup. The SRAM contents are unknown at power-up and the time
 base restarts at 0, so old entries would otherwise become live again. Until the clear has ended,
 ``rx_ready`` and ``lq_valid`` stay low and ``TABLE_READY`` is 0. All clears end on the same edge.
+The configuration registers are out of reset during the clear and answer accesses as usual.
 
-From the rising edge of ``rst_n`` the release takes the two synchronizer flops, the three pipeline
-flops and the slice's ``srst_n`` register, and the clear takes 256 cycles more. The first rx beat is
-therefore accepted at least 262 cycles after ``rst_n`` rises. The exact count depends on the shard's
-control flops, so a testbench waits for ``rx_ready`` instead of counting.
+From the rising edge of ``rst_n`` the release takes the two synchronizer flops, the three
+distribution flops and the slice's ``srst_n`` register, and the clear takes 256 cycles more. The
+first rx beat is therefore accepted at least 262 cycles after ``rst_n`` rises. The exact count
+depends on the shard's control flops, so a testbench waits for ``rx_ready`` instead of counting.
 
-A frame cut by a core reset is not completed. After the reset each slice discards rx beats until the
-first beat with ``sop``. These beats are accepted (``rx_ready`` is high for them once the clear has
-ended) and dropped without a report or a count. A tx frame cut by the reset is abandoned without its
-eop beat, and the receiver must drop an unfinished frame at reset or at the next ``sop``.
+Frame numbers restart at 0 after a core reset, and lookups and verdicts in flight are dropped
+without a report. A frame of which any beat is transferred after ``srst_n`` has fallen at the slice
+pin is dropped as well, because the slice still takes beats at the edge before its outputs fall.
+After the reset each slice discards rx beats until the first beat with ``sop``. These beats are
+accepted (``rx_ready`` is high for them once the clear has ended) and dropped without a report or a
+count. A tx frame cut by the reset is abandoned without its eop beat, and the receiver must drop an
+unfinished frame at reset or at the next ``sop``.
 
-2.5 Modes
+2.6 Modes
 ---------
 
 Two timing modes are signed off, as listed in the following table. The clock uncertainty is 30 ps
@@ -174,8 +227,9 @@ is 5 to 16,383 bytes long, of which the last four are its FCS.
 
 Each accepted ``sop`` takes the next frame number from a pool of 32. Numbers are handed out in
 increasing order modulo 32 and return to the pool when the egress has sent or discarded the frame,
-so a number is held from its ``sop`` until its egress ends. If no number is free, ``rx_ready`` stays
-low before a ``sop``. Frame numbers set the order of the reports and of the egress.
+so a number is held from its ``sop`` until its egress ends. ``rx_ready`` falls before the pool runs
+out (Laitila-DDP Interface, section 5.1). Frame numbers set the order of the reports and of the
+egress.
 
 3.2 Header window and digest
 ----------------------------
@@ -183,7 +237,7 @@ low before a ``sop``. Frame numbers set the order of the reports and of the egre
 The hashed window is bytes 0 to ``HDR_BYTES`` - 1 of the frame, counted from byte 0 of the sop beat.
 A window byte is taken as 0x00 when any of the following holds:
 
-- its bit in the mask of the frame's profile (``MASK[p]``) is 1,
+- its bit in the mask of the frame's profile (``MASK[p]`` of the receiving slice) is 1,
 - its position is at or beyond length - 4, so the FCS is never hashed,
 - it lies beyond the end of the frame.
 
@@ -213,21 +267,23 @@ Bits     Field   Use
 =======  ======  ============================================
 
 The last hashed beat is the beat that holds byte ``HDR_BYTES`` + 3, or the eop beat of a frame
-shorter than ``HDR_BYTES`` + 4 bytes. Whether a window byte belongs to the FCS is known only on that
-beat, so the digest is final there. When the eop beat holds fewer than four bytes, the previous
-beat's last window bytes are FCS bytes, and their contribution is cancelled by a small correction
-product. The hash never stalls the stream.
+shorter than ``HDR_BYTES`` + 4 bytes. At 48 bytes it is the beat that holds byte 51, which is the
+second beat, or the eop beat of a frame shorter than 52 bytes. Whether a window byte belongs to the
+FCS is known only on that beat, so the digest is final there. When the eop beat holds fewer than
+four bytes, the previous beat's last window bytes are FCS bytes, and their contribution is cancelled
+by a small correction product. The hash never stalls the stream.
 
-The digests in the following table were computed from this definition with a Python script, at
-``HDR_BYTES`` = 64 and with no mask bit set. They serve as a first check of a reference model. The
-register value after the nine ASCII bytes "123456789" alone is 0x2B9C7EE4E2780C8A.
+The digests in the following table were computed from this definition with the reference model, at
+``HDR_BYTES`` = 48 and with no mask bit set, and checked against a bitwise form of the register.
+They serve as a first check of a reference model. The register value after the nine ASCII bytes
+"123456789" alone is 0x2B9C7EE4E2780C8A.
 
 ===============================  ===================  =================  =====  ====  ==============
 Frame                            Window bytes hashed  Digest             Shard  Set   Tag
 ===============================  ===================  =================  =====  ====  ==============
-68 bytes, byte i = i for i < 64  0 to 63              0x2CC9C3E1DA3D649  5      0x99  0x1C3E1DA3D649
-65 bytes, byte i = i for i < 61  0 to 60, then 61 to  0x390FBE8C0DB9C9C  7      0x21  0x7BE8C0DB9C9C
-                                 63 as zero
+68 bytes, byte i = i for i < 64  0 to 47              0x2E9B732C22A14DE  5      0xD3  0x3732C22A14DE
+49 bytes, byte i = i for i < 45  0 to 44, then 45 to  0x36540FE29F08E36  6      0xCA  0x40FE29F08E36
+                                 47 as zero
 ===============================  ===================  =================  =====  ====  ==============
 
 3.3 Requests
@@ -236,10 +292,14 @@ Frame                            Window bytes hashed  Digest             Shard  
 The slice queues ``{shard, set, tag, frame}`` and sends it to the spine. The spine adds the source
 number and delivers the lookup to slice ``shard``. The shard's verdict returns through the spine to
 the source slice, on the ``vr_`` lane numbered by the shard. Two frames count as copies when their
-digests are equal, so a reference model must compare digests and not frame contents. Copies of a
-frame from one port keep their order, so the first is kept and the later ones are duplicates. For
-copies on different ports, the one whose lookup reaches the shard first is kept, and which one that
-is, is not defined.
+digests are equal, so a reference model must compare digests and not frame contents.
+
+Lookups of one port reach each shard in the order of their frames, while lookups of one port to
+different shards are not ordered with each other. Copies of a frame from one port go to one shard
+and keep their order, so the first is kept and the later ones are duplicates. For copies on
+different ports, the one whose lookup reaches the shard first is kept, and which one that is, is not
+defined. The masks and ``SLICE_LEN`` of a frame are those of the slice that received it, while
+``WINDOW`` is that of the slice that holds the shard (section 3.4).
 
 3.4 Digest table
 ----------------
@@ -257,75 +317,100 @@ A lookup has one of the outcomes in the following table.
 Case                                   Verdict     Write
 =====================================  ==========  ==================================================
 A live entry of the set holds the tag  duplicate   none
-No such entry, some way not live       keep        {1, tag, ``now``} into the lowest-numbered way
-                                                   that is not live. The way that the sweep waits to
-                                                   read or clear is skipped when another way is not
-                                                   live.
+No such entry, some way not live       keep        {1, tag, ``now``} into a way that is not live
 No such entry, every way live          keep        {1, tag, ``now``} into the way with the largest
-                                                   age, ties going to the lowest way
+                                                   age. Which of several equally old entries is
+                                                   replaced is not specified.
 =====================================  ==========  ==================================================
 
-A hit writes nothing, so the window counts from the first copy. The skip rule changes no verdict and
-a reference model may ignore it. The eviction rule (largest age, ties to the lowest way) must be
-modelled, because it decides later verdicts.
+A hit writes nothing, so the window counts from the first copy. Which free way is written changes no
+verdict. Which of several equally old entries is replaced can change a later verdict, because a copy
+of the replaced entry is then kept and a copy of another is a duplicate (section 8.4). A reference
+model must therefore allow any of the oldest entries, and a testbench must either avoid such ties or
+follow the choice that the shard made. The shard's own choice depends on the sweep (section 3.6).
 
 3.5 Shard pipeline and scoreboard
 ---------------------------------
 
 A free-running one-bit slot counter, reset to 0, makes even cycles read slots and odd cycles write
 slots, so a lookup read and a write never meet on one macro. A lookup reads all eight ways in the
-next read slot. The tag compare works on the macro outputs and registers hit, live and age for each
-way. The verdict and the way choice follow one cycle later, and the chosen way is written in the
-next write slot. A shard therefore starts at most one lookup every two cycles. Lookups wait in a
-four-entry queue, and each lookup that leaves it returns one credit to the spine.
+next read slot, and a lookup that finds the queue empty in a read slot goes straight to the macros.
+The tag compare works on the macro outputs and registers hit, live and a 15-bit age for each way.
+The live test is made as two compares of the stamp, against the registered ``now`` and against the
+oldest stamp that is still live, to avoid a subtractor on the macro outputs. The verdict and the way
+choice follow one cycle later, and the chosen way is written in the next write slot. A shard
+therefore starts at most one lookup every two cycles. The stamp written is the shard's registered
+``now`` at the compare, one cycle behind the shard's ``now`` input. Lookups wait in a four-entry
+queue, and each lookup that leaves it returns one credit to the spine.
 
 The lookup in the following read slot reads its set before that write lands. The scoreboard holds
 every update that a later read cannot yet see, newest first, and substitutes it in the compare
-results (hit, live and age of the way) when the sets match. It holds two updates, so a register
-added between the macro read and the compare during timing closure still lets no copy through. It
-selects between compare results, not between 64-bit words, to keep the path from the macro outputs
-short.
+results (hit, live and age of the way) when the sets match. It selects between compare results, not
+between 64-bit words, to keep the path from the macro outputs short. It holds two updates. One
+would be enough for the pipeline as built, because the older of two updates has already been
+written to the macro when a later lookup reads the set, and both the shard model and the shard unit
+bench also pass with the newest entry alone. The second entry lets a register be added between the
+macro read and the compare during timing closure without letting a copy through.
 
 3.6 Sweep
 ---------
 
 An entry that is not live stays in the table until it is overwritten. Its age keeps growing and
 wraps to 0 after 65,536 ticks, when the entry would become live again. The sweep clears such entries
-first. It takes no read slot and works by the following rule:
+first. It takes no read slot, and each way has its own set pointer, so lookups that keep writing one
+macro hold up only the pointer of that way. The sweep works by the following rules:
 
-- In a write slot the sweep reads the next entry of its pass from a macro that the lookup
-  pipeline does not write in that slot.
-- If the entry is not live, the sweep writes zeros into it in a later write slot, again on a macro
-  that the lookup pipeline does not write in that slot.
+- In a write slot the sweep reads the entry at the pointer of one way that the lookup pipeline
+  does not write in that slot.
+- If the entry is valid and not live, the sweep writes zeros into it in a later write slot, again on
+  a macro that the lookup pipeline does not write in that slot. The same write slot can hold the
+  read of another way.
 - A lookup insert into that entry between the sweep's read and its clear cancels the clear.
+- A pass ends when the pointers of all eight ways have wrapped, and the next pass starts one write
+  slot later.
 
 The sweep clears only entries that no lookup can hit, so it changes no verdict while ``WINDOW`` is
 constant.
 
+The skip way is the lowest way on which the sweep still has work in the current pass. A miss writes
+the skip way only when no other candidate exists, a candidate being another way that is not live,
+or another equally old way when every way is live. Among the remaining candidates the lowest way is
+written. Without this rule, misses to sets whose way 0 is not live (every set after the table clear,
+and most sets after a quiet period) would write way 0 in every write slot and hold the sweep off
+that macro until an expired entry there wraps.
+
 The largest window is W = 32,767 ticks. An entry that expires at age 32,767 must be cleared before
-its age reaches 65,536, which leaves 32,769 ticks. A full pass over the 2,048 entries of a shard
-within 32,768 ticks therefore clears each expired entry in time. A tick lasts at least one cycle, so
-a pass within 32,768 cycles meets this at any tick period. This is the bound that the shard must
-hold at any lookup load.
+its age reaches 65,536, which leaves 32,769 ticks. An entry that expires just after the sweep has
+read it is cleared in the following pass, so two passes must fit into 32,769 ticks. A tick lasts at
+least one cycle, so two passes within 32,769 cycles meet this at any tick period.
 
-When the sweep reads one entry in every write slot, a pass takes 2,048 write slots, or 4,096 cycles.
-This needs the clear of one entry to share a write slot with the read of the next, on another macro.
-A pass is longer only when the lookup pipeline writes the macro that the sweep waits on.
+A pass needs at most 2,048 reads and 2,048 clears or cancels. A write slot makes at least one of
+them, except when a single way x has work left and a miss is forced to write x. A forced write to a
+set of way x requires x to be the only way of the set that is not live, or the only oldest way, so
+two forced writes to the same set of x need writes to all seven other ways of that set between
+them. Each of those writes lets the sweep work on x, which has at most 512 reads and clears left.
+The bound is summed in the following table.
 
-The exact bound follows from the insert rule that skips the sweep's way. Without the skip, misses to
-sets whose way 0 is not live (every set after the table clear, and most sets after a quiet period)
-write way 0 in every write slot. The sweep is then held off way 0 until an expired entry there wraps
-and becomes live again. With the skip, an insert writes the sweep's way in only two cases:
+=========================================================  ===========
+Write slots in one pass                                    Count
+=========================================================  ===========
+Reads                                                      2,048
+Clears or cancels                                          2,048
+First forced write to each set of way x                    256
+Repeated forced writes, at most 512 / 7                    73
+Margin                                                     8
+Pass restart                                               1
+Total                                                      4,434
+=========================================================  ===========
 
-- that way is the only way of the set that is not live, after which every way of the set is
-  live, or
-- every way of the set is live and that way has the largest age.
+A pass thus takes at most 4,434 write slots, or 8,868 cycles, at any lookup load. An entry is
+cleared within two passes of expiring, which is at most 17,736 cycles and below 32,769 ticks. A pass
+took 4,106 to 4,110 cycles at the full lookup rate, as measured in the shard unit bench, which fails
+a pass longer than 8,868 cycles.
 
-The second case repeats only while all eight entries of a set carry the current tick, and then it
-always picks way 0. Way 0 can thus be held off for the rest of a tick, and in each later tick such a
-set must first be written in its seven other ways. At long tick periods this can stretch a pass
-beyond 32,768 cycles, while the pass stays far below 32,768 ticks. The worst case at the full lookup
-rate is to be confirmed by the shard pipeline model and by ``test=ageing``.
+The bound assumes that ``WINDOW`` is constant. Lowering ``WINDOW`` while traffic runs is safe.
+Raising it is not specified, because an entry that expired under the old value becomes live again
+only if the sweep has not yet cleared it (Laitila-DDP Interface, section 11).
 
 3.7 Verdict reports
 -------------------
@@ -338,21 +423,31 @@ accepted is reported once, duplicates and bad frames included, unless a core res
 3.8 Time base
 -------------
 
-The spine sends a one-cycle tick every ``TICK_DIV`` + 1 cycles through the same number of registers
-to each slice. ``TICK_DIV`` resets to 999, which gives one tick per microsecond and a default window
-of 32,767 ticks (32.8 ms). Each slice counts the ticks into its own 16-bit ``now``, and the spine
-keeps a copy that reads as ``TIME_NOW``. All copies restart at 0 on a core reset and agree.
+The spine sends a one-cycle tick every ``TICK_DIV`` + 1 cycles to each slice. ``TICK_DIV`` resets
+to 999, which gives one tick per microsecond and a default window of 32,767 ticks (32.8 ms). The
+divider ends an interval when its count is at least ``TICK_DIV``, so a value written below the
+current count ends the interval at once instead of after a wrap of the counter. Each slice counts
+the ticks into its own 16-bit ``now``, and the spine keeps a copy that reads as ``TIME_NOW``. All
+copies restart at 0 on a core reset and agree.
+
+The tick passes two spine flops, shared by all slices as for the reset (section 2.2), and the
+slice's ``ts_tick`` register. The spine's copy passes one more flop in place of that register, so
+``TIME_NOW`` and the count of every slice step on the same edge.
 
 3.9 Egress
 ----------
 
-Frames leave in frame order. The head frame waits for its verdict, and a duplicate is discarded
-without a tx beat. A survivor is sent as its first min(L, length - 4) bytes followed by a new FCS,
-where L is ``SLICE_LEN`` of the frame's profile (1 to 16,383, and 0 for no cut). The new FCS is the
-802.3 CRC-32 of the sent data bytes (``CRC32_POLY``, initial value and final XOR all ones), appended
-least significant byte first. Each tx beat carries 32 bytes except the eop beat. The egress sustains
-one beat per cycle. For example, a 100-byte frame with L = 40 is sent as 44 bytes in two beats of 32
-and 12 bytes.
+Frames leave in frame order. The head frame waits for its verdict and is released only after its
+report on ``st_``, and a duplicate is discarded without a tx beat. A survivor is sent as its first
+min(L, length - 4) bytes followed by a new FCS, where L is ``SLICE_LEN`` of the frame's profile (1
+to 16,383, and 0 for no cut). The new FCS is the 802.3 CRC-32 of the sent data bytes
+(``CRC32_POLY``, initial value and final XOR all ones), appended least significant byte first. Each
+tx beat carries 32 bytes except the eop beat. The egress sustains one beat per cycle. For example, a
+100-byte frame with L = 40 is sent as 44 bytes in two beats of 32 and 12 bytes.
+
+A beat other than the eop beat leaves the buffer only once the next beat of its frame is in the
+buffer, because only then is it known how many of its bytes are FCS bytes. The egress ends in a four-entry tx queue, in which a
+beat that carries bytes of the new FCS waits until the frame has been checked.
 
 The ingress checks each frame with a second CRC-32 register over all received bytes, FCS included,
 with initial value all ones and the reflected register. A good frame leaves ``CRC32_RESIDUE`` =
@@ -369,9 +464,21 @@ with it the tx eop beat, is held until the frame's rx eop beat has arrived and b
 3.10 Counters
 -------------
 
-Each slice counts the frames of its own port whose ``sop`` was accepted, the frames discarded as
-duplicates and the frames sent with an inverted FCS. The counters are 32 bits wide, wrap, and are
-cleared only by the core reset. They are read over the ring (Laitila-DDP Interface, section 10).
+Each slice counts the frames of its own port at the points given in the following table. The
+registers are listed in the Laitila-DDP Interface, section 10.
+
+===============  ================================  ===================================================
+Counter          Frames counted                    Counted when
+===============  ================================  ===================================================
+``RX_FRAMES``    every frame whose ``sop`` was     the sop beat is accepted
+                 accepted
+``DUP_FRAMES``   duplicates, good or bad           the duplicate's last beat leaves the egress
+                                                   pipeline
+``BAD_FRAMES``   survivors sent with an inverted   the frame's tx eop beat enters the tx port
+                 FCS                               register
+===============  ================================  ===================================================
+
+A bad frame that is a duplicate is counted only in ``DUP_FRAMES``.
 
 4 Pipeline and latency
 ======================
@@ -380,17 +487,18 @@ cleared only by the core reset. They are read over the ring (Laitila-DDP Interfa
 -------------------
 
 Verdict latency is counted in rising edges, from the edge that accepts the last hashed beat (edge 0)
-to the edge at which ``st_valid`` is first seen high for that frame. Without contention it is at
-most 13 as planned and must not exceed 15. Without contention means that the frame's request finds
-the source FIFO and the shard queue empty and that no older frame of the same slice is still waiting
-for its verdict. The registers are listed in the following table, where the two alternatives depend
-on the phase of the slot counter.
+to the edge that loads ``st_valid`` into its output register. A testbench that samples at rising
+edges sees ``st_valid`` high one edge later. Without contention the latency is at most 13 as
+planned and must not exceed 15. Without contention means that the frame's request finds the source
+FIFO and the shard queue empty and that no older frame of the same slice is still waiting for its
+verdict. The registers are listed in the following table, where the two alternatives depend on the
+phase of the slot counter.
 
 ========  ==============================================  ==================================
 Edge      Register                                        Unit
 ========  ==============================================  ==================================
 0         beat in the rx port register                    ``ddp_rx_if``
-1         masked beat and its partial digest              ``ddp_hdr_mask``, ``ddp_hash``
+1         masked beat                                     ``ddp_hdr_mask``
 2         digest                                          ``ddp_hash``
 3         request in the slice's ``lq_`` output register  ``ddp_lookup_queue``
 4         request in the spine's source FIFO              ``ddp_xbar``
@@ -411,7 +519,19 @@ Edge      Register                                        Unit
 
 The two spare cycles are kept for registers that timing closure may add, and each such register is
 entered in this table. A register between the macro read and the compare is already covered by the
-scoreboard's second entry (section 3.5).
+scoreboard's second entry (section 3.5). The latencies measured so far are given in the following
+table.
+
+==========================================  =====================================  ============
+Run                                         Frames                                 Latency
+==========================================  =====================================  ============
+Slice unit bench, looped-back spine         64-byte frames                         13
+Slice unit bench, looped-back spine         65-byte frames back to back            14 to 15
+Bench run ``test=latency``, 48 bytes        single frames, every shard and phase   13
+==========================================  =====================================  ============
+
+Back-to-back frames do not meet the condition above, because older frames of the slice are still
+waiting for their verdicts.
 
 4.2 Rates
 ---------
@@ -429,16 +549,28 @@ Shard load, uniform digests  8 × 294.1 M/s over 8 shards                       
 Worst single port            one 64-byte frame every two cycles into one shard         100% of capacity
 ===========================  ========================================================  ================
 
-The required port rate is 882 Mbeat/s in the workload run.
+The required port rate is 882 Mbeat/s in the workload run. The rates measured so far are given in
+the following table.
+
+=================================  ====================================  ==========================
+Run                                Stimulus                              Rate
+=================================  ====================================  ==========================
+Bench run ``test=workload``        65-byte frames on all eight ports     992.7 Mbeat/s, lowest port
+Slice unit bench                   5-byte frames back to back            0.5 beat per cycle
+=================================  ====================================  ==========================
+
+A 5-byte frame is one beat, so at one lookup every two cycles the port takes a beat every other
+cycle.
 
 4.3 Buffer and frame pool
 -------------------------
 
 A frame's beats wait in the frame buffer until its verdict. At one beat per cycle the buffer holds
-the beats up to the last hashed beat (3 at 64 bytes), the 13 to 15 cycles of latency and a few
+the beats up to the last hashed beat (2 at 48 bytes), the 13 to 15 cycles of latency and a few
 cycles of egress pipeline, about 20 beats against 64. At one frame every two cycles the same time
 spans about 10 frames against the pool of 32. The rest absorbs tx back-pressure. These are planning
-estimates. ``rx_ready`` falls when the buffer or the pool is full.
+estimates. ``rx_ready`` falls a few beats and frames before the buffer or the pool is full
+(Laitila-DDP Interface, section 5.1).
 
 5 Floorplan and clocking
 ========================
@@ -446,30 +578,32 @@ estimates. ``rx_ready`` falls when the buffer or the pool is full.
 5.1 Slice outline
 -----------------
 
-The slice outline follows from the cell area at 52% utilization, counting cells and macros over the
-slice core. The macro sizes come from the kit's abstracts. The cell area is a planning estimate, and
-the synthesized and placed area replaces it after the first run. The derivation is given in the
-following table.
+The slice outline follows from the area of cells and macros at 52% utilization over the slice core.
+The macro sizes come from the kit's abstracts, and the area of cells and macros from the first ASAP7
+synthesis. The derivation is given in the following table. The outline is derived from synthesis
+and is not a placed result. The placed area comes from the flow, and the floorplan in use is set by
+the flow scripts.
 
-============================================  ============================  ==================
+============================================  ============================  ======================
 Item                                          Value                         Source
-============================================  ============================  ==================
+============================================  ============================  ======================
 ``fakeram_256x64``                            16.72 × 42.0 µm, 702.2 µm²    kit abstract
 8 table macros                                5,617.9 µm²
 ``fakeregfile_64x64``                         8.36 × 28.0 µm, 234.1 µm²     kit abstract
 4 frame-buffer macros                         936.3 µm²
 Macro area A\ :sub:`m`                        6,554.2 µm²
-Cell area A\ :sub:`c`                         5,114.6 µm²                   planning estimate
-Core area (A\ :sub:`m` + A\ :sub:`c`) / 0.52  22,440 µm²
+Cells and macros A\ :sub:`m` + A\ :sub:`c`    about 13,500 µm² (13,620 µm²  first synthesis
+                                              at 64 bytes)
+Cell area A\ :sub:`c`                         about 6,950 µm²               first synthesis, less
+                                                                            A\ :sub:`m`
+Core area (A\ :sub:`m` + A\ :sub:`c`) / 0.52  about 26,000 µm²              derived from synthesis
 Height H                                      136 µm                        macro stack, below
-Width (A\ :sub:`m` + A\ :sub:`c`) / (0.52 H)  165 µm
-============================================  ============================  ==================
+Width (A\ :sub:`m` + A\ :sub:`c`) / (0.52 H)  about 191 µm                  derived from synthesis
+============================================  ============================  ======================
 
 The height is set by the macro stack. Two rows of table macros (2 × 42.0 µm) with 6 µm of halo and
 channel make the northern 90 µm. The frame-buffer macros (28.0 µm) with the port-side register rows
-make the southern 46 µm. Once the synthesized cell area A\ :sub:`c` is known, the width is (6,554.2
-µm² + A\ :sub:`c`) / (0.52 × 136 µm), rounded up to the placement grid. Of the estimate, about 4,460
-µm² are the XOR trees, scan flops and hold buffers on the macro inputs alone.
+make the southern 46 µm. The width is rounded up to the placement grid.
 
 5.2 Slice arrangement
 ---------------------
@@ -484,7 +618,8 @@ Region                   Contents
 North 90 µm, west 93 µm  8 table macros in two rows of four, each row two mirrored pairs
                          around a 12 µm channel that holds the pair's tag compare (4 ×
                          16.72 + 2 × 12 µm and halos)
-North 90 µm, east 72 µm  shard pipeline, scoreboard, sweep and lookup queue
+North 90 µm, east        shard pipeline, scoreboard, sweep and lookup queue, over the
+                         remaining width (about 98 µm at the derived outline)
 South 46 µm, middle      4 frame-buffer macros as two facing pairs
 South 46 µm, west        ingress (rx port register, mask, hash, residue CRC) under the rx
                          pins
@@ -498,16 +633,16 @@ route on M1 to M6.
 ---------------
 
 The top outline follows from the slice outline, the spine band and the channels, as shown in the
-following table.
+following table. Like the slice outline, it is derived from the first synthesis.
 
 =========  ==============================  ========
 Direction  Sum                             Value
 =========  ==============================  ========
-Width      12 + 4 × 165 + 3 × 10 + 12 µm   714 µm
+Width      12 + 4 × 191 + 3 × 10 + 12 µm   818 µm
 Height     10 + 136 + 80 + 136 + 10 µm     372 µm
 =========  ==============================  ========
 
-The aspect ratio is 1.92:1 and the area 0.266 mm². The 12 µm strips at the west and east edges and
+The aspect ratio is 2.20:1 and the area 0.304 mm². The 12 µm strips at the west and east edges and
 the 10 µm gaps between slices are the top-level channels, within the 12 µm limit. The 10 µm strips
 along the north and south edges hold the port buffers. The slices are placed as in the following
 table, with the lower-left corner of each placed outline.
@@ -516,13 +651,13 @@ table, with the lower-left corner of each placed outline.
 Instance       Orientation  Lower-left (µm)
 =============  ===========  ================
 ``u_slice_0``  R0           (12, 10)
-``u_slice_1``  R0           (187, 10)
-``u_slice_2``  R0           (362, 10)
-``u_slice_3``  R0           (537, 10)
+``u_slice_1``  R0           (213, 10)
+``u_slice_2``  R0           (414, 10)
+``u_slice_3``  R0           (615, 10)
 ``u_slice_4``  MX           (12, 226)
-``u_slice_5``  MX           (187, 226)
-``u_slice_6``  MX           (362, 226)
-``u_slice_7``  MX           (537, 226)
+``u_slice_5``  MX           (213, 226)
+``u_slice_6``  MX           (414, 226)
+``u_slice_7``  MX           (615, 226)
 =============  ===========  ================
 
 The mirrored north row keeps the port edge of each slice on the die edge and its spine edge on the
@@ -626,7 +761,8 @@ Macro                  Power each   In a slice   In the block
 Sum                                 22 mW        176 mW
 =====================  ===========  ===========  =============
 
-At the estimated 1.2 to 1.4 W/mm² the block draws 0.32 to 0.37 W (planning estimate). The sign-off
+At the estimated 1.2 to 1.4 W/mm² the block draws about 0.37 to 0.43 W over the derived outline
+(planning estimate). The sign-off
 power figure takes its activity from ``test=workload``.
 
 7 Budgets
@@ -664,11 +800,19 @@ allowed is the one on the static strap ``ring_id``.
 8 Verification plan
 ===================
 
-A Python reference model is written from this specification and the Laitila-DDP Interface, before
-the RTL. The self-checking top-level testbench is written from the same two documents by an engineer
-other than the RTL's author. It compares the ``st_`` reports, the tx frames and the counters with
-the model. The slices are tested where they stand, inside ``ddp_top``. Where the Interface leaves an
-order free, the testbench accepts each allowed outcome. The runs are listed in the following table.
+8.1 Reference model and top-level testbench
+-------------------------------------------
+
+A Python reference model (``model/ddp_ref.py``) is written from this specification and the
+Laitila-DDP Interface, before the RTL. It takes the choice among equally old entries (section 3.4)
+as an input, which replaces the lowest of them unless a caller passes another choice. The
+self-checking top-level testbench is written from the same two documents by an engineer other than
+the RTL's author. It compares the ``st_`` reports, the tx frames and the counters with its model.
+The slices are tested where they stand, inside ``ddp_top``. Where the Interface leaves an order
+free, the testbench accepts each allowed outcome. It treats copies on different ports that arrive
+within 200 cycles of each other as unordered, and checks that exactly one of them is kept and that
+it is the first from its port. Its stimulus avoids evictions among equally old entries. The runs are
+listed in the following table.
 
 =====================  ============================================  ============================================
 Run                    Stimulus                                      Checks
@@ -689,10 +833,10 @@ Run                    Stimulus                                      Checks
                        published FCS values, one flipped bit,        the rx eop beat.
                        ``rx_err``
 ``test=ageing``        Short windows and a short tick period at the  Copies kept after the window. No expired
-                       full lookup rate, so timestamps wrap          entry becomes live again. A sweep pass
-                                                                     within 32,768 cycles.
+                       full lookup rate, so timestamps wrap, and     entry becomes live again, also in a set that
+                       full-rate lookups into one shard              the lookups pass by.
 ``test=backpressure``  Random and long ``tx_ready`` gaps, a full     No loss, order kept, ``rx_ready`` low before
-                       frame pool and a full buffer                  a ``sop`` without a free frame number.
+                       frame pool and a full buffer                  the pool or the buffer runs out.
 ``test=order``         Contention on one shard, then a frame to an   ``st_`` reports in frame order, one per
                        idle shard, and eight verdicts in one cycle   cycle.
 ``test=core_reset``    ``rst_n`` in mid-traffic, in the middle of    Old copies kept. Counters and registers at
@@ -702,24 +846,103 @@ Run                    Stimulus                                      Checks
                        each cycle of a ring read and a ring write    the abandoned access. A write already on the
                                                                      configuration bus completes. Access in the
                                                                      first cycle after.
-``test=resets``        Both resets at their minimum length, alone    The outcomes of the Interface, section 11.
-                       and together, from a random start state and
+``test=resets``        Both resets at their minimum length, alone    The outcomes of the Laitila-DDP Interface,
+                       and together, from a random start state and   section 11.
                        in each cycle of a ring transfer
 =====================  ============================================  ============================================
 
-The checks outside the testbench are listed in the following table.
+8.2 Unit testbenches
+--------------------
+
+Each unit testbench checks one unit against its own reference, as listed in the following table.
+
+================================  ===================================================================
+Testbench                         Scope
+================================  ===================================================================
+``tb/unit/hash_tb.sv``            header mask and digest against a bytewise CRC-64
+``tb/unit/crc_tb.sv``             residue check and FCS generator against a bytewise CRC-32
+``tb/unit/shard_tb.sv``           shard pipeline, scoreboard and sweep against an atomic table,
+                                  which takes the shard's way after checking that it is a free way
+                                  or one of the oldest. It fails a sweep pass longer than 8,868
+                                  cycles.
+``tb/unit/verdict_tb.sv``         verdict table with lanes out of order, reports in frame order
+``tb/unit/slice_tb.sv``           whole slice with a looped-back spine
+``tb/unit/spine_lookup_tb.sv``    crossbar, credits and verdict return
+``tb/unit/spine_pipe_tb.sv``      replication pipe latency and tick distribution
+``tb/unit/spine_ring_tb.sv``      ring node, register access and resets
+================================  ===================================================================
+
+8.3 Protocol models
+-------------------
+
+The lookup protocol and the shard pipeline are model-checked in Murphi, with ``make model`` and
+outside CI. In the message model a message that a state does not expect is an error, and it checks
+FIFO overflow, credits, the order of lookups from one source and deadlock. The pipeline model runs
+the shard cycle by cycle with the scoreboard and the sweep against an atomic table. It checks every
+verdict, that no live entry is cleared, that every expired entry is cleared before its age wraps,
+and deadlock. The sizes of the two models, their runs and what they leave out are given in the
+following table.
+
+======================  =====================================  ================  ================================
+Model                   Size                                   Run               Left out
+======================  =====================================  ================  ================================
+``lookup_messages.m``   2 sources, 2 shards, 3 frame numbers   921,529 states,   4 credits and the 4-entry shard
+                        for each source, 2 credits and a       about 70 s on     queue, which need 4 frame
+                        2-entry shard queue                    two threads, no   numbers and run past the
+                                                               error             five-minute limit. Verdict path
+                                                                                 one register deep. Credit
+                                                                                 return one flop shorter than in
+                                                                                 the design.
+``shard_pipeline.m``    1 set, 2 ways, 3 tags, 3-bit stamp,    316,319 states,   Set compares of a full table.
+                        window 0 to 3, 2-entry queue, ticks    about 5 s, no     ``WINDOW`` writes while
+                        at least 3 cycles apart, core reset    error             lookups are in flight. Delay of
+                        at any time                                              the credit return, which the
+                                                                                 message model covers.
+======================  =====================================  ================  ================================
+
+The message model cuts the credits and the queue to 2, because with three frame numbers four
+credits never run out, and a source would then never fill its FIFO behind a head that waits for a
+credit. A longer credit return only holds a credit longer.
+
+8.4 Model findings
+------------------
+
+What the models found, and what their writers had to decide, is given in the following table with
+the outcome in the design.
+
+======================  ===================================================  ==========================================
+Model                   Finding                                              Outcome
+======================  ===================================================  ==========================================
+``shard_pipeline.m``    A and B are written into one set in the same tick    Ties are free (section 3.4), and the
+                        while the sweep waits on way 0, so the skip rule     reference model takes the tie choice as
+                        puts A in way 1 and B in way 0, where a reference    an input. The shard unit bench carries
+                        without the skip rule puts A in way 0. When a new    the case as its eviction case, which fills
+                        tag C finds every way live, the design replaces B    sets within one tick so that every
+                        and a reference that breaks ties to the lowest way   eviction meets equally old entries, and
+                        replaces A. A later copy of A is then a duplicate    checks the later copies against the entry
+                        in the design and kept in the reference.             that the shard replaced. The model copies
+                                                                             the shard's choice into its table once
+                                                                             it is checked to be one of the oldest.
+``shard_pipeline.m``    The model and the shard unit bench also pass with    The second entry is kept for a register
+                        a scoreboard that forwards only the newest update.   added during timing closure (section 3.5).
+``shard_pipeline.m``    Which ``now`` an insert stores had to be decided.    The shard's registered ``now`` at the
+                                                                             compare (section 3.5).
+``lookup_messages.m``   With three registers of ``lq_ready`` before a        The slice launches from one register of
+                        launch, a source FIFO overflows.                     ``lq_ready`` (Laitila-DDP Interface,
+                                                                             section 6.1).
+``lookup_messages.m``   With more credits than shard queue entries, the      The credits equal the queue depth of 4.
+                        shard lookup queue overflows.
+======================  ===================================================  ==========================================
+
+8.5 Other checks
+----------------
+
+The checks outside the testbenches and models are listed in the following table.
 
 ===========================================  ============================================================
 Check                                        Scope
 ===========================================  ============================================================
-``make model``, ``model/lookup_messages.m``  Murphi model of the messages with two sources and two shards
-                                             (requests, credits, lookups, verdicts). A message that a
-                                             state does not expect is an error. Checks FIFO overflow,
-                                             credits, order of copies from one source, and deadlock.
-``make model``, ``model/shard_pipeline.m``   Murphi model of the shard pipeline, cycle by cycle, with one
-                                             set, two ways, the scoreboard and the sweep. Checks that no
-                                             copy passes, that no live entry is cleared, that each
-                                             expired entry is cleared before it wraps, and deadlock.
+``make check-model``                         Unit tests of the reference model, in CI.
 ``scripts/xcheck.sh``                        Short four-state simulation in Icarus. No control output is
                                              unknown after reset.
 Scan shift simulation                        A pattern flushed through all chains, 16 in each slice and 8
@@ -729,24 +952,27 @@ Scan shift simulation                        A pattern flushed through all chain
                                              drop, DRC and LVS at each level.
 ===========================================  ============================================================
 
-The Murphi models run outside CI, and each counterexample becomes a testbench case. What a model
-leaves out is recorded with it.
+9 Estimated and measured figures
+================================
 
-9 Figures still estimated
-=========================
+The figures of this specification stand as given in the following table. Estimates are replaced
+when the named run has been made.
 
-The following figures rest on planning estimates and are replaced when the named run has been made.
-None of these runs has been made at the time of writing.
-
-==========================================  ============================================
-Figure                                      Replaced by
-==========================================  ============================================
-Cell counts, ``HDR_BYTES``                  first synthesis of each level
-Slice cell area and outline                 first slice placement
-Band track use (78%)                        first top global route
-IR drop at both levels                      sign-off IR check
-Verdict latency (13 cycles)                 ``test=latency``
-Worst-case sweep pass                       shard pipeline model and ``test=ageing``
-Cycles from ``rst_n`` to the first rx beat  ``test=core_reset``
-Buffer and pool occupancy                   ``test=workload`` and ``test=backpressure``
-==========================================  ============================================
+==========================================  ============================================  ==========================
+Figure                                      Status                                        Replaced or given by
+==========================================  ============================================  ==========================
+Slice cell count, ``HDR_BYTES``             from the first ASAP7 synthesis                first synthesis
+Spine cell count                            planning estimate, not measured in ASAP7      first synthesis of the top
+Slice cell area and outline                 derived from the first synthesis              first slice placement
+Top outline                                 derived from the slice outline                the flow's floorplan
+Band track use (78%)                        planning estimate                             first top global route
+IR drop at both levels                      planning estimate                             sign-off IR check
+Block power                                 planning estimate                             sign-off power figure
+Verdict latency (13 cycles)                 in the bench run ``test=latency``             ``test=latency``
+Port rate (992.7 Mbeat/s)                   in the bench run ``test=workload``            ``test=workload``
+Worst-case sweep pass (8,868 cycles)        derived, 4,106 to 4,110 cycles measured in    shard unit bench
+                                            the shard unit bench
+Cycles from ``rst_n`` to the first rx beat  derived, at least 262                         ``test=core_reset``
+Buffer and pool occupancy                   planning estimate                             ``test=workload`` and
+                                                                                          ``test=backpressure``
+==========================================  ============================================  ==========================

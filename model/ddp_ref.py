@@ -177,8 +177,15 @@ def beats(frame):
 # Table shard
 # ----------------------------------------------------------------------------
 
+def lowest_way(set_index, ways):
+    return ways[0]
+
+
 class Shard:
-    def __init__(self):
+    # tie_break(set_index, ways) picks one of two or more equally old live
+    # ways. The choice is free, and the design's depends on its sweep.
+    def __init__(self, tie_break=lowest_way):
+        self.tie_break = tie_break
         self.clear()
 
     def clear(self):
@@ -206,7 +213,10 @@ class Shard:
         if free:
             chosen = free[0]
         else:
-            chosen = max(range(WAYS), key=lambda way: (ages[way], -way))
+            oldest = [way for way in range(WAYS) if ages[way] == max(ages)]
+            chosen = oldest[0] if len(oldest) == 1 else self.tie_break(set_index, oldest)
+            if chosen not in oldest:
+                raise ValueError(f"set {set_index} way {chosen} is not among the oldest {oldest}")
         ways[chosen] = (tag, time)
         return False, chosen
 
@@ -250,11 +260,11 @@ class TxFrame:
 # ----------------------------------------------------------------------------
 
 class Slice:
-    def __init__(self, port, hdr_bytes):
+    def __init__(self, port, hdr_bytes, tie_break=lowest_way):
         self.port = port
         self.hdr_bytes = hdr_bytes
         self.hdr_beats = (hdr_bytes + BEAT_BYTES - 1) // BEAT_BYTES
-        self.shard = Shard()
+        self.shard = Shard(tie_break)
         self.reset()
 
     def reset(self):
@@ -365,10 +375,10 @@ class Flit:
 # ----------------------------------------------------------------------------
 
 class Block:
-    def __init__(self, hdr_bytes=None, ring_id=0):
+    def __init__(self, hdr_bytes=None, ring_id=0, tie_break=lowest_way):
         self.hdr_bytes = package_constant("HDR_BYTES") if hdr_bytes is None else hdr_bytes
         self.ring_id = ring_id
-        self.slices = [Slice(port, self.hdr_bytes) for port in range(NUM_SLICES)]
+        self.slices = [Slice(port, self.hdr_bytes, tie_break) for port in range(NUM_SLICES)]
         self.in_reset = False
         self.core_reset()
 

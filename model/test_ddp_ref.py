@@ -7,8 +7,8 @@ import unittest
 
 from model import ddp_ref
 from model.ddp_ref import (Block, Flit, Shard, beats, crc32, crc64_reflected, crc_register,
-                           digest_of, egress_frame, hash_column, hash_window, residue_good,
-                           split_digest, steer, with_fcs)
+                           digest_of, egress_frame, hash_column, hash_window, lowest_way,
+                           residue_good, split_digest, steer, with_fcs)
 
 # Bytes hidden by the test profile (IPv4 TTL and header checksum)
 TTL_BYTE      = 22
@@ -132,6 +132,10 @@ class HashTest(unittest.TestCase):
     def test_digest_fields(self):
         digest = (5 << 55) | (0xA7 << 47) | 0x123456789AB
         self.assertEqual(split_digest(digest), (5, 0xA7, 0x123456789AB))
+
+    def test_specification_examples(self):
+        self.assertEqual(digest_of(bytes(range(64)) + bytes(4), 0, 48), 0x2E9B732C22A14DE)
+        self.assertEqual(digest_of(with_fcs(bytes(range(45))), 0, 48), 0x36540FE29F08E36)
 
     def test_matrix_columns_sum_to_digest(self):
         for hdr_bytes in (48, 64, 72, 96):
@@ -269,6 +273,45 @@ class ShardTest(unittest.TestCase):
             self.assertEqual(shard.lookup(7, tag, 1, 1000), (False, tag - 8))
         self.assertEqual(shard.lookup(7, 0, 2, 1000), (False, 0))
         self.assertEqual(shard.lookup(7, 9, 2, 1000), (True, None))
+
+    def test_eviction_tie_is_free(self):
+        def highest_way(set_index, ways):
+            return ways[-1]
+
+        outcomes = {}
+        for tie_break in (lowest_way, highest_way):
+            shard = Shard(tie_break)
+            for tag in range(8):
+                shard.lookup(3, tag, 0, 1000)
+            dup, way = shard.lookup(3, 100, 1, 1000)
+            copies = [shard.lookup(3, tag, 2, 1000)[0] for tag in (0, 7)]
+            outcomes[tie_break] = (dup, way, copies)
+        self.assertEqual(outcomes[lowest_way], (False, 0, [False, True]))
+        self.assertEqual(outcomes[highest_way], (False, 7, [True, False]))
+
+    def test_tie_break_only_among_oldest(self):
+        shard = Shard(lambda set_index, ways: 5)
+        for tag in range(8):
+            shard.lookup(0, tag, 0 if tag < 2 else 1, 1000)
+        with self.assertRaises(ValueError):
+            shard.lookup(0, 100, 2, 1000)
+
+    def test_copy_verdict_follows_replaced_entry(self):
+        # A and B written in one tick, six more a tick later, then C replaces
+        # A or B. A later copy of A is kept only when A was replaced.
+        payloads = [steer(random_payload(70, 40 + index), 1, 0x3C, 48) for index in range(9)]
+        frames = [with_fcs(payload) for payload in payloads]
+        verdicts = {}
+        for replaced in (0, 1):
+            block = Block(hdr_bytes=48, tie_break=lambda set_index, ways, way=replaced: ways[way])
+            for index, frame in enumerate(frames):
+                block.tick(1 if index in (2, 8) else 0)
+                block.resolve([block.present(0, frame)])
+            block.resolve([block.present(0, frames[0])])
+            verdicts[replaced] = block.st_reports(0)
+        self.assertEqual({split_digest(digest_of(frame, 0, 48))[:2] for frame in frames}, {(1, 0x3C)})
+        self.assertEqual(verdicts[0], [False] * 9 + [False])
+        self.assertEqual(verdicts[1], [False] * 9 + [True])
 
     def test_window_of_owner_slice(self):
         block = Block(hdr_bytes=64)
