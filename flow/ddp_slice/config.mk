@@ -1,0 +1,95 @@
+# ============================================================================
+# config.mk  Flow settings of the ddp_slice partition
+# ============================================================================
+
+DDP_ROOT  := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+DDP_BUILD := $(DDP_ROOT)/build/ddp_slice
+SLICE_DIR := $(DDP_ROOT)/flow/ddp_slice
+COMMON    := $(DDP_ROOT)/flow/common
+
+# ----------------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------------
+export DESIGN_NAME     = ddp_slice
+export DESIGN_NICKNAME = ddp_slice
+export PLATFORM        = asap7
+export PLATFORM_DIR    = $(DDP_BUILD)/platform/asap7
+export WORK_HOME       = $(DDP_BUILD)
+export NUM_CORES       = 8
+
+SLICE_MODULES = ddp_pkg ddp_slice ddp_rx_if ddp_hdr_mask ddp_hash ddp_fcs_check \
+                ddp_frame_buf ddp_lookup_queue ddp_shard ddp_scoreboard ddp_sweep \
+                ddp_verdict_table ddp_egress ddp_fcs_gen ddp_slice_regs \
+                ddp_sram_sp256x64 ddp_sram_tp64x64 ddp_clock_gate ddp_sync
+
+export VERILOG_FILES   = $(foreach module,$(SLICE_MODULES),$(DDP_ROOT)/rtl/$(module).sv)
+export SDC_FILE        = $(DDP_ROOT)/constraints/ddp_slice_flow.sdc
+export DESIGN_SDC_FILE = $(SDC_FILE)
+
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+export ADDITIONAL_LEFS = $(MACRO_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+# Synthesis maps at the slow corner to RVT and LVT only. SLVT is left to
+# timing repair, which sees both corners: mapped freely, a third of the
+# cells came out SLVT, above the 25% cap.
+export CORNER         = WC
+export ASAP7_USE_VT   = RVT LVT
+export CORNERS        = slow fast
+SLVT_SLOW_LIBS        = $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T))
+SLVT_FAST_LIBS        = $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLVT_SLOW_LIBS) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLVT_FAST_LIBS) $(MACRO_LIBS)
+
+# The platform assigns DONT_USE_CELLS after this file, so the list is
+# forced here. DFFHQx4 has no scan twin, and the RTL instantiates the ICG.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE         :=
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core sized for 52% utilization at placement, inside a 1.08 um margin
+export DIE_AREA            = 0 0 186.57 154.44
+export CORE_AREA           = 1.08 1.08 185.49 153.36
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 1.08 0.54
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export IO_CONSTRAINTS      = $(SLICE_DIR)/io_constraints.tcl
+export PDN_TCL             = $(SLICE_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON)/scan_swap.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(COMMON)/supply_connect.tcl
+export SCAN_CHAINS                   = 16
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The hold margin covers the 4 to 6 ps by which hold inside a block reads
+# worse in flat timing at the top.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
