@@ -46,11 +46,14 @@ module ddp_egress
   // Frame profiles
   // ==========================================================================
 
-  logic [FRAMES*3-1:0] profiles;
+  logic [FRAMES-1:0][2:0] profiles;
 
+  // Write enable decoded per frame
   always_ff @(posedge clk) begin
-    if (start_valid) begin
-      profiles[3*start_frame +: 3] <= start_profile;
+    for (int f = 0; f < FRAMES; f++) begin
+      if (start_valid && start_frame == FRAME_BITS'(f)) begin
+        profiles[f] <= start_profile;
+      end
     end
   end
 
@@ -77,7 +80,7 @@ module ddp_egress
   assign reported       = reported_seq != head_seq;
   assign checked        = checked_seq != head_seq;
   assign take           = advance && available && reported && (head_eop ? checked : next_available);
-  assign head_profile   = profiles[3*head_frame +: 3];
+  assign head_profile   = profiles[head_frame];
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -43,8 +43,8 @@ module ddp_frame_buf
   // Sideband
   // ==========================================================================
 
-  logic [BUF_BEATS-1:0]      eop_flags;
-  logic [BUF_BEATS*6-1:0]    byte_counts;
+  logic [BUF_BEATS-1:0]       eop_flags;
+  logic [BUF_BEATS-1:0][5:0]  byte_counts;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -54,15 +54,19 @@ module ddp_frame_buf
     end
   end
 
+  // Decode the write enable per entry. Yosys writes a part-select at a
+  // variable offset back out with a negative base, which Verilator reads wrongly.
   always_ff @(posedge clk) begin
-    if (write) begin
-      byte_counts[6*write_address +: 6] <= write_bytes;
+    for (int b = 0; b < BUF_BEATS; b++) begin
+      if (write && write_address == 6'(b)) begin
+        byte_counts[b] <= write_bytes;
+      end
     end
   end
 
   assign head_eop   = eop_flags[head_address];
-  assign head_bytes = byte_counts[6*head_address +: 6];
+  assign head_bytes = byte_counts[head_address];
   assign next_eop   = eop_flags[next_address];
-  assign next_bytes = byte_counts[6*next_address +: 6];
+  assign next_bytes = byte_counts[next_address];
 
 endmodule

@@ -82,6 +82,7 @@ export MAX_ROUTING_LAYER   = M6
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY                 = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(COMMON)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL         = $(COMMON)/supply_connect.tcl
 export SCAN_CHAINS                   = 16
 
