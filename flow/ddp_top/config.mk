@@ -1,0 +1,114 @@
+# ============================================================================
+# config.mk  ORFS settings of the ddp_top level
+# ============================================================================
+
+export DDP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export DDP_FLOW  = $(DDP_ROOT)/flow/ddp_top
+COMMON           = $(DDP_ROOT)/flow/common
+
+# ----------------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------------
+export DESIGN_NAME     = ddp_top
+export DESIGN_NICKNAME = ddp_top
+export PLATFORM        = asap7
+export PLATFORM_DIR    = $(DDP_ROOT)/build/ddp_top/platform/asap7
+export WORK_HOME       = $(DDP_ROOT)/build/ddp_top
+export NUM_CORES       = 4
+
+# ----------------------------------------------------------------------------
+# Slice abstract
+# ----------------------------------------------------------------------------
+# The slice's flow writes these views. DDP_SLICE_VIEWS may name another
+# folder that holds ddp_slice.lef, ddp_slice_slow.lib and ddp_slice_fast.lib.
+export DDP_SLICE_VIEWS ?= $(DDP_ROOT)/build/ddp_slice/results/asap7/ddp_slice/base
+export SLICE_LEF        = $(DDP_SLICE_VIEWS)/ddp_slice.lef
+export SLICE_SLOW_LIB   = $(DDP_SLICE_VIEWS)/ddp_slice_slow.lib
+export SLICE_FAST_LIB   = $(DDP_SLICE_VIEWS)/ddp_slice_fast.lib
+export ADDITIONAL_LEFS  = $(SLICE_LEF)
+export ADDITIONAL_LIBS  = $(SLICE_SLOW_LIB)
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+# The slice comes in as its Liberty cell, so only the spine's own modules
+# are read.
+TOP_MODULES = ddp_pkg ddp_top ddp_xbar ddp_verdict_return ddp_timebase ddp_spine_regs \
+              ddp_ring_node ddp_ring_agent ddp_reset_sync ddp_replication_pipe \
+              ddp_sync ddp_clock_gate
+export VERILOG_FILES ?= $(foreach module,$(TOP_MODULES),$(DDP_ROOT)/rtl/$(module).sv)
+
+export DDP_CONSTRAINTS        = $(DDP_ROOT)/constraints
+export SDC_FILE               = $(DDP_CONSTRAINTS)/ddp_top_func.sdc
+export DESIGN_SDC_FILE        = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+export CORNER         = WC
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
+
+# The platform assigns DONT_USE_CELLS after this file, so the list is forced.
+# DFFHQx4 has no scan twin, and the RTL instantiates the ICG.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Two rows of four slices around the spine band. The outline follows the
+# slice's LEF size, so a new slice outline moves the whole floorplan.
+export DDP_EDGE_X    = 12
+export DDP_EDGE_Y    = 10
+export DDP_SLICE_GAP = 10
+export DDP_BAND      = 80
+export DDP_CORE_GAP  = 1.08
+
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_LEF) 2>/dev/null)
+DIE_WIDTH  := $(shell awk 'BEGIN {printf "%.3f", 2 * $(DDP_EDGE_X) + 4 * $(word 1,$(SLICE_SIZE)) + 3 * $(DDP_SLICE_GAP)}')
+DIE_HEIGHT := $(shell awk 'BEGIN {printf "%.3f", 2 * $(DDP_EDGE_Y) + 2 * $(word 2,$(SLICE_SIZE)) + $(DDP_BAND)}')
+CORE_TOP   := $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - $(DDP_CORE_GAP), $(DIE_HEIGHT) - $(DDP_CORE_GAP)}')
+
+export DIE_AREA             = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA            = $(DDP_CORE_GAP) $(DDP_CORE_GAP) $(CORE_TOP)
+export FOOTPRINT_TCL        = $(DDP_FLOW)/place_pins.tcl
+export POST_FLOORPLAN_TCL   = $(COMMON)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(DDP_FLOW)/place_slices.tcl
+export POST_MACRO_PLACE_TCL = $(DDP_FLOW)/spine_regions.tcl
+export MACRO_ROWS_HALO_X    = 1
+export MACRO_ROWS_HALO_Y    = 1
+export PDN_TCL              = $(DDP_FLOW)/pdn.tcl
+
+# Spine regions: replication stages at the ends, the rest at the middle
+export DDP_PORT_STRIP   = 6
+export DDP_REP_WIDTH    = 30
+export DDP_MIDDLE_WIDTH = 200
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PLACE_DENSITY         = 0.35
+export POST_GLOBAL_PLACE_TCL = $(DDP_FLOW)/release_middle.tcl
+export PRE_RESIZE_TCL        = $(DDP_FLOW)/scan_chains.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Port budgets follow the built tree, so the SDC is read again after it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export TNS_END_PERCENT        = 100
