@@ -6,39 +6,52 @@ SHELL   := /bin/bash
 THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
-SLICE_RESULTS := build/ddp_slice/results/asap7/ddp_slice/base
-TOP_RESULTS   := build/ddp_top/results/asap7/ddp_top/base
+ROOT          := $(CURDIR)
+SLICE_CONFIG  := $(ROOT)/flow/ddp_slice/config.mk
+TOP_CONFIG    := $(ROOT)/flow/ddp_top/config.mk
+SLICE_RESULTS := $(ROOT)/build/ddp_slice/results/asap7/ddp_slice/base
+TOP_RESULTS   := $(ROOT)/build/ddp_top/results/asap7/ddp_top/base
+SLICE_VIEWS   := $(ROOT)/build/ddp_top/slice_views
+SLICE_GP      := $(SLICE_RESULTS)/3_3_place_gp.odb
+SLICE_RUN     := make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) run
 
-.PHONY: all check check-function check-model check-slice-place check-early \
-        check-scripts model slice-place top-place slice top signoff clean
+.PHONY: all check check-model check-function check-slice-place check-top-floorplan \
+        check-early check-scripts model slice-place slice-views top-synth \
+        top-floorplan top-place clean
 
-all: slice top
+all: slice-place top-place
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-check: check-model check-function check-slice-place check-early check-scripts
+check: check-model check-function check-slice-place check-top-floorplan check-early check-scripts
 
 check-model:
 	python3 -m unittest model.test_ddp_ref
 
 check-function:
-	signoff run signoff/ddp_top.toml --only lock,design,bench,mutants
-	signoff run signoff/ddp_slice.toml --only lock,design,bench
+	signoff run signoff/ddp_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+	signoff run signoff/ddp_slice.toml --only lock,design,bench --out build/signoff/ci_slice_function
 	scripts/xcheck.sh
 
 check-slice-place:
-	flow/run.sh ddp_slice do-3_3_place_gp NUM_CORES=$(THREADS)
-	flow/check_place_log.sh build/ddp_slice/logs/asap7/ddp_slice/base
+	flow/run.sh ddp_slice $(SLICE_GP) NUM_CORES=$(THREADS)
+	$(SLICE_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_place_health.tcl \
+	  CHECK_DB=$(SLICE_GP) CHECK_SDC=constraints/ddp_slice_func.sdc
+
+check-top-floorplan: slice-views
+	flow/run.sh ddp_top floorplan NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(SLICE_VIEWS)
 
 check-early:
-	signoff run signoff/ddp_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
-	signoff run signoff/ddp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/ddp_slice.toml --early $(SLICE_GP) --out build/signoff/ci_slice_early
+	signoff run signoff/ddp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
 
 check-scripts:
-	scripts/check_slvt.tcl $(SLICE_RESULTS)/3_3_place_gp.odb
-	scripts/check_utilization.tcl $(SLICE_RESULTS)/3_3_place_gp.odb
-	scripts/check_floorplan_slice.tcl $(SLICE_RESULTS)/3_3_place_gp.odb
+	scripts/check_slvt.tcl $(SLICE_GP)
+	scripts/check_utilization.tcl $(SLICE_GP)
+	scripts/check_floorplan_slice.tcl $(SLICE_GP)
+	scripts/check_channels.sh $(TOP_RESULTS)/2_floorplan.odb
+	scripts/check_floorplan_top.sh $(TOP_RESULTS)/2_floorplan.odb
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -57,8 +70,18 @@ model:
 slice-place:
 	flow/run.sh ddp_slice place NUM_CORES=$(THREADS)
 
-top-place:
-	flow/run.sh ddp_top place NUM_CORES=$(THREADS)
+# Budget views of the slice for the top, from the slice's placed abstract
+slice-views: $(SLICE_GP)
+	mkdir -p $(SLICE_VIEWS)
+	$(SLICE_RUN) RUN_SCRIPT=$(ROOT)/flow/ddp_top/slice_abstract.tcl \
+	  SLICE_DB=$(SLICE_GP) SLICE_LEF_OUT=$(SLICE_VIEWS)/ddp_slice.lef
+	python3 flow/ddp_top/slice_budget_lib.py $(SLICE_VIEWS)/ddp_slice.lef $(SLICE_VIEWS)
+
+$(SLICE_GP):
+	flow/run.sh ddp_slice $(SLICE_GP) NUM_CORES=$(THREADS)
+
+top-place: slice-views
+	flow/run.sh ddp_top place NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(SLICE_VIEWS)
 
 clean:
 	rm -rf build/*

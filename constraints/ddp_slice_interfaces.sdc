@@ -51,9 +51,9 @@ set_output_delay {*}$outside -max 650 $spine_outputs
 set_output_delay {*}$outside -min   0 $spine_outputs
 
 # Port side (rx, tx, st)
-set_input_delay  {*}$outside -max 450 $stream_inputs
+set_input_delay  {*}$outside -max 480 $stream_inputs
 set_input_delay  {*}$outside -min   0 $stream_inputs
-set_output_delay {*}$outside -max 450 $stream_outputs
+set_output_delay {*}$outside -max 480 $stream_outputs
 set_output_delay {*}$outside -min   0 $stream_outputs
 
 # Scan chains

@@ -26,53 +26,61 @@ sdc  = ["constraints/ddp_slice_shift.sdc"]
 # Port budgets of the partition
 # ----------------------------------------------------------------------------
 # Spine-side ports keep 35% of the cycle inside the slice and leave 65% to
-# the top. Port-side streams carry the top's 400 ps and its wire to the pin.
+# the top. Port-side streams carry the top's 400 ps and 80 ps for its port buffer and wire.
 [[timing.port]]
 name      = "lq_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name      = "lk_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name      = "vd_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name      = "vr_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name      = "cfg_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name      = "rx_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_ns  = [0.0, 0.48]
+output_ns = [0.0, 0.48]
 
 [[timing.port]]
 name      = "tx_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_ns  = [0.0, 0.48]
+output_ns = [0.0, 0.48]
 
 [[timing.port]]
 name      = "st_*"
-modes     = ["func"]
+input_ns  = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name      = "srst_n"
+input_ns  = [0.0, 0.65]
+
+[[timing.port]]
+name      = "ts_tick"
+input_ns  = [0.0, 0.65]
+
+[[timing.port]]
+name      = "scan_in*"
 input_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name      = "scan_out*"
 output_ns = [0.0, 0.45]
 
 # ----------------------------------------------------------------------------

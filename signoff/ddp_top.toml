@@ -6,6 +6,10 @@ include = "signoff/ddp_top.limits.toml"
 design  = "designs/ddp_top.json"
 patience = 8
 
+# Budget views of the slice until its own timing views are written
+[vars]
+slice_views = "build/ddp_top/slice_views"
+
 [files]
 synth = "build/ddp_top/results/asap7/ddp_top/base/1_2_yosys.v"
 odb   = "build/ddp_top/results/asap7/ddp_top/base/6_final.odb"
@@ -35,9 +39,9 @@ model = ["macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "ddp_slice"
-lef  = "build/ddp_slice/views/ddp_slice.lef"
+lef  = "$slice_views/ddp_slice.lef"
 gds  = "build/ddp_slice/results/asap7/ddp_slice/base/6_final.gds"
-lib  = { slow = "build/ddp_slice/views/ddp_slice_slow.lib", fast = "build/ddp_slice/views/ddp_slice_fast.lib", typical = "build/ddp_slice/views/ddp_slice_typical.lib" }
+lib  = { slow = "$slice_views/ddp_slice_slow.lib", typical = "$slice_views/ddp_slice_typical.lib", fast = "$slice_views/ddp_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -1,0 +1,47 @@
+==================
+Laitila-DDP Runs
+==================
+
+Every run below was made from this repository with ``flow/run.sh`` or ``make``
+on the ASAP7 platform copy, eight threads for the slice and four for the top.
+Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
+10% on the typical-only SRAM views. Placement figures use ideal clocks and
+parasitics estimated from placement.
+
+1 Run table
+===========
+
+The runs that decided something are listed in the following table. Area is
+the standard-cell and macro area over the core as the flow reports it.
+
+===  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
+Run  Level      Stage         WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area                  Record
+===  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
+S1   ddp_slice  place         not read  not read  not run    not run   n/a  13,305 um2 (61%)      `slice_outline.rst`_
+S2   ddp_slice  place         not read  not read  not run    not run   n/a  14,537 um2 (53%)      `slice_outline.rst`_
+S3   ddp_slice  global route  not read  not read  not read   983       n/a  14,526 um2 (52%)      `slice_congestion.rst`_
+S4   ddp_slice  place         -130.7    -4.67     not run    not run   n/a  14,008 um2 (49.8%)    `slice_sweep_path.rst`_
+S4c  ddp_slice  global route  -4.8      not read  +12.9      0         n/a  53.6% util.           `slice_congestion.rst`_
+T1   ddp_top    place         -1,396    not read  +3         not run   n/a  die 790.6 x 404.6 um  `top_crossbar.rst`_
+===  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
+
+"not read" marks a figure that the run produced but that was not copied out
+before the next run replaced it. No run has reached detailed routing, so no
+DRC count exists yet.
+
+2 Other runs
+============
+
+Two runs outside the layout flow decided the RTL:
+
+* `hdr_bytes.rst`_ records the synthesis of the slice at three window sizes,
+  which set ``HDR_BYTES`` to 48.
+* `mutants_first.rst`_ records the first mutant run, which found a construct
+  that Verilator evaluates wrongly once Yosys has read it.
+
+.. _slice_outline.rst: slice_outline.rst
+.. _slice_congestion.rst: slice_congestion.rst
+.. _slice_sweep_path.rst: slice_sweep_path.rst
+.. _top_crossbar.rst: top_crossbar.rst
+.. _hdr_bytes.rst: hdr_bytes.rst
+.. _mutants_first.rst: mutants_first.rst
