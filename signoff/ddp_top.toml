@@ -27,6 +27,72 @@ name = "shift"
 sdc  = ["constraints/ddp_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+# The strap is read on the ring side only, so it carries the ring budget.
+[[timing.port]]
+name     = "ring_id*"
+input_ns = [0.0, 4.5]
+
+# Scan ports idle in functional mode and shift at 100 MHz.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Functional ports keep their budgets while the chains shift.
+[[timing.port]]
+name      = "rep_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name      = "rx*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "tx*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "st*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
