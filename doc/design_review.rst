@@ -88,10 +88,10 @@ No.  Failing case                              Severity  Fix                    
      write way 0 in every write slot, so the             for each way. A miss avoids the     (``model/shard_pipeline.m``),
      sweep can be held off way 0 until an                skip way, the lowest way with       shard unit bench
      expired entry there wraps and becomes               sweep work left, whenever another   (``tb/unit/shard_tb.sv``,
-     live again.                                         candidate exists, which is another  pass limit 8,868 cycles),
+     live again.                                         candidate exists, which is another  pass limit 8,866 cycles),
                                                          way that is not live, or another    ``test=ageing``
                                                          equally old way when every way is
-                                                         live. A pass takes at most 8,868
+                                                         live. A pass takes at most 8,866
                                                          cycles.
 13   The rest of a frame cut by a core reset   Medium    After a core reset the slice        ``test=core_reset``,
      has no defined treatment. Its rx beats              discards rx beats until a ``sop``.  ``test=resets``

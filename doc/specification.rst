@@ -384,7 +384,13 @@ its age reaches 65,536, which leaves 32,769 ticks. An entry that expires just af
 read it is cleared in the following pass, so two passes must fit into 32,769 ticks. A tick lasts at
 least one cycle, so two passes within 32,769 cycles meet this at any tick period.
 
-A pass needs at most 2,048 reads and 2,048 clears or cancels. A write slot makes at least one of
+The sweep registers one "valid and not live" flag for each way at the end of its read and judges
+the entry in the next write slot. A live or invalid entry advances the pointer, an expired entry is
+cleared in that slot unless a lookup inserts into it there, and a clear left pending by a lookup
+write to another set of the way is cancelled by a later insert into the entry. The next pass starts
+in the write slot after the last judgment.
+
+A pass needs at most 2,048 reads and 2,048 judgments. A write slot makes at least one of
 them, except when a single way x has work left and a miss is forced to write x. A forced write to a
 set of way x requires x to be the only way of the set that is not live, or the only oldest way, so
 two forced writes to the same set of x need writes to all seven other ways of that set between
@@ -395,18 +401,17 @@ The bound is summed in the following table.
 Write slots in one pass                                    Count
 =========================================================  ===========
 Reads                                                      2,048
-Clears or cancels                                          2,048
+Clears, cancels or live results                            2,048
 First forced write to each set of way x                    256
 Repeated forced writes, at most 512 / 7                    73
 Margin                                                     8
-Pass restart                                               1
-Total                                                      4,434
+Total                                                      4,433
 =========================================================  ===========
 
-A pass thus takes at most 4,434 write slots, or 8,868 cycles, at any lookup load. An entry is
-cleared within two passes of expiring, which is at most 17,736 cycles and below 32,769 ticks. A pass
-took 4,106 to 4,110 cycles at the full lookup rate, as measured in the shard unit bench, which fails
-a pass longer than 8,868 cycles.
+A pass thus takes at most 4,433 write slots, or 8,866 cycles, at any lookup load. An entry is
+cleared within two passes of expiring, which is at most 17,732 cycles and below 32,769 ticks. A pass
+took 4,287 to 4,321 cycles at the full lookup rate, as measured in the shard unit bench, which fails
+a pass longer than 8,866 cycles.
 
 The bound assumes that ``WINDOW`` is constant. Lowering ``WINDOW`` while traffic runs is safe.
 Raising it is not specified, because an entry that expired under the old value becomes live again
@@ -863,7 +868,7 @@ Testbench                         Scope
 ``tb/unit/crc_tb.sv``             residue check and FCS generator against a bytewise CRC-32
 ``tb/unit/shard_tb.sv``           shard pipeline, scoreboard and sweep against an atomic table,
                                   which takes the shard's way after checking that it is a free way
-                                  or one of the oldest. It fails a sweep pass longer than 8,868
+                                  or one of the oldest. It fails a sweep pass longer than 8,866
                                   cycles.
 ``tb/unit/verdict_tb.sv``         verdict table with lanes out of order, reports in frame order
 ``tb/unit/slice_tb.sv``           whole slice with a looped-back spine
@@ -970,7 +975,7 @@ IR drop at both levels                      planning estimate                   
 Block power                                 planning estimate                             sign-off power figure
 Verdict latency (13 cycles)                 in the bench run ``test=latency``             ``test=latency``
 Port rate (992.7 Mbeat/s)                   in the bench run ``test=workload``            ``test=workload``
-Worst-case sweep pass (8,868 cycles)        derived, 4,106 to 4,110 cycles measured in    shard unit bench
+Worst-case sweep pass (8,866 cycles)        derived, 4,287 to 4,321 cycles measured in    shard unit bench
                                             the shard unit bench
 Cycles from ``rst_n`` to the first rx beat  derived, at least 262                         ``test=core_reset``
 Buffer and pool occupancy                   planning estimate                             ``test=workload`` and

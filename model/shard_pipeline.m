@@ -12,7 +12,8 @@
 -- The shard's way is copied into it once it has been checked to be legal,
 -- so the order among equally old entries is left free.
 
--- Left out: the set and stamp compares of a full-size table (one set only),
+-- Left out: the set and stamp compares of a full-size table (one set only,
+-- other sets appear only as writes that take a macro in a write slot),
 -- WINDOW writes while lookups are in flight, and the delay of the credit
 -- return, which the message model covers.
 
@@ -57,19 +58,12 @@ type
     age   : time_t;
   end;
 
-  forward_t : record
-    match  : boolean;
-    way    : way_t;
-    result : result_t;
-  end;
-
   stage2_t : record
     valid   : boolean;
     tag     : tag_t;
     age     : time_t;    -- age of the stamp that a miss writes
     ticked  : boolean;
-    result  : array [way_t] of result_t;
-    forward : array [0 .. 1] of forward_t;
+    result  : array [way_t] of result_t;   -- scoreboard already substituted
   end;
 
   entry_t : record
@@ -107,7 +101,8 @@ var
   -- Sweep
   done      : array [way_t] of boolean;
   pending   : array [way_t] of boolean;
-  inflight  : way_or_t;
+  inflight  : way_or_t;          -- read until the next write slot judges it
+  expired   : boolean;           -- registered result of that read
 
   -- Reference tables: placed as the shard placed them, and placed by the
   -- eviction rule alone
@@ -238,10 +233,11 @@ begin
   ClearUpdate(board[0]);
   ClearUpdate(board[1]);
   inflight := WAYS;
+  undefine expired;
 end;
 
 -- ============================================================================
--- Stage 2: forwarding, verdict, way choice, reference check
+-- Stage 2: verdict, way choice, reference check
 -- ============================================================================
 
 procedure Stage2(var verdict_dup : boolean; var chosen : way_t);
@@ -255,19 +251,11 @@ var
   max_age  : elapsed_t;
   victim   : way_t;
 begin
-  -- Substitute updates, newest last
   for w : way_t do
     view[w] := s2.result[w];
-    for i := 1 to 0 by -1 do
-      if s2.forward[i].match & s2.forward[i].way = w then
-        view[w] := s2.forward[i].result;
-      endif;
-    endfor;
   endfor;
 
   verdict_dup := exists w : way_t do view[w].hit endexists;
-  cover s2.forward[0].match & s2.forward[0].result.hit "hit on the write not yet in the macro";
-  cover s2.forward[0].match & s2.forward[1].match & s2.forward[0].way = s2.forward[1].way "two updates of one way forwarded";
 
   -- Way choice
   skip := SweepWay();
@@ -369,10 +357,11 @@ end;
 -- One clock edge
 -- ============================================================================
 
-procedure Edge(incoming : lookup_t; tick : boolean);
+procedure Edge(incoming : lookup_t; tick : boolean; other : way_or_t);
 var
   uses       : array [way_t] of 0 .. 4;
   written    : way_or_t;
+  busy       : way_or_t;
   clear_way  : way_or_t;
   read_way   : way_or_t;
   pop        : boolean;
@@ -383,7 +372,8 @@ var
   next_rd    : array [way_t] of word_t;
   next_s1    : lookup_t;
   next_s2    : stage2_t;
-  dead       : boolean;
+  forwarded  : result_t;
+  found      : way_or_t;
   all_done   : boolean;
 begin
   for w : way_t do
@@ -425,7 +415,7 @@ begin
       ClearUpdate(board[0]);
     endif;
 
-    -- Sweep result of the last write slot, next pass
+    -- Sweep: register the read result, next pass
     all_done := inflight = WAYS & forall w : way_t do done[w] & !pending[w] endforall;
     if all_done then
       for w : way_t do
@@ -434,13 +424,7 @@ begin
     endif;
     if inflight != WAYS then
       assert Defined(rd[inflight]) "sweep uses data of an idle macro";
-      dead := rd[inflight].valid & !WordLive(rd[inflight]);
-      if dead then
-        pending[inflight] := true;
-      else
-        done[inflight] := true;
-      endif;
-      inflight := WAYS;
+      expired := rd[inflight].valid & !WordLive(rd[inflight]);
     endif;
 
     -- Lookup read
@@ -466,7 +450,8 @@ begin
 
   else
 
-    -- Stage 1: compare on the macro outputs and on the scoreboard
+    -- Stage 1: compare on the macro outputs, scoreboard substituted newest
+    -- last
     if s1.valid then
       next_s2.valid := true;
       next_s2.tag := s1.tag;
@@ -482,42 +467,61 @@ begin
           undefine next_s2.result[w].age;
         endif;
       endfor;
-      for i : 0 .. 1 do
-        next_s2.forward[i].match := board[i].valid;
+      for i := 1 to 0 by -1 do
         if board[i].valid then
-          next_s2.forward[i].way := board[i].way;
-          next_s2.forward[i].result.live := board[i].age < window;
-          next_s2.forward[i].result.hit := board[i].age < window & board[i].tag = s1.tag;
+          forwarded.live := board[i].age < window;
+          forwarded.hit := board[i].age < window & board[i].tag = s1.tag;
           if board[i].age < window then
-            next_s2.forward[i].result.age := board[i].age;
+            forwarded.age := board[i].age;
           else
-            undefine next_s2.forward[i].result.age;
+            undefine forwarded.age;
           endif;
+          next_s2.result[board[i].way] := forwarded;
         endif;
       endfor;
+      cover board[0].valid & board[0].tag = s1.tag & board[0].age < window "hit on the write not yet in the macro";
+      cover board[0].valid & board[1].valid & board[0].way = board[1].way "two updates of one way forwarded";
     endif;
 
     -- Lookup write
     written := WAYS;
+    busy := WAYS;
     if board[0].valid then
       written := board[0].way;
-      uses[written] := uses[written] + 1;
+      busy := written;
       sram[written].valid := true;
       sram[written].tag := board[0].tag;
       sram[written].age := board[0].age;
+    elsif other != WAYS then
+      busy := other;
+    endif;
+    if busy != WAYS then
+      uses[busy] := uses[busy] + 1;
     endif;
 
-    -- Sweep: cancel, clear, read
+    -- Sweep: judge the last read, cancel, clear, read
+    found := WAYS;
+    if inflight != WAYS then
+      if expired then
+        found := inflight;
+      else
+        done[inflight] := true;
+      endif;
+    endif;
     for w : way_t do
-      if pending[w] & written = w then
-        cover true "clear cancelled by an insert";
+      if (pending[w] | found = w) & written = w then
+        cover found = w "clear cancelled in the judging slot";
+        cover pending[w] "clear cancelled while pending";
         pending[w] := false;
         done[w] := true;
+        if found = w then
+          found := WAYS;
+        endif;
       endif;
     endfor;
     clear_way := WAYS;
     for w : way_t do
-      if clear_way = WAYS & pending[w] then
+      if clear_way = WAYS & (pending[w] | found = w) & w != busy then
         clear_way := w;
       endif;
     endfor;
@@ -528,17 +532,25 @@ begin
       Zero(sram[clear_way]);
       pending[clear_way] := false;
       done[clear_way] := true;
+      if found = clear_way then
+        found := WAYS;
+      endif;
+    endif;
+    if found != WAYS then
+      cover found = busy "clear deferred by a write to another set";
+      pending[found] := true;
     endif;
     read_way := WAYS;
     for w : way_t do
-      if read_way = WAYS & !done[w] & !pending[w] & w != written & w != clear_way then
+      if read_way = WAYS & !done[w] & !pending[w] & w != inflight & w != busy & w != clear_way then
         read_way := w;
       endif;
     endfor;
+    inflight := read_way;
+    undefine expired;
     if read_way != WAYS then
       uses[read_way] := uses[read_way] + 1;
       Copy(next_rd[read_way], sram[read_way]);
-      inflight := read_way;
     endif;
 
   endif;
@@ -618,28 +630,40 @@ end;
 -- Rules
 -- ============================================================================
 
-ruleset tick : boolean do
+-- A write slot that holds no write of the modelled set may hold a lookup
+-- write to another set. It avoids the skip way, as if that set always had
+-- another candidate, because forced writes to it could hold the clear off
+-- for ever here. The bound on forced writes is derived in the specification.
+function OtherWrite(other : way_or_t) : boolean;
+begin
+  if other = WAYS then
+    return true;
+  endif;
+  return ready & !clearing & slot = 1 & !board[0].valid & other != SweepWay();
+end;
+
+ruleset tick : boolean; other : way_or_t do
   rule "edge, no lookup"
-    !tick | tick_wait = 0
+    (!tick | tick_wait = 0) & OtherWrite(other)
   ==>
   var
     none : lookup_t;
   begin
     ClearLookup(none);
-    Edge(none, tick);
+    Edge(none, tick, other);
   end;
 endruleset;
 
-ruleset tag : tag_t; tick : boolean do
+ruleset tag : tag_t; tick : boolean; other : way_or_t do
   rule "edge with lookup"
-    ready & credits > 0 & (!tick | tick_wait = 0)
+    ready & credits > 0 & (!tick | tick_wait = 0) & OtherWrite(other)
   ==>
   var
     incoming : lookup_t;
   begin
     incoming.valid := true;
     incoming.tag := tag;
-    Edge(incoming, tick);
+    Edge(incoming, tick, other);
   end;
 endruleset;
 

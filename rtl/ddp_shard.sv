@@ -270,14 +270,27 @@ module ddp_shard (
                                               : (after_oldest[w] & not_after_now[w]));
   end
 
+  logic [WAYS-1:0]       forward_select;
+  logic [WAYS-1:0]       forward_way_hit;
+  logic [WAYS-1:0]       forward_way_live;
+  logic [WAYS-1:0][14:0] forward_way_age;
+
+  // Entry 0 is the newer update, so it wins
+  for (genvar w = 0; w < WAYS; w++) begin : g_forward
+    assign forward_select[w]   = forward_ways[0][w] | forward_ways[1][w];
+    assign forward_way_hit[w]  = forward_ways[0][w] ? forward_hit[0]  : forward_hit[1];
+    assign forward_way_live[w] = forward_ways[0][w] ? forward_live[0] : forward_live[1];
+    assign forward_way_age[w]  = forward_ways[0][w] ? forward_age[0]  : forward_age[1];
+  end
+
   logic                  s2_valid;
   logic [WAYS-1:0]       s2_hit;
   logic [WAYS-1:0]       s2_live;
   logic [WAYS-1:0][14:0] s2_age;
-  logic [1:0][7:0]       s2_forward_ways;
-  logic [1:0]            s2_forward_hit;
-  logic [1:0]            s2_forward_live;
-  logic [1:0][14:0]      s2_forward_age;
+  logic [WAYS-1:0]       s2_forward;
+  logic [WAYS-1:0]       s2_forward_hit;
+  logic [WAYS-1:0]       s2_forward_live;
+  logic [WAYS-1:0][14:0] s2_forward_age;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -289,19 +302,24 @@ module ddp_shard (
 
   always_ff @(posedge clk) begin
     if (s1_valid) begin
-      s2_source        <= s1_source;
-      s2_set           <= s1_set;
-      s2_tag           <= s1_tag;
-      s2_frame         <= s1_frame;
-      s2_stamp         <= now_q;
-      s2_hit           <= entry_live & tag_equal;
-      s2_live          <= entry_live;
-      s2_forward_ways  <= forward_ways;
-      s2_forward_hit   <= forward_hit;
-      s2_forward_live  <= forward_live;
-      s2_forward_age   <= forward_age;
-      s2_age           <= entry_age;
+      s2_source <= s1_source;
+      s2_set    <= s1_set;
+      s2_tag    <= s1_tag;
+      s2_frame  <= s1_frame;
+      s2_stamp  <= now_q;
     end
+  end
+
+  // Loaded in every cycle to keep an enable mux off the macro outputs. Only
+  // the read slot after a compare uses them, and s2_valid gates every use.
+  always_ff @(posedge clk) begin
+    s2_hit          <= entry_live & tag_equal;
+    s2_live         <= entry_live;
+    s2_age          <= entry_age;
+    s2_forward      <= forward_select;
+    s2_forward_hit  <= forward_way_hit;
+    s2_forward_live <= forward_way_live;
+    s2_forward_age  <= forward_way_age;
   end
 
   // ==========================================================================
@@ -312,17 +330,12 @@ module ddp_shard (
   logic [WAYS-1:0]       view_live;
   logic [WAYS-1:0][14:0] view_age;
 
-  // Entry 0 is the newer update, so it wins
+  // The scoreboard result was chosen per way in the compare stage, which
+  // leaves a single mux here ahead of the age compares.
   for (genvar w = 0; w < WAYS; w++) begin : g_view
-    assign view_hit[w]  = s2_forward_ways[0][w] ? s2_forward_hit[0]
-                        : s2_forward_ways[1][w] ? s2_forward_hit[1]
-                        :                         s2_hit[w];
-    assign view_live[w] = s2_forward_ways[0][w] ? s2_forward_live[0]
-                        : s2_forward_ways[1][w] ? s2_forward_live[1]
-                        :                         s2_live[w];
-    assign view_age[w]  = s2_forward_ways[0][w] ? s2_forward_age[0]
-                        : s2_forward_ways[1][w] ? s2_forward_age[1]
-                        :                         s2_age[w];
+    assign view_hit[w]  = s2_forward[w] ? s2_forward_hit[w]  : s2_hit[w];
+    assign view_live[w] = s2_forward[w] ? s2_forward_live[w] : s2_live[w];
+    assign view_age[w]  = s2_forward[w] ? s2_forward_age[w]  : s2_age[w];
   end
 
   logic            dup;

@@ -11,7 +11,7 @@ module ddp_sweep (
   input  logic [7:0]      write_ways,
   input  logic [7:0]      write_set,
 
-  // Macro outputs, judged in the read slot after a sweep read
+  // Macro outputs in the read slot after a sweep read
   input  logic [7:0]      entry_valid,
   input  logic [7:0]      entry_live,
 
@@ -31,8 +31,12 @@ module ddp_sweep (
   logic [7:0]      done;
   logic [7:0]      pending;
   logic [7:0]      inflight;
+  logic [7:0]      expired;
 
+  logic [7:0]      found;
+  logic [7:0]      owed;
   logic [7:0]      cancel;
+  logic [7:0]      advance;
   logic [7:0]      clear_pick;
   logic [7:0]      read_pick;
   logic [7:0]      clear_candidates;
@@ -40,19 +44,36 @@ module ddp_sweep (
   logic            pass_end;
 
   // ==========================================================================
+  // Read result
+  // ==========================================================================
+
+  // The live compare on the macro outputs takes most of the read slot, so
+  // its result is registered and judged in the next write slot. A way stays
+  // in flight from its read until that judgement.
+  always_ff @(posedge clk) begin
+    expired <= entry_valid & ~entry_live;
+  end
+
+  // ==========================================================================
   // Choices in a write slot
   // ==========================================================================
 
+  // An insert into the entry in the judging slot cancels the clear just as
+  // it does while the clear is pending.
+  assign found = inflight & expired;
+  assign owed  = pending | found;
+
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      cancel[w] = pending[w] & write_ways[w] & (write_set == pointer[w]);
+      cancel[w] = owed[w] & write_ways[w] & (write_set == pointer[w]);
     end
   end
 
-  assign clear_candidates = pending & ~write_ways;
+  assign clear_candidates = owed & ~write_ways;
   assign clear_pick       = clear_candidates & (~clear_candidates + 8'd1);
-  assign read_candidates  = ~done & ~pending & ~write_ways & ~clear_pick;
+  assign read_candidates  = ~done & ~pending & ~inflight & ~write_ways;
   assign read_pick        = read_candidates & (~read_candidates + 8'd1);
+  assign advance          = cancel | clear_pick | (inflight & ~expired);
 
   assign clear_enable = write_slot ? clear_pick : 8'd0;
   assign read_enable  = write_slot ? read_pick : 8'd0;
@@ -81,38 +102,25 @@ module ddp_sweep (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pointer      <= '0;
-      done         <= '0;
-      pending      <= '0;
-      inflight     <= '0;
+      pointer  <= '0;
+      done     <= '0;
+      pending  <= '0;
+      inflight <= '0;
     end else if (write_slot) begin
       for (int w = 0; w < 8; w++) begin
-        if (cancel[w] | clear_pick[w]) begin
+        if (advance[w]) begin
           pending[w] <= 1'b0;
           pointer[w] <= pointer[w] + 8'd1;
           if (pointer[w] == 8'hFF) begin
             done[w] <= 1'b1;
           end
+        end else if (found[w]) begin
+          pending[w] <= 1'b1;
         end
       end
       inflight <= read_pick;
-    end else begin
-      for (int w = 0; w < 8; w++) begin
-        if (inflight[w]) begin
-          if (entry_valid[w] & ~entry_live[w]) begin
-            pending[w] <= 1'b1;
-          end else begin
-            pointer[w] <= pointer[w] + 8'd1;
-            if (pointer[w] == 8'hFF) begin
-              done[w] <= 1'b1;
-            end
-          end
-        end
-      end
-      inflight <= '0;
-      if (pass_end) begin
-        done <= '0;
-      end
+    end else if (pass_end) begin
+      done <= '0;
     end
   end
 

@@ -3,9 +3,11 @@
 # ============================================================================
 
 # Until the slice's own timing views exist, the top is timed against this
-# budget model. Every registered port takes the slice's share of the cycle
-# from the partition budgets: 350 ps on the spine side, 520 ps on the
-# streams. Usage: slice_budget_lib.py ABSTRACT.lef OUTPUT_DIR
+# budget model. At the slow corner every registered port takes the slice's
+# share of the cycle from the partition budgets: 350 ps on the spine side,
+# 520 ps on the streams. The fast view gives the port flop's own
+# clock-to-output and hold instead, so that hold at the top is not hidden
+# behind a late budget. Usage: slice_budget_lib.py ABSTRACT.lef OUTPUT_DIR
 
 import collections
 import re
@@ -14,6 +16,13 @@ from pathlib import Path
 
 SPINE_PS  = 350
 STREAM_PS = 520
+
+# Corner          setup share   output delay share   hold (ps)
+CORNERS = {
+    "slow":    (1.00,         1.00,                0),
+    "typical": (0.75,         0.50,                5),
+    "fast":    (0.50,         0.12,                10),
+}
 STREAMS   = ("rx_", "tx_", "st_")
 UNTIMED   = ("clk", "scan_en")
 
@@ -34,21 +43,24 @@ def read_ports(lef_text):
     return ports
 
 
-def pin_body(base, direction):
+def pin_body(base, direction, corner):
     if base == "clk":
         return "direction : input ; clock : true ; capacitance : 2.0 ;"
     if base in UNTIMED:
         return "direction : input ; capacitance : 2.0 ;"
     budget = STREAM_PS if base.startswith(STREAMS) else SPINE_PS
+    setup_share, output_share, hold = CORNERS[corner]
     if direction == "input":
+        budget = round(budget * setup_share)
         return (
             "direction : input ; capacitance : 1.0 ;\n"
             f"      timing () {{ related_pin : \"clk\" ; timing_type : setup_rising ;"
             f" rise_constraint (scalar) {{ values (\"{budget}\") ; }}"
             f" fall_constraint (scalar) {{ values (\"{budget}\") ; }} }}\n"
-            "      timing () { related_pin : \"clk\" ; timing_type : hold_rising ;"
-            " rise_constraint (scalar) { values (\"0\") ; }"
-            " fall_constraint (scalar) { values (\"0\") ; } }")
+            f"      timing () {{ related_pin : \"clk\" ; timing_type : hold_rising ;"
+            f" rise_constraint (scalar) {{ values (\"{hold}\") ; }}"
+            f" fall_constraint (scalar) {{ values (\"{hold}\") ; }} }}")
+    budget = round(budget * output_share)
     return (
         "direction : output ; max_capacitance : 40 ;\n"
         f"      timing () {{ related_pin : \"clk\" ; timing_type : rising_edge ;"
@@ -80,7 +92,7 @@ def write_library(corner, ports, area, folder):
     lines.append(f"    area : {area:.3f} ;")
     lines.append("    interface_timing : true ;")
     for base, (direction, bits) in ports.items():
-        body = pin_body(base, direction)
+        body = pin_body(base, direction, corner)
         if bits:
             lines.append(f"    bus ({base}) {{\n      bus_type : {base} ;\n      {body}\n    }}")
         else:

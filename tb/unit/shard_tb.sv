@@ -292,11 +292,14 @@ module shard_tb;
   // ==========================================================================
 
   // Bound on one sweep pass at any lookup load, in cycles
-  localparam longint PASS_LIMIT = 8868;
+  localparam longint PASS_LIMIT = 8866;
 
   longint pass_start;
   longint longest_pass;
   int     passes;
+  int     found_cancels;
+  int     found_deferred;
+  int     pending_cancels;
 
   always @(negedge clk) begin
     if (!reset && table_ready) begin
@@ -311,6 +314,13 @@ module shard_tb;
         if (dut.write_slot == 1'b0 && dut.sram_write[w]) begin
           $display("shard_tb: write in a read slot, way %0d", w);
           errors++;
+        end
+      end
+      if (dut.write_slot) begin
+        for (int w = 0; w < WAYS; w++) begin
+          found_cancels   += dut.u_sweep.found[w] && dut.u_sweep.cancel[w];
+          found_deferred  += dut.u_sweep.found[w] && dut.write_ways[w] && !dut.u_sweep.cancel[w];
+          pending_cancels += dut.u_sweep.pending[w] && dut.u_sweep.cancel[w];
         end
       end
       if (dut.u_sweep.pass_end && !dut.write_slot) begin
@@ -533,6 +543,119 @@ module shard_tb;
     finish_test("sweep");
   endtask
 
+  // An expired entry in way 1 is read by the sweep while a lookup insert
+  // lands in the write slot that judges the read (same entry, or another set
+  // of way 1), or in the slot after it. The lookup is sent one cycle before
+  // the read. While the sweep alternates between ways 0 and 1, a read of way
+  // 0 is followed by the read of way 1 at its next set, which is the trigger.
+  localparam int HAZARD_SAME     = 0;
+  localparam int HAZARD_OTHER    = 1;
+  localparam int HAZARD_PENDING  = 2;
+
+  task automatic sweep_hazard(input int kind, input logic [7:0] set, input logic [46:0] old_tag);
+    logic [46:0] new_tag_value;
+    logic [7:0]  other_set;
+    logic        dup;
+    logic        judged;
+    logic        cancelled;
+    logic        deferred;
+    logic        cleared;
+    int          waited;
+
+    if (!(ref_valid[set][1] && ref_tag[set][1] == old_tag)) begin
+      $display("shard_tb: hazard %0d entry not in way 1 of set %0d", kind, set);
+      errors++;
+    end
+
+    waited = 0;
+    @(negedge clk);
+    while (!(dut.write_slot && dut.u_sweep.read_enable[0] && !dut.u_sweep.done[1] && !dut.u_sweep.pending[1]
+             && dut.u_sweep.pointer[1] + 8'(dut.u_sweep.inflight[1]) == set)
+           && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited == 4000) begin
+      $display("shard_tb: hazard %0d sweep never reached set %0d", kind, set);
+      errors++;
+    end
+
+    new_tag_value = new_tag();
+    other_set     = 8'd250 + 8'(kind);
+    step();
+    if (kind == HAZARD_SAME) begin
+      send(set, new_tag_value);
+    end else begin
+      send(other_set, new_tag());
+      if (kind == HAZARD_PENDING) begin
+        send(set, new_tag_value);
+      end
+    end
+
+    judged    = 1'b0;
+    cancelled = 1'b0;
+    deferred  = 1'b0;
+    cleared   = 1'b0;
+    repeat (10) begin
+      @(negedge clk);
+      if (dut.write_slot && dut.u_sweep.address[1] == set) begin
+        if (dut.u_sweep.found[1]) begin
+          judged   = 1'b1;
+          deferred = dut.write_ways[1] && !dut.u_sweep.cancel[1];
+          cancelled |= dut.u_sweep.cancel[1];
+        end
+        if (dut.u_sweep.pending[1] && dut.u_sweep.cancel[1]) begin
+          cancelled = 1'b1;
+        end
+      end
+      if (dut.sram_enable[1] && dut.sram_write[1] && !dut.lookup_write[1] && dut.sram_address[1] == set) begin
+        cleared = 1'b1;
+      end
+    end
+    step();
+
+    if (!judged) begin
+      $display("shard_tb: hazard %0d no expired entry judged in set %0d", kind, set);
+      errors++;
+    end
+    if (kind == HAZARD_SAME && (!cancelled || deferred || cleared)) begin
+      $display("shard_tb: insert in the judging slot, cancel %b clear %b", cancelled, cleared);
+      errors++;
+    end
+    if (kind == HAZARD_OTHER && (!deferred || cancelled || !cleared)) begin
+      $display("shard_tb: other set written in the judging slot, deferred %b clear %b", deferred, cleared);
+      errors++;
+    end
+    if (kind == HAZARD_PENDING && (!deferred || !cancelled || cleared)) begin
+      $display("shard_tb: insert while the clear is pending, cancel %b clear %b", cancelled, cleared);
+      errors++;
+    end
+
+    lookup_and_wait(set, kind == HAZARD_OTHER ? old_tag : new_tag_value, dup);
+    if (dup !== (kind != HAZARD_OTHER)) begin
+      $display("shard_tb: hazard %0d copy dup %b", kind, dup);
+      errors++;
+    end
+  endtask
+
+  task automatic test_cancel();
+    logic [46:0] tags [3];
+    logic        dup;
+    set_window(15'd20);
+    tick_period = 1;
+    core_reset(2);
+    for (int kind = 0; kind < 3; kind++) begin
+      tags[kind] = new_tag();
+      send(8'd40 + 8'(20 * kind), tags[kind]);
+      idle(1);
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+      sweep_hazard(kind, 8'd40 + 8'(20 * kind), tags[kind]);
+    end
+    tick_period = 3;
+    finish_test("cancel");
+  endtask
+
   // Reset in mid-traffic, then copies of lookups seen before it. The time
   // base restarts below the old stamps, so without the table clear the old
   // entries would be live again.
@@ -571,6 +694,9 @@ module shard_tb;
     sweep_clears  = 0;
     longest_pass  = 0;
     passes        = 0;
+    found_cancels   = 0;
+    found_deferred  = 0;
+    pending_cancels = 0;
     tag_count     = 47'd0;
     next_frame    = 5'd0;
     check_latency = 1'b0;
@@ -597,10 +723,13 @@ module shard_tb;
     test_eviction();
     test_random(6000);
     test_reset();
+    test_cancel();
     test_sweep();
 
     $display("shard_tb: %0d lookups, %0d duplicates, %0d evictions, %0d sweep clears",
              lookups_checked, dups_seen, evictions, sweep_clears);
+    $display("shard_tb: sweep cancels %0d in the judging slot, %0d while pending, %0d clears deferred",
+             found_cancels, pending_cancels, found_deferred);
     $display("FIGURE sweep_pass_cycles %0d", longest_pass);
     if (errors == 0) begin
       $display("shard_tb: PASS");
