@@ -22,6 +22,7 @@ S2   ddp_slice  place         not read  not read  not run    not run   n/a  14,5
 S3   ddp_slice  global route  not read  not read  not read   983       n/a  14,526 um2 (52%)      `slice_congestion.rst`_
 S4   ddp_slice  place         -130.7    -4.67     not run    not run   n/a  14,008 um2 (49.8%)    `slice_sweep_path.rst`_
 S4c  ddp_slice  global route  -4.8      not read  +12.9      0         n/a  53.6% util.           `slice_congestion.rst`_
+S5   ddp_slice  place         +59.0     0         not run    not run   n/a  13,983 um2 (49.8%)    `slice_sweep_fixed.rst`_
 T1   ddp_top    place         -1,396    not read  +3         not run   n/a  die 790.6 x 404.6 um  `top_crossbar.rst`_
 ===  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
@@ -43,5 +44,6 @@ Two runs outside the layout flow decided the RTL:
 .. _slice_congestion.rst: slice_congestion.rst
 .. _slice_sweep_path.rst: slice_sweep_path.rst
 .. _top_crossbar.rst: top_crossbar.rst
+.. _slice_sweep_fixed.rst: slice_sweep_fixed.rst
 .. _hdr_bytes.rst: hdr_bytes.rst
 .. _mutants_first.rst: mutants_first.rst
