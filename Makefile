@@ -13,6 +13,7 @@ SLICE_RESULTS := $(ROOT)/build/ddp_slice/results/asap7/ddp_slice/base
 TOP_RESULTS   := $(ROOT)/build/ddp_top/results/asap7/ddp_top/base
 SLICE_VIEWS   := $(ROOT)/build/ddp_top/slice_views
 SLICE_GP      := $(SLICE_RESULTS)/3_3_place_gp.odb
+SLICE_PLACED  := $(SLICE_RESULTS)/3_place.odb
 SLICE_RUN     := make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) run
 
 .PHONY: all check check-model check-function check-slice-place check-top-floorplan \
@@ -34,22 +35,23 @@ check-function:
 	signoff run signoff/ddp_slice.toml --only lock,design,bench --out build/signoff/ci_slice_function
 	scripts/xcheck.sh
 
+# Global placement is checked after legalization, where halos and rows hold.
 check-slice-place:
-	flow/run.sh ddp_slice $(SLICE_GP) NUM_CORES=$(THREADS)
+	flow/run.sh ddp_slice place NUM_CORES=$(THREADS)
 	$(SLICE_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_place_health.tcl \
-	  CHECK_DB=$(SLICE_GP) CHECK_SDC=constraints/ddp_slice_func.sdc
+	  CHECK_DB=$(SLICE_PLACED) CHECK_SDC=constraints/ddp_slice_func.sdc
 
 check-top-floorplan: slice-views
 	flow/run.sh ddp_top floorplan NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(SLICE_VIEWS)
 
 check-early:
-	signoff run signoff/ddp_slice.toml --early $(SLICE_GP) --out build/signoff/ci_slice_early
+	signoff run signoff/ddp_slice.toml --early $(SLICE_PLACED) --out build/signoff/ci_slice_early
 	signoff run signoff/ddp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
 
 check-scripts:
-	scripts/check_slvt.tcl $(SLICE_GP)
-	scripts/check_utilization.tcl $(SLICE_GP)
-	scripts/check_floorplan_slice.tcl $(SLICE_GP)
+	scripts/check_slvt.tcl $(SLICE_PLACED)
+	scripts/check_utilization.tcl $(SLICE_PLACED)
+	scripts/check_floorplan_slice.tcl $(SLICE_PLACED)
 	scripts/check_channels.sh $(TOP_RESULTS)/2_floorplan.odb
 	scripts/check_floorplan_top.sh $(TOP_RESULTS)/2_floorplan.odb
 

@@ -10,7 +10,7 @@ holds the digest crossbar, the verdict return, the ring node with its clock
 crossing, the time base and the 552-bit replication pipe. The block is built
 in ASAP7 at 1.0 GHz on OpenROAD-flow-scripts.
 
-![Placed slice, run S4](runs/images/ddp_slice_small.png)
+![Placed slice, run S4 (same floorplan as S5)](runs/images/ddp_slice_small.png)
 
 The design is **not signed off**. The first milestone (specification, models,
 full RTL, testbench, constraints and flow through placement) is in; routing,
@@ -23,12 +23,12 @@ them (runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | slice -130.7 ps at placement; top -1,396 ps at placement | S4, T1 |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz, setup slack >= 0 | slice +59.0 ps at placement; top -1,396 ps at placement | S5, T1 |
 | Hold at FF | slack >= 0 | not signed off; +12.9 ps in the slice flow after the tree | S4c |
 | Port throughput, 65-byte frames | >= 882 Mbeat/s | 992.7 Mbeat/s | bench test=workload |
 | Verdict latency | <= 15 cycles | 13 cycles | bench test=latency |
-| SLVT share | <= 25% of cells | slice 0.95% after global routing; top not measured | S4c |
-| Slice utilization | 52% | 49.8% placed, 53.6% after the tree | S4, S4c |
+| SLVT share | <= 25% of cells | slice 0.00% placed, 0.95% after global routing; top not measured | S5, S4c |
+| Slice utilization | 52% | 49.8% placed | S5 |
 | Top channels | <= 12 um | 9.97 um between slices, 8.8 to 11.0 um at the edges | T1 |
 | Static IR drop | 3% per rail (0.75% slice, 2.25% top) | not run | |
 | Scan | 16 chains per slice, 8 at the top | stitched in the flow; shift simulation not written | S4, T1 |
@@ -46,7 +46,7 @@ Closed:
 - Constraints by mode for both levels; flows through placement for both levels.
 
 Open:
-- Timing at placement: the shard's sweep path (slice) and the crossbar grant path (top) need RTL changes (runs/slice_sweep_path.rst, runs/top_crossbar.rst).
+- Timing at placement of the top: the crossbar's grant path and the ring agent's crossing need RTL changes (runs/top_crossbar.rst). The slice meets at placement (runs/slice_sweep_fixed.rst).
 - The top is timed against budget views of the slice, not the slice's own timing views.
 - Mutant score of the top bench is one short of its bar; the survivors need better tests.
 - Clock trees, routing, GDS, the whole sign-off runs, IR drop, the scan shift simulation and flat timing across the hierarchy.
