@@ -18,8 +18,8 @@ the clock trees and the sign-off runs are open.
 
 ## Targets and results
 
-The figures below come from commit `FIGURES_COMMIT` and name the run that gave
-them (runs/index.rst).
+The figures below come from the runs named beside them (runs/index.rst), made on
+the commits up to `3bc3917`. The bench figures were rerun on `3bc3917`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
