@@ -30,3 +30,23 @@ Control logic      14 of 20  14
 
 Eleven survivors remain and get better tests. One mutant was proved
 equivalent and one was set aside as an SRAM enable while idle.
+
+The bench then gained directed stimulus from the specification: FCS spills and
+late eop beats under tx back-pressure on every port, a check that a tx eop beat
+never leaves before its rx eop beat, a kept frame held against a stopped
+tx_ready, a bound on how early a ring access may be answered with status 1
+after a core reset, full sets with expiring neighbours in every shard, and
+the timestamp wrap on every shard. A fresh run on the same RTL gave the
+following figures.
+
+=================  ========  =====
+Draw               Caught    Bar
+=================  ========  =====
+All modules        28 of 30  26
+Control logic      19 of 20  14
+=================  ========  =====
+
+The three survivors left are a table macro enable stuck on in slots whose data
+nothing samples, a scoreboard tag bit that is never used after the compare, and
+the sweep's deferred clear being retried with a fresh read, which only
+lengthens a pass. The bench's twelve runs take about 16 s together.

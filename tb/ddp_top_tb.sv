@@ -177,6 +177,10 @@ module ddp_top_tb;
   bit               tx_ready_random   = 1'b0;
   int               tx_ready_percent  = 60;
   bit               rx_gaps           = 1'b0;
+  int               tx_stall_chance   = 0;
+  int               tx_stall_min      = 1;
+  int               tx_stall_max      = 6;
+  bit               tx_drop_at_eop    = 1'b0;
   bit               ring_out_random   = 1'b0;
   int               ring_pass_percent = 0;
   int               skew_cycles       = 200;
@@ -186,18 +190,23 @@ module ddp_top_tb;
   logic [PORTS-1:0] ready_watch       = '0;
 
   // Stream state
-  Frame   send_q      [PORTS][$];
-  Frame   rx_frame    [PORTS];
-  int     rx_next     [PORTS];
-  int     rx_shown    [PORTS];
-  int     rx_wait     [PORTS];
-  longint rx_beats    [PORTS];
-  Frame   wait_report [PORTS][$];
-  Frame   wait_tx     [PORTS][$];
-  Frame   tx_done     [PORTS][$];
-  Frame   tx_partial  [PORTS];
-  int     frames_kept [PORTS];
-  int     frames_dup  [PORTS];
+  Frame   send_q        [PORTS][$];
+  Frame   rx_frame      [PORTS];
+  int     rx_next       [PORTS];
+  int     rx_shown      [PORTS];
+  int     rx_wait       [PORTS];
+  int     rx_pause      [PORTS];
+  int     rx_eop_wait   [PORTS];
+  longint rx_beats      [PORTS];
+  Frame   wait_report   [PORTS][$];
+  Frame   wait_tx       [PORTS][$];
+  Frame   tx_done       [PORTS][$];
+  Frame   tx_partial    [PORTS];
+  longint tx_stall_from [PORTS];
+  longint tx_stall_end  [PORTS];
+  longint tx_ready_seen [PORTS];
+  int     frames_kept   [PORTS];
+  int     frames_dup    [PORTS];
 
   // Reset state seen by the bench
   int     reset_epoch        = 0;
@@ -552,6 +561,9 @@ module ddp_top_tb;
       wait_report[k].push_back(frame);
       model_rx_frames[k]++;
     end
+    if (beat == frame.beats() - 1) begin
+      frame.eop_cycle = cycle;
+    end
     if (frame.epoch == reset_epoch && beat == hashed_beat(frame)) begin
       model_lookup(frame, k);
     end
@@ -571,7 +583,9 @@ module ddp_top_tb;
       if (send_q[k].size() > 0 && cycle >= send_q[k][0].send_at) begin
         rx_frame[k] = send_q[k].pop_front();
         rx_next[k]  = 0;
-        rx_wait[k]  = rx_frame[k].gap;
+        rx_wait[k]     = rx_frame[k].gap;
+        rx_pause[k]    = rx_frame[k].pause;
+        rx_eop_wait[k] = rx_frame[k].eop_gap;
       end
     end
     if (rx_frame[k] == null) begin
@@ -579,9 +593,19 @@ module ddp_top_tb;
     end else if (rx_wait[k] > 0) begin
       rx_wait[k]--;
       rx_idle(k);
+    end else if (rx_next[k] > 0 && rx_next[k] == rx_frame[k].pause_beat && rx_pause[k] > 0) begin
+      rx_pause[k]--;
+      rx_idle(k);
+    end else if (rx_next[k] > 0 && rx_next[k] == rx_frame[k].beats() - 1 && rx_eop_wait[k] > 0) begin
+      rx_eop_wait[k]--;
+      rx_idle(k);
     end else if (rx_next[k] > 0 && rx_gaps && $urandom_range(0, 9) == 0) begin
       rx_idle(k);
     end else begin
+      if (tx_drop_at_eop && rx_next[k] == rx_frame[k].beats() - 1) begin
+        tx_stall_from[k] = cycle + $urandom_range(0, 3);
+        tx_stall_end[k]  = tx_stall_from[k] + $urandom_range(2, 4);
+      end
       rx_present(k, rx_frame[k], rx_next[k]);
       rx_next[k]++;
     end
@@ -608,8 +632,9 @@ module ddp_top_tb;
                      k, frame.sop_cycle));
       return;
     end
-    frame.reported = 1'b1;
-    frame.dup      = st_dup[k];
+    frame.reported     = 1'b1;
+    frame.report_cycle = cycle;
+    frame.dup          = st_dup[k];
 
     // st_valid is loaded at the edge before the one at which the bench samples it
     latency = int'(cycle - 1 - frame.hashed_cycle);
@@ -706,6 +731,10 @@ module ddp_top_tb;
       end
     end
     if (tx_eop[k]) begin
+      if (wait_tx[k].size() > 0 && (wait_tx[k][0].eop_cycle < 0 || wait_tx[k][0].eop_cycle >= cycle)) begin
+        fail($sformatf("port %0d: tx eop beat of the frame accepted at cycle %0d left before its rx eop beat",
+                       k, wait_tx[k][0].sop_cycle));
+      end
       tx_partial[k].tx_err = tx_err[k];
       tx_done[k].push_back(tx_partial[k]);
       tx_partial[k] = null;
@@ -741,6 +770,28 @@ module ddp_top_tb;
     if (tx_done[k].size() > 0 && wait_report[k].size() == 0) begin
       fail($sformatf("port %0d: tx frame of %0d bytes with no kept frame to match", k, tx_done[k][0].bytes.size()));
       void'(tx_done[k].pop_front());
+    end
+  endfunction
+
+  // A source raises valid without waiting for ready, so a kept frame that
+  // has been reported and fully received must be offered while tx_ready is low.
+  localparam int TX_OFFER = 100;
+
+  function automatic void tx_offer_check(int k);
+    Frame frame;
+    if (tx_ready[k]) begin
+      tx_ready_seen[k] = cycle;
+      return;
+    end
+    if (tx_valid[k] || wait_tx[k].size() == 0 || core_reset_active || !rst_n ||
+        cycle - tx_ready_seen[k] <= TX_OFFER) begin
+      return;
+    end
+    frame = wait_tx[k][0];
+    if (frame.eop_cycle >= 0 && cycle - frame.eop_cycle > TX_OFFER && cycle - frame.report_cycle > TX_OFFER) begin
+      fail($sformatf("port %0d: frame accepted at cycle %0d not offered on tx after %0d cycles of tx_ready low",
+                     k, frame.sop_cycle, cycle - tx_ready_seen[k]));
+      tx_ready_seen[k] = cycle;
     end
   endfunction
 
@@ -865,9 +916,18 @@ module ddp_top_tb;
         st_step(k);
         tx_step(k);
         tx_match(k);
+        tx_offer_check(k);
       end
       rx_step(k);
-      tx_ready[k] <= tx_ready_random ? ($urandom_range(0, 99) < tx_ready_percent) : 1'b1;
+      if (tx_stall_chance > 0 && cycle >= tx_stall_end[k] && $urandom_range(0, 999) < tx_stall_chance) begin
+        tx_stall_from[k] = cycle;
+        tx_stall_end[k]  = cycle + $urandom_range(tx_stall_min, tx_stall_max);
+      end
+      if (cycle >= tx_stall_from[k] && cycle < tx_stall_end[k]) begin
+        tx_ready[k] <= 1'b0;
+      end else begin
+        tx_ready[k] <= tx_ready_random ? ($urandom_range(0, 99) < tx_ready_percent) : 1'b1;
+      end
     end
     groups_close(1'b0);
     rep_step();
@@ -1492,6 +1552,61 @@ module ddp_top_tb;
     check_counters();
   endtask
 
+  // FCS beats held in the tx queue for a late rx eop beat. The pause after
+  // the hashed beats lets the egress catch up with rx, and the tx_ready drop
+  // at the eop beat fills the queue just as the FCS is released.
+  task automatic held_fcs_frames(int frames_per_port);
+    for (int k = 0; k < PORTS; k++) begin
+      reg_post(k, REG_SLICE_LEN + 0, 0);
+      reg_post(k, REG_SLICE_LEN + 1, $urandom_range(1, 28));
+      reg_post(k, REG_SLICE_LEN + 2, 32 * $urandom_range(0, 2) + $urandom_range(29, 31));
+      reg_post(k, REG_SLICE_LEN + 3, 32 * $urandom_range(1, 3));
+      reg_post(k, REG_SLICE_LEN + 4, 32 * $urandom_range(8, 11) + $urandom_range(29, 31));
+      reg_post(k, REG_SLICE_LEN + 5, 32 * $urandom_range(8, 11) + $urandom_range(1, 28));
+      reg_post(k, REG_SLICE_LEN + 6, $urandom_range(1, 300));
+      reg_post(k, REG_SLICE_LEN + 7, $urandom_range(1, 300));
+    end
+    reg_flush();
+
+    tx_drop_at_eop = 1'b1;
+    for (int n = 0; n < frames_per_port; n++) begin
+      for (int k = 0; k < PORTS; k++) begin
+        Frame frame;
+        int   prof;
+        int   length;
+        int   limit;
+        case (n % 8)
+          0, 4:    prof = 0;
+          1, 5:    prof = 4;
+          2, 6:    prof = 5;
+          3:       prof = $urandom_range(1, 3);
+          default: prof = $urandom_range(6, 7);
+        endcase
+        limit = int'(model_slice_len[k][prof]);
+        if (prof == 0) begin
+          length = 32 * $urandom_range(10, 16) + $urandom_range(1, 5);
+        end else if ($urandom_range(0, 1) == 0) begin
+          length = limit + $urandom_range(5, 70);
+        end else begin
+          length = 32 * (limit / 32 + $urandom_range(1, 6)) + $urandom_range(1, 32);
+        end
+        frame            = new_frame(length, prof, k);
+        frame.gap        = $urandom_range(0, 4);
+        frame.pause_beat = hashed_beat(frame) + 1;
+        frame.pause      = $urandom_range(12, 24);
+        frame.eop_gap    = ($urandom_range(0, 3) != 0) ? 0 : $urandom_range(1, 30);
+        if ($urandom_range(0, 3) == 0) begin
+          flip_bit(frame);
+        end else if ($urandom_range(0, 7) == 0) begin
+          frame.rx_err = 1'b1;
+        end
+        send(k, frame);
+      end
+    end
+    drain();
+    tx_drop_at_eop = 1'b0;
+  endtask
+
   // Every cut length, bad FCS, rx_err and the known-good frame
   task automatic test_slicing();
     watchdog_cycles = cycle + 60000;
@@ -1563,10 +1678,85 @@ module ddp_top_tb;
       end
       drain();
     end
+
+    held_fcs_frames(80);
     check_counters();
     if (!literal_seen) begin
       fail("known-good frame was not sent on tx");
     end
+  endtask
+
+  // Full sets in every shard next to older entries that expire, and copies
+  // at full rate for longer than a sweep pass, so that the sweep reads and
+  // clears beside live entries while lookups hit them. Port k feeds shard k.
+  task automatic full_sets();
+    localparam int TICK_CYCLES = 4;
+    localparam int FULL_WINDOW = 2500;
+    localparam int FULL_SETS   = 32;
+    localparam int OLD_SETS    = 64;
+    localparam int OLD_FULL    = 32;
+    Frame   filled   [PORTS][$];
+    Frame   last_old [PORTS];
+    int     old_sent [PORTS];
+    Frame   frame;
+    longint full_start;
+    longint soak_end;
+
+    reg_write(SPINE_UNIT, REG_TICK_DIV, TICK_CYCLES - 1);
+    write_all_slices(REG_WINDOW, FULL_WINDOW);
+    wait_cycles(1100);
+
+    // Old entries, left to expire: one in each upper set, and eight in each
+    // even set from 64. The new full sets follow 8,000 cycles later, so the
+    // old entries expire almost two sweep passes before the copies end.
+    full_start = cycle + 8000;
+    for (int k = 0; k < PORTS; k++) begin
+      for (int set = 128; set < 128 + OLD_SETS; set++) begin
+        send(k, new_frame(64, 0, k, k, set));
+      end
+      for (int way = 0; way < WAYS; way++) begin
+        for (int set = 0; set < OLD_FULL; set++) begin
+          last_old[k] = new_frame(64, 0, k, k, 64 + 2 * set);
+          send(k, last_old[k]);
+        end
+      end
+      old_sent[k] = 0;
+    end
+
+    // Eight entries in each lower set and in each odd set from 65, so that
+    // expired and live entries alternate, with copies one to three lookups behind
+    for (int k = 0; k < PORTS; k++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        for (int set = 0; set < FULL_SETS + OLD_FULL; set++) begin
+          frame = new_frame(64, 0, k, k, (set < FULL_SETS) ? set : 65 + 2 * (set - FULL_SETS));
+          frame.send_at = full_start;
+          filled[k].push_back(frame);
+          send(k, frame);
+          if (filled[k].size() > 3 && $urandom_range(0, 1) == 0) begin
+            send(k, filled[k][filled[k].size() - 1 - $urandom_range(0, 2)].copy());
+          end
+        end
+      end
+    end
+
+    // Copies until shortly before the full sets expire. Once the old entries
+    // have expired, some new frames go to the even sets and read them.
+    soak_end = full_start + TICK_CYCLES * FULL_WINDOW - 600;
+    while (cycle < soak_end) begin
+      for (int k = 0; k < PORTS; k++) begin
+        while (send_q[k].size() < 8) begin
+          if (last_old[k].looked_up && cycle > last_old[k].hashed_cycle + TICK_CYCLES * (FULL_WINDOW + 10) &&
+              old_sent[k] < 4 * OLD_FULL && $urandom_range(0, 15) == 0) begin
+            send(k, new_frame(64, 0, k, k, 64 + 2 * (old_sent[k] % OLD_FULL)));
+            old_sent[k]++;
+          end else begin
+            send(k, filled[k][$urandom_range(0, filled[k].size() - 1)].copy());
+          end
+        end
+      end
+      @(posedge clk);
+    end
+    drain();
   endtask
 
   // Window edges, eviction, timestamp wrap and the sweep lockout
@@ -1583,8 +1773,12 @@ module ddp_top_tb;
     longint      drift;
     bit          pairs_sent;
     longint      start;
-    watchdog_cycles = cycle + 110000;
+    Frame        alone [PORTS];
+    Frame        again [PORTS];
+    watchdog_cycles = cycle + 140000;
     jitter_cycles   = 3;
+
+    full_sets();
 
     // Four-cycle tick and a window of 25 ticks, except 1000 on slice 6 (eviction) and 0 on slice 7
     reg_write(SPINE_UNIT, REG_TICK_DIV, 3);
@@ -1662,6 +1856,14 @@ module ddp_top_tb;
     // Frame A alone in its set, then one lookup every two cycles into the other sets of its shard
     lock_frame = new_frame(64, 0, 0, LOCK_SHARD, LOCK_SET);
     send(0, lock_frame);
+
+    // A frame alone in a set of every other shard, whose sweep runs without load
+    for (int shard = 0; shard < PORTS; shard++) begin
+      if (shard != LOCK_SHARD) begin
+        alone[shard] = new_frame(64, 0, (shard == 0) ? 1 : shard, shard, 150 + shard);
+        send((shard == 0) ? 1 : shard, alone[shard]);
+      end
+    end
     pairs_sent = 1'b0;
     for (int j = 0; j < LOCK_FRAMES; j++) begin
       int set;
@@ -1709,7 +1911,22 @@ module ddp_top_tb;
       fail($sformatf("bench: copy of A came %0d cycles after A, too late to test the lockout",
                      frame.hashed_cycle - lock_frame.hashed_cycle));
     end
+
+    // Likewise in the other shards
+    for (int shard = 0; shard < PORTS; shard++) begin
+      if (shard != LOCK_SHARD) begin
+        again[shard] = alone[shard].copy();
+        again[shard].send_at = alone[shard].hashed_cycle + 65536 + 40;
+        send((shard == 0) ? 1 : shard, again[shard]);
+      end
+    end
     drain();
+    for (int shard = 0; shard < PORTS; shard++) begin
+      if (shard != LOCK_SHARD && again[shard].hashed_cycle - alone[shard].hashed_cycle >= 65536 + 100 - 8) begin
+        fail($sformatf("bench: copy of the frame alone in shard %0d came %0d cycles after it",
+                       shard, again[shard].hashed_cycle - alone[shard].hashed_cycle));
+      end
+    end
     check_counters();
   endtask
 
@@ -1729,6 +1946,9 @@ module ddp_top_tb;
     rx_gaps           = 1'b1;
     ring_out_random   = 1'b1;
     ring_pass_percent = 30;
+    tx_stall_chance   = 2;
+    tx_stall_min      = 50;
+    tx_stall_max      = 300;
 
     for (int n = 0; n < 60; n++) begin
       for (int k = 0; k < PORTS; k++) begin
@@ -1760,6 +1980,17 @@ module ddp_top_tb;
     tx_ready_random   = 1'b0;
     rx_gaps           = 1'b0;
     ring_out_random   = 1'b0;
+    tx_stall_chance   = 0;
+
+    // tx_ready held low from before the frames arrive
+    for (int k = 0; k < PORTS; k++) begin
+      tx_stall_from[k] = cycle;
+      tx_stall_end[k]  = cycle + 400;
+      for (int n = 0; n < 3; n++) begin
+        send(k, new_frame($urandom_range(5, 200), $urandom_range(0, 7), k));
+      end
+    end
+    drain();
     check_counters();
     ring_pass_percent = 0;
     wait_cycles(200);
@@ -1839,7 +2070,13 @@ module ddp_top_tb;
     end
   endfunction
 
-  // Ring access around a core reset: status 1 with data 0, or a completed access
+  // Ring access around a core reset: status 1 with data 0, or a completed access.
+  // The agent sees the reset at edge 7 after the fall, and its acknowledge
+  // needs two ring synchronizer flops and the output register to reach the
+  // bench, so a response sooner than that after the fall must have status 0.
+  localparam int AGENT_REACH = 6;
+  localparam int RING_RETURN = 30;
+
   task automatic reset_during_access(bit write, int unit, int offset);
     int          address;
     int          token;
@@ -1870,6 +2107,9 @@ module ddp_top_tb;
     ring_wait(token, write_status, data, abandoned);
     if (abandoned) begin
       fail("ring access abandoned by a core reset");
+    end else if (write_status == STATUS_RESET && ring_answered[token] - core_fall_cycle < AGENT_REACH + RING_RETURN) begin
+      fail($sformatf("status 1 for an access answered %0d cycles after the core reset fell, before the agent could see it",
+                     ring_answered[token] - core_fall_cycle));
     end else if (write_status == STATUS_OK && !write && data != old_value && data != reset_value) begin
       fail($sformatf("read across a core reset returned %h, expected %h or %h", data, old_value, reset_value));
     end
@@ -2172,11 +2412,14 @@ module ddp_top_tb;
       void'($urandom(seed));
     end
     for (int k = 0; k < PORTS; k++) begin
-      rx_frame[k]    = null;
-      tx_partial[k]  = null;
-      rx_beats[k]    = 0;
-      frames_kept[k] = 0;
-      frames_dup[k]  = 0;
+      rx_frame[k]      = null;
+      tx_partial[k]    = null;
+      tx_stall_from[k] = 0;
+      tx_stall_end[k]  = 0;
+      tx_ready_seen[k] = 0;
+      rx_beats[k]      = 0;
+      frames_kept[k]   = 0;
+      frames_dup[k]    = 0;
     end
     model_reset();
     self_check();
