@@ -38,6 +38,8 @@
     "top": "ddp_top_tb",
     "files": [
       "rtl/ddp_reset_sync.sv",
+      "rtl/ddp_xbar_fifo.sv",
+      "rtl/ddp_xbar_arbiter.sv",
       "rtl/ddp_xbar.sv",
       "rtl/ddp_verdict_return.sv",
       "rtl/ddp_timebase.sv",

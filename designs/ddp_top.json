@@ -21,6 +21,8 @@
     "rtl/ddp_slice_regs.sv",
     "rtl/ddp_slice.sv",
     "rtl/ddp_reset_sync.sv",
+    "rtl/ddp_xbar_fifo.sv",
+    "rtl/ddp_xbar_arbiter.sv",
     "rtl/ddp_xbar.sv",
     "rtl/ddp_verdict_return.sv",
     "rtl/ddp_timebase.sv",

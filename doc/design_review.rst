@@ -11,7 +11,9 @@ the plan, and the fixes are part of the Laitila-DDP Specification.
 
 The findings are listed in the following table with the fix and the test or run that covers each.
 Rows 1 to 10 come from the first review of the plan and rows 11 to 13 from a second review. Row 14
-comes from the shard pipeline model (Laitila-DDP Specification, section 8.4). The last column names
+comes from the shard pipeline model (Laitila-DDP Specification, section 8.4). Row 15 comes from the
+first placement of the top, and its fix changes the crossbar, so it was worked through the same
+cases as the plan. The last column names
 what covers a case, not a result.
 
 ===  ========================================  ========  ==================================  ==================================
@@ -107,4 +109,14 @@ No.  Failing case                              Severity  Fix                    
      way replaces A, so a later copy of A is
      a duplicate in the design and kept in
      the reference.
+15   The allocation of a lookup (eight FIFO    High      A grant register follows the        ``test=latency``,
+     heads across the spine band, round                  arbiter and drives ``lk_``, adding  ``test=one_shard``,
+     robin, credit check and an eight-way                one cycle (latency 14 of 15). The   ``test=workload``, ``make model``
+     multiplexer) missed 1.0 ns by 1,396 ps              source FIFO pops one edge after     (``model/lookup_messages.m``),
+     at the first top placement. With a                  its grant, so it grows to three     top placement (run record
+     grant register and a two-entry FIFO                 entries, ``lq_ready`` means at      ``top_crossbar``)
+     popped one edge later, a slice that                 most one request held, and a head
+     launches every other cycle would see                granted at the last edge is not
+     ``lq_ready`` low behind a waiting head              granted again.
+     and lose half its lookup rate.
 ===  ========================================  ========  ==================================  ==================================

@@ -125,7 +125,7 @@ Port           Dir   Width   Side    Description
 ``st_valid``   out   1       port    verdict report
 ``st_dup``     out   1       port    duplicate flag of the report
 ``lq_valid``   out   1       spine   request to the spine, one cycle (section 6.1)
-``lq_ready``   in    1       spine   the spine's source FIFO is empty
+``lq_ready``   in    1       spine   the spine's source FIFO holds at most one request
 ``lq_data``    out   63      spine   ``{shard[2:0], set[7:0], tag[46:0], frame[4:0]}``
 ``lk_valid``   in    1       spine   lookup for this slice's shard, one cycle (section 6.2)
 ``lk_data``    in    63      spine   ``{source[2:0], set[7:0], tag[46:0], frame[4:0]}``
@@ -220,11 +220,14 @@ Word                Bits          Field
 6.1 Requests (lq)
 -----------------
 
-The spine keeps a two-entry FIFO for each source and drives ``lq_ready`` from a flop that is 1 when
-that FIFO is empty after the current edge. The slice decides to launch a request in a cycle in
-which its registered copy of ``lq_ready`` is 1 and no launch was decided in the cycle before. ``lq_valid`` then rises from the output register in the next cycle, for one cycle, with
-``lq_data`` stable in that cycle. The spine captures every cycle in which ``lq_valid`` is 1, without
-a handshake, and the launch rule keeps the FIFO from overflowing.
+The spine keeps a three-entry FIFO for each source and drives ``lq_ready`` from a flop that is 1
+when that FIFO holds at most one request after the current edge. The slice decides to launch a
+request in a cycle in which its registered copy of ``lq_ready`` is 1 and no launch was decided in
+the cycle before. ``lq_valid`` then rises from the output register in the next cycle, for one
+cycle, with ``lq_data`` stable in that cycle. The spine captures every cycle in which ``lq_valid``
+is 1, without a handshake, and the launch rule keeps the FIFO from overflowing. With one request
+held, ``lq_ready`` stays 1, so a slice can launch in every other cycle while its head waits for one
+grant.
 
 6.2 Lookups (lk)
 ----------------
@@ -235,7 +238,10 @@ each ``lk_credit`` pulse after its own register of it. The shard's four-entry qu
 overflows. ``lk_credit`` pulses for one cycle for each lookup that leaves the queue. For each shard
 a round-robin arbiter grants one source FIFO head in each cycle, if the shard has a credit, and a
 source is granted by at most one shard per cycle. The arbiter looks first at the sources after the
-one it granted last, in increasing order of index, and after reset source 0 comes first.
+one it granted last, in increasing order of index, and after reset source 0 comes first. The grant
+is registered together with the lookup, which the spine drives onto ``lk_data`` from that register.
+The source FIFO pops its head at the edge after the grant, and a head granted at the last edge is
+not granted again.
 
 6.3 Verdicts (vd and vr)
 ------------------------

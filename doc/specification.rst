@@ -493,8 +493,8 @@ A bad frame that is a duplicate is counted only in ``DUP_FRAMES``.
 
 Verdict latency is counted in rising edges, from the edge that accepts the last hashed beat (edge 0)
 to the edge that loads ``st_valid`` into its output register. A testbench that samples at rising
-edges sees ``st_valid`` high one edge later. Without contention the latency is at most 13 as
-planned and must not exceed 15. Without contention means that the frame's request finds the source
+edges sees ``st_valid`` high one edge later. Without contention the latency is at most 14, one
+more than planned because of the spine's grant register, and must not exceed 15. Without contention means that the frame's request finds the source
 FIFO and the shard queue empty and that no older frame of the same slice is still waiting for its
 verdict. The registers are listed in the following table, where the two alternatives depend on the
 phase of the slot counter.
@@ -506,23 +506,26 @@ Edge      Register                                        Unit
 1         masked beat                                     ``ddp_hdr_mask``
 2         digest                                          ``ddp_hash``
 3         request in the slice's ``lq_`` output register  ``ddp_lookup_queue``
-4         request in the spine's source FIFO              ``ddp_xbar``
-5         lookup in the shard slice's ``lk_`` input       ``ddp_slice``
-          register, after allocation
-6 or 7    macro read, address sampled in the next read    ``ddp_shard``
+4         request in the spine's source FIFO              ``ddp_xbar_fifo``
+5         grant and lookup in the spine's grant register  ``ddp_xbar_arbiter``
+6         lookup in the shard slice's ``lk_`` input       ``ddp_slice``
+          register
+7 or 8    macro read, address sampled in the next read    ``ddp_shard``
           slot
-7 or 8    hit, live and age results                       ``ddp_shard``, ``ddp_scoreboard``
-8 or 9    verdict and way choice                          ``ddp_shard``
-9 or 10   verdict in the shard slice's ``vd_`` output     ``ddp_slice``
+8 or 9    hit, live and age results                       ``ddp_shard``, ``ddp_scoreboard``
+9 or 10   verdict and way choice                          ``ddp_shard``
+10 or 11  verdict in the shard slice's ``vd_`` output     ``ddp_slice``
           register
-10 or 11  verdict in the spine's return register          ``ddp_verdict_return``
-11 or 12  verdict in the source slice's ``vr_`` input     ``ddp_slice``
+11 or 12  verdict in the spine's return register          ``ddp_verdict_return``
+12 or 13  verdict in the source slice's ``vr_`` input     ``ddp_slice``
           register
-12 or 13  ``st_valid`` and ``st_dup`` in the output       ``ddp_verdict_table``
+13 or 14  ``st_valid`` and ``st_dup`` in the output       ``ddp_verdict_table``
           register
 ========  ==============================================  ==================================
 
-The two spare cycles are kept for registers that timing closure may add, and each such register is
+The grant register at edge 5 was added for timing closure, because the allocation and the
+multiplexer of eight source heads did not fit in one cycle with the wires across the spine (run
+record ``top_crossbar``). One spare cycle is left for further registers, and each such register is
 entered in this table. A register between the macro read and the compare is already covered by the
 scoreboard's second entry (section 3.5). The latencies measured so far are given in the following
 table.
@@ -532,7 +535,7 @@ Run                                         Frames                              
 ==========================================  =====================================  ============
 Slice unit bench, looped-back spine         64-byte frames                         13
 Slice unit bench, looped-back spine         65-byte frames back to back            14 to 15
-Bench run ``test=latency``, 48 bytes        single frames, every shard and phase   13
+Bench run ``test=latency``, 48 bytes        single frames, every shard and phase   14
 ==========================================  =====================================  ============
 
 Back-to-back frames do not meet the condition above, because older frames of the slice are still
@@ -560,7 +563,7 @@ the following table.
 =================================  ====================================  ==========================
 Run                                Stimulus                              Rate
 =================================  ====================================  ==========================
-Bench run ``test=workload``        65-byte frames on all eight ports     992.7 Mbeat/s, lowest port
+Bench run ``test=workload``        65-byte frames on all eight ports     992.3 Mbeat/s, lowest port
 Slice unit bench                   5-byte frames back to back            0.5 beat per cycle
 =================================  ====================================  ==========================
 
@@ -571,7 +574,7 @@ cycle.
 -------------------------
 
 A frame's beats wait in the frame buffer until its verdict. At one beat per cycle the buffer holds
-the beats up to the last hashed beat (2 at 48 bytes), the 13 to 15 cycles of latency and a few
+the beats up to the last hashed beat (2 at 48 bytes), the 14 to 15 cycles of latency and a few
 cycles of egress pipeline, about 20 beats against 64. At one frame every two cycles the same time
 spans about 10 frames against the pool of 32. The rest absorbs tx back-pressure. These are planning
 estimates. ``rx_ready`` falls a few beats and frames before the buffer or the pool is full
@@ -891,23 +894,26 @@ following table.
 ======================  =====================================  ================  ================================
 Model                   Size                                   Run               Left out
 ======================  =====================================  ================  ================================
-``lookup_messages.m``   2 sources, 2 shards, 3 frame numbers   921,529 states,   4 credits and the 4-entry shard
-                        for each source, 2 credits and a       about 70 s on     queue, which need 4 frame
-                        2-entry shard queue                    two threads, no   numbers and run past the
-                                                               error             five-minute limit. Verdict path
-                                                                                 one register deep. Credit
-                                                                                 return one flop shorter than in
-                                                                                 the design.
-``shard_pipeline.m``    1 set, 2 ways, 3 tags, 3-bit stamp,    316,319 states,   Set compares of a full table.
-                        window 0 to 3, 2-entry queue, ticks    about 5 s, no     ``WINDOW`` writes while
+``lookup_messages.m``   2 sources, 2 shards, 4 frame numbers   1,205,153         4 credits and the 4-entry shard
+                        for source 0 and 2 for source 1, a     states, about     queue, which need more frame
+                        3-entry source FIFO, the grant         120 s on two      numbers and run past the
+                        register, 2 credits and a 2-entry      threads, no       five-minute limit. Verdict path
+                        shard queue                            error             one register deep. The shard
+                                                                                 takes lookups from its queue
+                                                                                 only, so the credit returns
+                                                                                 one edge later than in the
+                                                                                 design.
+``shard_pipeline.m``    1 set, 2 ways, 3 tags, 3-bit stamp,    436,335 states,   Set compares of a full table.
+                        window 0 to 3, 2-entry queue, ticks    about 13 s, no    ``WINDOW`` writes while
                         at least 3 cycles apart, core reset    error             lookups are in flight. Delay of
                         at any time                                              the credit return, which the
                                                                                  message model covers.
 ======================  =====================================  ================  ================================
 
-The message model cuts the credits and the queue to 2, because with three frame numbers four
-credits never run out, and a source would then never fill its FIFO behind a head that waits for a
-credit. A longer credit return only holds a credit longer.
+The message model cuts the credits and the queue to 2, because with four credits a source would
+need more frame numbers than the run allows to fill its FIFO behind a head that waits for a credit.
+Source 0 gets one frame number more than its FIFO holds, which is the case the ``lq_ready`` rule
+must survive. A longer credit return only holds a credit longer.
 
 8.4 Model findings
 ------------------
@@ -973,8 +979,8 @@ Top outline                                 derived from the slice outline      
 Band track use (78%)                        planning estimate                             first top global route
 IR drop at both levels                      planning estimate                             sign-off IR check
 Block power                                 planning estimate                             sign-off power figure
-Verdict latency (13 cycles)                 in the bench run ``test=latency``             ``test=latency``
-Port rate (992.7 Mbeat/s)                   in the bench run ``test=workload``            ``test=workload``
+Verdict latency (14 cycles)                 in the bench run ``test=latency``             ``test=latency``
+Port rate (992.3 Mbeat/s)                   in the bench run ``test=workload``            ``test=workload``
 Worst-case sweep pass (8,866 cycles)        derived, 4,287 to 4,321 cycles measured in    shard unit bench
                                             the shard unit bench
 Cycles from ``rst_n`` to the first rx beat  derived, at least 262                         ``test=core_reset``

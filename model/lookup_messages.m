@@ -6,19 +6,23 @@
 -- request to some shard or not, and each shard chooses to take a lookup from
 -- its queue or not, so every cycle-level interleaving is covered.
 
--- The shard queue and its credits are cut from 4 to 2. With 3 frame numbers
--- per source a source can then fill its FIFO behind a head that waits for a
--- credit, which is the case the lq_ready rule must survive. At 4 credits the
--- same case needs 4 frame numbers per source, and the run exceeds 5 minutes.
+-- The shard queue and its credits are cut from 4 to 2. Source 0 has 4 frame
+-- numbers, one more than its FIFO holds, so that it can fill its FIFO behind
+-- a head that waits for a credit, which is the case the lq_ready rule must
+-- survive. The other source has 2, which keeps the run within 5 minutes.
 -- The shard may take a lookup in any cycle, which covers the read slots. Its
--- verdict is one register deep, and the credit returns through two flops
--- where the design has three. A longer return only holds a credit longer.
+-- verdict is one register deep. A grant passes the spine's grant register
+-- before the shard slice's lk register, and the FIFO pops one edge after the
+-- grant, as in the design. The shard takes a lookup from its queue only,
+-- never straight from its lk register, so the credit returns one edge later
+-- than in the design at best. A longer return only holds a credit longer.
 
 const
   SOURCES     : 2;
   SHARDS      : 2;
-  FRAMES      : 3;   -- frame numbers per source
-  FIFO_DEPTH  : 2;   -- spine source FIFO
+  FRAMES      : 4;   -- frame numbers of source 0
+  FRAMES_REST : 2;   -- frame numbers of every other source
+  FIFO_DEPTH  : 3;   -- spine source FIFO
   QUEUE_DEPTH : 2;   -- shard lookup queue
   CREDITS     : 2;   -- allocator credits per shard
   READY_DELAY : 1;   -- slice registers of lq_ready ahead of the launch decision
@@ -78,9 +82,11 @@ type
     source       : array [source_t] of source_state_t;
     fifo         : array [source_t] of fifo_t;
     lq_ready     : array [source_t] of boolean;
+    pending_pop  : array [source_t] of boolean;
     last_grant   : array [shard_t] of source_t;
     credits      : array [shard_t] of 0 .. CREDITS;
     credit_reg   : array [shard_t] of boolean;
+    grant_reg    : array [shard_t] of slot_lookup_t;
     shard        : array [shard_t] of shard_state_t;
   end;
 
@@ -96,18 +102,28 @@ begin
   return sys.source[s].ready_copy[READY_DELAY];
 end;
 
+function frames(s : source_t) : 1 .. FRAMES;
+begin
+  if s = 0 then
+    return FRAMES;
+  else
+    return FRAMES_REST;
+  end;
+end;
+
 -- Frames are allocated in increasing order, so the age of an outstanding
 -- frame counts back from the next one.
 function age(s : source_t; f : frame_t) : 0 .. FRAMES - 1;
 begin
-  return (sys.source[s].next_frame + FRAMES - 1 - f) % FRAMES;
+  return (sys.source[s].next_frame + frames(s) - 1 - f) % frames(s);
 end;
 
-function queue_credits(d : shard_t) : 0 .. 4 * CREDITS;
+function queue_credits(d : shard_t) : 0 .. 5 * CREDITS;
 var
-  total : 0 .. 4 * CREDITS;
+  total : 0 .. 5 * CREDITS;
 begin
   total := sys.credits[d] + sys.shard[d].count;
+  if sys.grant_reg[d].valid then total := total + 1; end;
   if sys.shard[d].lk.valid then total := total + 1; end;
   if sys.shard[d].lk_credit then total := total + 1; end;
   if sys.credit_reg[d] then total := total + 1; end;
@@ -133,11 +149,13 @@ begin
     sys.source[s].lq.valid := false;
     sys.fifo[s].count := 0;
     sys.lq_ready[s] := true;
+    sys.pending_pop[s] := false;
   end;
   for d : shard_t do
     sys.last_grant[d] := SOURCES - 1;
     sys.credits[d] := CREDITS;
     sys.credit_reg[d] := false;
+    sys.grant_reg[d].valid := false;
     sys.shard[d].lk.valid := false;
     sys.shard[d].count := 0;
     sys.shard[d].lk_credit := false;
@@ -180,7 +198,9 @@ begin
   take[0] := take0;
   take[1] := take1;
 
-  -- Allocator: round robin over the source FIFO heads, one grant per shard
+  -- Allocator: round robin over the source FIFO heads, one grant per shard.
+  -- A FIFO pops one edge after its grant, and its head is not granted again
+  -- in between.
   for i : source_t do
     popped[i] := false;
   end;
@@ -191,7 +211,7 @@ begin
       found := false;
       for k : 1 .. SOURCES do
         s := (sys.last_grant[d] + k) % SOURCES;
-        if !found & sys.fifo[s].count > 0 then
+        if !found & sys.fifo[s].count > 0 & !sys.pending_pop[s] then
           if sys.fifo[s].entry[0].shard = d then
             found := true;
             winner[d] := s;
@@ -221,22 +241,30 @@ begin
     nx.credit_reg[d] := sys.shard[d].lk_credit;
   end;
 
-  -- Lookup drive: the grant goes straight into the shard slice's lk register
+  -- Lookup drive: the grant register, then the shard slice's lk register
   for d : shard_t do
     if granted[d] then
-      nx.shard[d].lk.valid := true;
-      nx.shard[d].lk.data.source := winner[d];
-      nx.shard[d].lk.data.frame := sys.fifo[winner[d]].entry[0].frame;
+      nx.grant_reg[d].valid := true;
+      nx.grant_reg[d].data.source := winner[d];
+      nx.grant_reg[d].data.frame := sys.fifo[winner[d]].entry[0].frame;
+    else
+      nx.grant_reg[d].valid := false;
+      undefine nx.grant_reg[d].data;
+    end;
+    if sys.grant_reg[d].valid then
+      nx.shard[d].lk := sys.grant_reg[d];
     else
       nx.shard[d].lk.valid := false;
       undefine nx.shard[d].lk.data;
     end;
   end;
 
-  -- Source FIFOs: pop the granted head, push the captured lq word
+  -- Source FIFOs: pop the head granted at the last edge, push the captured
+  -- lq word, and raise lq_ready while at most one entry is held
   for i : source_t do
     n := sys.fifo[i].count;
-    if popped[i] then
+    nx.pending_pop[i] := popped[i];
+    if sys.pending_pop[i] then
       for k : 0 .. FIFO_DEPTH - 2 do
         nx.fifo[i].entry[k] := sys.fifo[i].entry[k + 1];
       end;
@@ -251,7 +279,7 @@ begin
       n := n + 1;
     end;
     nx.fifo[i].count := n;
-    nx.lq_ready[i] := (n = 0);
+    nx.lq_ready[i] := (n <= 1);
   end;
 
   -- Shard slices: queue, credit, verdict
@@ -330,7 +358,7 @@ begin
       nx.source[i].lq.data.frame := f;
       nx.source[i].outstanding[f] := true;
       nx.source[i].target[f] := launch[i] - 1;
-      nx.source[i].next_frame := (f + 1) % FRAMES;
+      nx.source[i].next_frame := (f + 1) % frames(i);
     else
       nx.source[i].lq.valid := false;
       undefine nx.source[i].lq.data;

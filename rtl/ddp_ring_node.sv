@@ -20,9 +20,9 @@ module ddp_ring_node
   output logic [63:0]                   ring_out_data,
 
   output logic [NUM_SLICES:0]           cfg_valid,
-  output logic                          cfg_write,
-  output logic [5:0]                    cfg_addr,
-  output logic [31:0]                   cfg_wdata,
+  output logic [NUM_SLICES:0]           cfg_write,
+  output logic [NUM_SLICES:0][5:0]      cfg_addr,
+  output logic [NUM_SLICES:0][31:0]     cfg_wdata,
   input  logic [NUM_SLICES:0]           cfg_ack,
   input  logic [NUM_SLICES:0][31:0]     cfg_rdata
 );
@@ -105,26 +105,32 @@ module ddp_ring_node
   // busy covers an access from the cycle its flit leaves the input buffer
   // until its response is loaded into the output register. Flits behind it
   // wait, so the response leaves ahead of them.
-  logic        busy;
-  logic        request;
-  logic        response_pending;
-  logic        held_write;
-  logic [5:0]  held_source;
-  logic [15:0] held_address;
-  logic [31:0] held_data;
-  logic [1:0]  held_status;
-  logic [31:0] held_response;
-  logic        acknowledge;
-  logic        acknowledge_sync;
-  logic [1:0]  agent_status;
-  logic [31:0] agent_data;
-  logic        out_free;
-  logic        start;
-  logic        pass;
-  logic        send_response;
+  logic                busy;
+  logic                request;
+  logic                response_pending;
+  logic                no_unit;
+  logic                held_write;
+  logic [NUM_SLICES:0] held_unit;
+  logic [5:0]          held_source;
+  logic [15:0]         held_address;
+  logic [31:0]         held_data;
+  logic [1:0]          held_status;
+  logic [31:0]         held_response;
+  logic                acknowledge;
+  logic                acknowledge_sync;
+  logic [1:0]          agent_status;
+  logic [31:0]         agent_data;
+  logic [1:0]          response_status;
+  logic [31:0]         response_data;
+  logic                out_free;
+  logic                start;
+  logic                start_no_unit;
+  logic                pass;
+  logic                send_response;
 
   assign out_free      = !ring_out_valid || ring_out_ready;
   assign start         = head_valid && head_is_access && !busy && !acknowledge_sync;
+  assign start_no_unit = head_address[11:8] > LAST_UNIT;
   assign pass          = head_valid && !head_is_access && !busy && out_free;
   assign send_response = response_pending && out_free;
   assign in_pop        = start || pass;
@@ -146,7 +152,7 @@ module ddp_ring_node
     end else begin
       if (start) begin
         busy <= 1'b1;
-        if (head_address[11:8] > LAST_UNIT) begin
+        if (start_no_unit) begin
           response_pending <= 1'b1;
         end else begin
           request <= 1'b1;
@@ -163,27 +169,30 @@ module ddp_ring_node
     end
   end
 
-  // Request fields
+  // Request fields, with the unit decoded here so that the core side takes
+  // them without logic on the crossing
   always_ff @(posedge ring_clk) begin
     if (start) begin
       held_write   <= head_type == TYPE_WRITE;
+      held_unit    <= (NUM_SLICES + 1)'(1) << head_address[11:8];
       held_source  <= head_source;
       held_address <= head_address;
       held_data    <= head_data;
+      no_unit      <= start_no_unit;
     end
   end
 
   // The agent holds its response fields while acknowledge is high, and the
-  // synchronized acknowledge selects them here.
+  // synchronized acknowledge loads them here.
   always_ff @(posedge ring_clk) begin
-    if (start && head_address[11:8] > LAST_UNIT) begin
-      held_status   <= STATUS_NO_UNIT;
-      held_response <= '0;
-    end else if (request && acknowledge_sync) begin
+    if (request && acknowledge_sync) begin
       held_status   <= agent_status;
       held_response <= agent_data;
     end
   end
+
+  assign response_status = no_unit ? STATUS_NO_UNIT : held_status;
+  assign response_data   = no_unit ? 32'd0 : held_response;
 
   // ==========================================================================
   // Output register
@@ -199,7 +208,7 @@ module ddp_ring_node
 
   always_ff @(posedge ring_clk) begin
     if (send_response) begin
-      ring_out_data <= {held_source, TYPE_RESPONSE, ring_id, held_status, held_address, held_response};
+      ring_out_data <= {held_source, TYPE_RESPONSE, ring_id, response_status, held_address, response_data};
     end else if (pass) begin
       ring_out_data <= in_head;
     end
@@ -215,7 +224,7 @@ module ddp_ring_node
     .core_reset       (core_reset),
     .request          (request),
     .request_write    (held_write),
-    .request_unit     (held_address[11:8]),
+    .request_unit     (held_unit),
     .request_register (held_address[5:0]),
     .request_data     (held_data),
     .acknowledge      (acknowledge),

@@ -38,6 +38,23 @@ module ddp_timebase
   // Distribution
   // ==========================================================================
 
+  // Each slice gets its own flop, so that it can stand next to that slice's
+  // ts_tick pin. keep stops synthesis from merging the eight copies.
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
+    logic copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        copy_q <= 1'b0;
+      end else begin
+        copy_q <= tick_q;
+      end
+    end
+
+    assign slice_tick[slice] = copy_q;
+  end
+
   // The spine's copy passes a second flop that stands for the slice's
   // ts_tick port register, so TIME_NOW and every slice's count step on the
   // same edge.
@@ -53,8 +70,6 @@ module ddp_timebase
       local_q  <= branch_q;
     end
   end
-
-  assign slice_tick = {NUM_SLICES{branch_q}};
 
   always_ff @(posedge clk) begin
     if (reset) begin

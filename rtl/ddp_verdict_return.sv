@@ -13,31 +13,41 @@ module ddp_verdict_return
   output logic [NUM_SLICES-1:0][NUM_SLICES*VR_LANE-1:0] vr_data
 );
 
-  // vd_data is {source, frame, dup}. Lane d of every origin carries shard d,
-  // and the return register keeps the valid bit already decoded by origin.
+  // vd_data is {source, frame, dup}. Lane d of every origin carries shard d.
+  // The return register is kept once per origin, so that each copy can stand
+  // near its origin slice. keep stops synthesis from merging the lane copies.
   for (genvar shard = 0; shard < NUM_SLICES; shard++) begin : g_shard
 
-    logic [NUM_SLICES-1:0] origin_valid_q;
-    logic [VR_LANE-1:0]    lane_q;
     logic [SHARD_BITS-1:0] origin;
+    logic [VR_LANE-1:0]    lane;
 
     assign origin = vd_data[shard][VD_BITS-1 -: SHARD_BITS];
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        origin_valid_q <= '0;
-      end else begin
-        origin_valid_q <= {NUM_SLICES{vd_valid[shard]}} & (NUM_SLICES'(1) << origin);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      lane_q <= vd_data[shard][VR_LANE-1:0];
-    end
+    assign lane   = vd_data[shard][VR_LANE-1:0];
 
     for (genvar target = 0; target < NUM_SLICES; target++) begin : g_origin
-      assign vr_valid[target][shard]                    = origin_valid_q[target];
+
+      logic               match;
+      logic               valid_q;
+      logic [VR_LANE-1:0] lane_q;
+
+      assign match = vd_valid[shard] && origin == SHARD_BITS'(target);
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          valid_q <= 1'b0;
+        end else begin
+          valid_q <= match;
+        end
+      end
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        lane_q <= lane;
+      end
+
+      assign vr_valid[target][shard]                   = valid_q;
       assign vr_data[target][VR_LANE*shard +: VR_LANE] = lane_q;
+
     end
 
   end

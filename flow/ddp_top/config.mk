@@ -33,7 +33,7 @@ export ADDITIONAL_LIBS  = $(SLICE_SLOW_LIB)
 # ----------------------------------------------------------------------------
 # The slice comes in as its Liberty cell, so only the spine's own modules
 # are read.
-TOP_MODULES = ddp_pkg ddp_top ddp_xbar ddp_verdict_return ddp_timebase ddp_spine_regs \
+TOP_MODULES = ddp_pkg ddp_top ddp_xbar_fifo ddp_xbar_arbiter ddp_xbar ddp_verdict_return ddp_timebase ddp_spine_regs \
               ddp_ring_node ddp_ring_agent ddp_reset_sync ddp_replication_pipe \
               ddp_sync ddp_clock_gate
 export VERILOG_FILES ?= $(foreach module,$(TOP_MODULES),$(DDP_ROOT)/rtl/$(module).sv)

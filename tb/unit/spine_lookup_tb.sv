@@ -49,7 +49,8 @@ module spine_lookup_tb;
   // Traffic mode
   // ==========================================================================
 
-  // 0 idle, 1 random shards and gaps, 2 every source into shard 0
+  // 0 idle, 1 random shards and gaps, 2 every source into shard 0, 3 source
+  // 0 alone into shard 0
   int mode;
   int errors;
   int cycle;
@@ -99,6 +100,10 @@ module spine_lookup_tb;
           2: begin
             shard = 0;
           end
+          3: begin
+            launch = launch && source == 0;
+            shard  = 0;
+          end
           default: begin
             launch = 1'b0;
             shard  = 0;
@@ -125,11 +130,11 @@ module spine_lookup_tb;
   // Shard slices
   // ==========================================================================
 
-  // lk input register, a four-entry queue taken in even cycles, the credit
-  // pulse and its output flop, and a verdict three cycles after the take.
+  // As in the slice: lk input register, a four-entry queue taken in read
+  // slots with a bypass when it is empty, the credit from the take through
+  // the lk_credit flop, and a verdict three cycles after the take.
   logic [NUM_SLICES-1:0]               lk_valid_q;
   logic [NUM_SLICES-1:0][LK_BITS-1:0]  lk_data_q;
-  logic [NUM_SLICES-1:0]               credit_pulse;
   logic [NUM_SLICES-1:0][2:0]          verdict_valid;
   logic [NUM_SLICES-1:0][2:0][VD_BITS-1:0] verdict_data;
   logic [LK_BITS-1:0]                  queue [NUM_SLICES][$];
@@ -140,7 +145,6 @@ module spine_lookup_tb;
   always_ff @(posedge clk) begin
     if (reset) begin
       lk_valid_q    <= '0;
-      credit_pulse  <= '0;
       lk_credit     <= '0;
       verdict_valid <= '0;
       vd_valid      <= '0;
@@ -152,28 +156,26 @@ module spine_lookup_tb;
       slot <= !slot;
       lk_valid_q <= lk_valid;
       lk_data_q  <= lk_data;
-      lk_credit  <= credit_pulse;
       for (int shard = 0; shard < NUM_SLICES; shard++) begin
         logic take;
         logic [LK_BITS-1:0] lookup;
 
-        take = !slot && queue[shard].size() > 0 && (mode == 2 || $urandom_range(3) != 0);
-        credit_pulse[shard] <= take;
+        if (lk_valid_q[shard]) begin
+          queue[shard].push_back(lk_data_q[shard]);
+        end
+        take = !slot && queue[shard].size() > 0 && (mode != 1 || $urandom_range(3) != 0);
+        lk_credit[shard] <= take;
         verdict_valid[shard] <= {verdict_valid[shard][1:0], take};
         verdict_data[shard][2:1] <= verdict_data[shard][1:0];
         if (take) begin
           lookup = queue[shard].pop_front();
           verdict_data[shard][0] <= {lookup[LK_BITS-1 -: SHARD_BITS], lookup[FRAME_BITS-1:0], lookup[FRAME_BITS]};
         end
+        if (queue[shard].size() > QUEUE_DEPTH) begin
+          fail($sformatf("shard %0d queue holds %0d lookups", shard, queue[shard].size()));
+        end
         vd_valid[shard] <= verdict_valid[shard][2];
         vd_data[shard]  <= verdict_data[shard][2];
-
-        if (lk_valid_q[shard]) begin
-          queue[shard].push_back(lk_data_q[shard]);
-          if (queue[shard].size() > QUEUE_DEPTH) begin
-            fail($sformatf("shard %0d queue holds %0d lookups", shard, queue[shard].size()));
-          end
-        end
       end
     end
   end
@@ -234,6 +236,36 @@ module spine_lookup_tb;
             outstanding[origin]--;
             verdicts++;
           end
+        end
+      end
+    end
+  end
+
+  // A request must find the entry at the FIFO's write pointer free.
+  for (genvar source = 0; source < NUM_SLICES; source++) begin : g_overflow
+    always @(posedge clk) begin
+      if (!reset && lq_valid[source]
+          && (u_xbar.g_source[source].u_fifo.occupied & u_xbar.g_source[source].u_fifo.write_select) != '0) begin
+        fail($sformatf("source %0d FIFO overflow", source));
+      end
+    end
+  end
+
+  // A lone source sees the lookup two edges after its request.
+  int lone_launches [$];
+  int lone_lookups;
+
+  always @(posedge clk) begin
+    if (!reset && mode == 3) begin
+      if (lq_valid[0]) begin
+        lone_launches.push_back(cycle);
+      end
+      if (lk_valid[0]) begin
+        lone_lookups++;
+        if (lone_launches.size() == 0) begin
+          fail("lone source: lookup without a request");
+        end else if (cycle - lone_launches.pop_front() != 2) begin
+          fail("lone source: lookup not two cycles after its request");
         end
       end
     end
@@ -312,6 +344,21 @@ module spine_lookup_tb;
       fail("credits hold the shard below one lookup in two cycles");
     end
     mode = 0;
+    repeat (100) @(posedge clk);
+    if (sent != verdicts) begin
+      fail($sformatf("%0d requests without a verdict", sent - verdicts));
+    end
+
+    // One source into one shard: lq_ready and the credits must let it
+    // launch in every other cycle.
+    lone_lookups = 0;
+    mode = 3;
+    repeat (HOT_CYCLES) @(posedge clk);
+    mode = 0;
+    $display("spine_lookup_tb: lone source: %0d lookups in %0d cycles", lone_lookups, HOT_CYCLES);
+    if (lone_lookups < HOT_CYCLES / 2 - 2) begin
+      fail("a lone source runs below one lookup in two cycles");
+    end
     repeat (100) @(posedge clk);
     if (sent != verdicts) begin
       fail($sformatf("%0d requests without a verdict", sent - verdicts));

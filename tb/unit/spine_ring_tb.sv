@@ -43,9 +43,9 @@ module spine_ring_tb;
   logic                        ring_out_ready;
   logic [63:0]                 ring_out_data;
   logic [NUM_SLICES:0]         cfg_valid;
-  logic                        cfg_write;
-  logic [5:0]                  cfg_addr;
-  logic [31:0]                 cfg_wdata;
+  logic [NUM_SLICES:0]         cfg_write;
+  logic [NUM_SLICES:0][5:0]    cfg_addr;
+  logic [NUM_SLICES:0][31:0]   cfg_wdata;
   logic [NUM_SLICES:0]         cfg_ack;
   logic [NUM_SLICES:0][31:0]   cfg_rdata;
   logic [15:0]                 tick_div;
@@ -88,9 +88,9 @@ module spine_ring_tb;
     .clk       (clk),
     .reset     (core_reset),
     .cfg_valid (cfg_valid[NUM_SLICES]),
-    .cfg_write (cfg_write),
-    .cfg_addr  (cfg_addr),
-    .cfg_wdata (cfg_wdata),
+    .cfg_write (cfg_write[NUM_SLICES]),
+    .cfg_addr  (cfg_addr[NUM_SLICES]),
+    .cfg_wdata (cfg_wdata[NUM_SLICES]),
     .cfg_rdata (cfg_rdata[NUM_SLICES]),
     .cfg_ack   (cfg_ack[NUM_SLICES]),
     .tick_div  (tick_div),
@@ -113,6 +113,9 @@ module spine_ring_tb;
   // cycles after cfg_valid, as the slice has them.
   logic [NUM_SLICES-1:0] slice_reset;
   logic [NUM_SLICES-1:0] slice_cfg_valid;
+  logic [NUM_SLICES-1:0] slice_cfg_write;
+  logic [5:0]            slice_cfg_addr  [NUM_SLICES];
+  logic [31:0]           slice_cfg_wdata [NUM_SLICES];
   logic [31:0]           slice_regs [NUM_SLICES][64];
 
   always_ff @(posedge clk) begin
@@ -126,13 +129,16 @@ module spine_ring_tb;
         end
       end else begin
         slice_cfg_valid[slice] <= cfg_valid[slice];
+        slice_cfg_write[slice] <= cfg_write[slice];
+        slice_cfg_addr[slice]  <= cfg_addr[slice];
+        slice_cfg_wdata[slice] <= cfg_wdata[slice];
         cfg_ack[slice]         <= slice_cfg_valid[slice];
         if (slice_cfg_valid[slice]) begin
-          if (cfg_write) begin
-            slice_regs[slice][cfg_addr] <= cfg_wdata;
-            cfg_rdata[slice]            <= 32'd0;
+          if (slice_cfg_write[slice]) begin
+            slice_regs[slice][slice_cfg_addr[slice]] <= slice_cfg_wdata[slice];
+            cfg_rdata[slice]                         <= 32'd0;
           end else begin
-            cfg_rdata[slice] <= slice_regs[slice][cfg_addr];
+            cfg_rdata[slice] <= slice_regs[slice][slice_cfg_addr[slice]];
           end
         end
       end
