@@ -16,7 +16,7 @@ SLICE_GP      := $(SLICE_RESULTS)/3_3_place_gp.odb
 SLICE_PLACED  := $(SLICE_RESULTS)/3_place.odb
 SLICE_RUN     := make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) run
 
-.PHONY: all check check-model check-function check-slice-place check-top-floorplan \
+.PHONY: all check check-model check-unit check-function check-slice-place check-top-floorplan \
         check-early check-scripts model slice-place slice-views top-synth \
         top-floorplan top-place clean
 
@@ -25,10 +25,13 @@ all: slice-place top-place
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-check: check-model check-function check-slice-place check-top-floorplan check-early check-scripts
+check: check-model check-unit check-function check-slice-place check-top-floorplan check-early check-scripts
 
 check-model:
 	python3 -m unittest model.test_ddp_ref
+
+check-unit:
+	THREADS=2 scripts/run_unit.sh
 
 check-function:
 	signoff run signoff/ddp_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
