@@ -34,8 +34,8 @@ check-unit:
 	THREADS=2 scripts/run_unit.sh
 
 check-function:
-	signoff run signoff/ddp_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
-	signoff run signoff/ddp_slice.toml --only lock,design,bench --out build/signoff/ci_slice_function
+	signoff run signoff/ddp_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top_function
+	signoff run signoff/ddp_slice.toml --only lock,design,bench,coverage --out build/signoff/ci_slice_function
 	scripts/xcheck.sh
 
 # Global placement is checked after legalization, where halos and rows hold.

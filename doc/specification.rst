@@ -826,10 +826,14 @@ listed in the following table.
 Run                    Stimulus                                      Checks
 =====================  ============================================  ============================================
 ``test=workload``      All eight ports with 65-byte frames at one    Model match. Prints ``FIGURE port_mbeat_s``,
-                       beat per cycle, copies spread across ports    the lowest port's accepted rate, at least
-                                                                     882. Gives the activity for power.
+                       beat per cycle, copies spread across ports.   the lowest port's accepted rate, at least
+                       After the rate is measured, cuts and bad      882, and ``FIGURE rate_end_ns``, the end of
+                       frames under tx back-pressure, a sweep of     the full-rate traffic, which bounds the
+                       expired entries, an eviction and a register   activity window for power. The slice's own
+                       map read, for the slice's own sign-off run    coverage comes from this run.
+                       on ``u_slice_0``
 ``test=latency``       Single frames without contention, on each     Prints ``FIGURE verdict_cycles``, the
-                       shard and both slot phases                    largest latency of section 4.1, at most 15.
+                       shard and both slot phases                    largest latency of section 4.1, at most 14.
 ``test=one_shard``     One port at one 64-byte frame every two       No drop of ``rx_ready``. Every later copy
                        cycles into one shard for at least 10,000     dropped.
                        cycles, with back-to-back copies into one

@@ -1428,6 +1428,64 @@ module ddp_top_tb;
     if (lowest < 882.0) begin
       fail($sformatf("lowest port rate %0.1f Mbeat/s is below 882", lowest));
     end
+
+    // The full-rate traffic ends here, and a power window should end with it
+    $display("FIGURE rate_end_ns %0d", longint'($time));
+    workload_paths();
+  endtask
+
+  // The slice's own sign-off runs only the workload, so its egress, shard and
+  // register paths are exercised here, after the rate has been measured.
+  task automatic workload_paths();
+    localparam int EVICT_SET = 200;
+    Frame tags  [9];
+    int   order [5] = '{0, 2, 1, 8, 2};
+    Frame frame;
+    watchdog_cycles = cycle + 80000;
+
+    // Cuts, bad frames, held FCS and short eop beats under tx back-pressure
+    tx_ready_random = 1'b1;
+    held_fcs_frames(6);
+    for (int length = 33; length <= 36; length++) begin
+      send(0, new_frame(length, 0, 0));
+      frame = new_frame(length, 1, 0);
+      flip_bit(frame);
+      send(0, frame);
+    end
+    send(0, new_frame(5, 0, 0));
+    drain();
+    tx_ready_random = 1'b0;
+
+    // One-cycle tick, then a window on shard 0 that all its entries have
+    // outlived, so that its sweep has expired entries to clear
+    reg_write(SPINE_UNIT, REG_TICK_DIV, 0);
+    wait_cycles(2500);
+    reg_write(0, REG_WINDOW, 2000);
+
+    // Lookups from every port into shard 0 while the sweep clears
+    for (int n = 0; n < 40; n++) begin
+      for (int k = 0; k < PORTS; k++) begin
+        send(k, new_frame(64, 0, k, 0, (n * PORTS + k) % EVICT_SET));
+      end
+    end
+    drain();
+
+    // Eight ways filled 100 ticks apart, an eviction, then copies that follow it
+    for (int i = 0; i < 9; i++) begin
+      tags[i] = new_frame(80, 0, 0, 0, EVICT_SET);
+      tags[i].send_at = cycle + 2 + 100 * i;
+      send(0, tags[i]);
+    end
+    drain();
+    for (int i = 0; i < 5; i++) begin
+      frame = tags[order[i]].copy();
+      frame.send_at = cycle + 40;
+      send(0, frame);
+      drain();
+    end
+
+    check_counters();
+    check_register_map(0);
   endtask
 
   // Verdict latency without contention, one frame in flight at a time
@@ -1455,8 +1513,9 @@ module ddp_top_tb;
     measure_latency = 1'b0;
     check_counters();
     $display("FIGURE verdict_cycles %0d", latency_max);
-    if (latency_max > 15 || latency_max < 0) begin
-      fail($sformatf("verdict latency %0d cycles, limit 15", latency_max));
+    // Without contention the specification gives at most 14, inside the bound of 15
+    if (latency_max > 14 || latency_max < 0) begin
+      fail($sformatf("verdict latency %0d cycles without contention, specified 14", latency_max));
     end
   endtask
 
