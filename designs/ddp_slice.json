@@ -56,7 +56,18 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=one_shard",
+      "+test=masked",
+      "+test=slicing",
+      "+test=ageing",
+      "+test=backpressure",
+      "+test=order",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
