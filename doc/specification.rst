@@ -819,7 +819,8 @@ the RTL's author. It compares the ``st_`` reports, the tx frames and the counter
 The slices are tested where they stand, inside ``ddp_top``. Where the Interface leaves an order
 free, the testbench accepts each allowed outcome. It treats copies on different ports that arrive
 within 200 cycles of each other as unordered, and checks that exactly one of them is kept and that
-it is the first from its port. Its stimulus avoids evictions among equally old entries. The runs are
+it is the first from its port. Its stimulus avoids evictions among equally old entries. While
+``rx_valid`` is low, every other rx input carries noise in every run. The runs are
 listed in the following table.
 
 =====================  ============================================  ============================================
@@ -829,8 +830,9 @@ Run                    Stimulus                                      Checks
                        beat per cycle, copies spread across ports.   the lowest port's accepted rate, at least
                        After the rate is measured, cuts and bad      882, and ``FIGURE rate_end_ns``, the end of
                        frames under tx back-pressure, a sweep of     the full-rate traffic, which bounds the
-                       expired entries, an eviction and a register   activity window for power. The slice's own
-                       map read, for the slice's own sign-off run    coverage comes from this run.
+                       expired entries, an eviction, forwarded       activity window for power. The slice's own
+                       updates at ``WINDOW`` = 512 and a register    coverage comes from this run.
+                       map read, for the slice's own sign-off run
                        on ``u_slice_0``
 ``test=latency``       Single frames without contention, on each     Prints ``FIGURE verdict_cycles``, the
                        shard and both slot phases                    largest latency of section 4.1, at most 14.

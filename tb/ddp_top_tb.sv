@@ -519,8 +519,30 @@ module ddp_top_tb;
   // Ingress
   // ==========================================================================
 
+  // Idle fields come from a generator of their own, so that the runs keep
+  // their $urandom sequence and the workload figures stay comparable.
+  logic [63:0] idle_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [63:0] idle_noise();
+    idle_state = idle_state ^ (idle_state << 13);
+    idle_state = idle_state ^ (idle_state >> 7);
+    idle_state = idle_state ^ (idle_state << 17);
+    return idle_state;
+  endfunction
+
+  // Every field but rx_valid is noise while no beat is offered
   function automatic void rx_idle(int k);
+    logic [255:0] data;
+    logic [63:0]  noise;
+    for (int i = 0; i < 4; i++) begin
+      data[64*i +: 64] = idle_noise();
+    end
+    noise = idle_noise();
     rx_valid[k] <= 1'b0;
+    rx_data[k]  <= data;
+    rx_bytes[k] <= noise[5:0];
+    rx_err[k]   <= noise[6];
+    rx_prof[k]  <= noise[9:7];
     rx_sop[k]   <= 1'($urandom);
     rx_eop[k]   <= 1'($urandom);
   endfunction
@@ -1484,8 +1506,67 @@ module ddp_top_tb;
       drain();
     end
 
+    forwarded_updates();
     check_counters();
     check_register_map(0);
+  endtask
+
+  // Lookups into shard 0 that follow an insert into the same set within two
+  // lookups, so that the shard must forward the insert from its scoreboard.
+  // WINDOW 512 has only bit 9 set. Each round uses fresh sets and starts at
+  // another point of the sweep pass, so that the sweep's skip way varies.
+  task automatic forwarded_updates();
+    localparam int ROUNDS     = 6;
+    localparam int FIRST_SET  = 208;
+    Frame sent [$];
+    Frame frame;
+    Frame first;
+    Frame second;
+    reg_write(0, REG_WINDOW, 512);
+    wait_cycles(600);
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      int set;
+      set  = FIRST_SET + 4 * round;
+      sent = {};
+
+      // One entry ahead, then two new tags back to back
+      frame = new_frame(64, 0, 0, 0, set);
+      frame.send_at = cycle + 2;
+      send(0, frame);
+      sent.push_back(frame);
+      first  = new_frame(64, 0, 0, 0, set);
+      second = new_frame(64, 0, 0, 0, set);
+      first.send_at = cycle + 30;
+      send(0, first);
+      send(0, second);
+      sent.push_back(first);
+      sent.push_back(second);
+
+      // Two new tags back to back in an empty set
+      first  = new_frame(64, 0, 0, 0, set + 1);
+      second = new_frame(64, 0, 0, 0, set + 1);
+      send(0, first);
+      send(0, second);
+      sent.push_back(first);
+      sent.push_back(second);
+
+      // A copy right behind its original
+      frame = new_frame(64, 0, 0, 0, set + 2);
+      send(0, frame);
+      send(0, frame.copy());
+      sent.push_back(frame);
+      drain();
+
+      // Every tag is still in its set
+      foreach (sent[i]) begin
+        frame = sent[i].copy();
+        frame.send_at = cycle + 10;
+        send(1 + i % (PORTS - 1), frame);
+      end
+      drain();
+      wait_cycles(300 + 250 * round);
+    end
   endtask
 
   // Verdict latency without contention, one frame in flight at a time
@@ -1555,6 +1636,14 @@ module ddp_top_tb;
     check_counters();
   endtask
 
+  // rx_valid low for a few cycles after the sop beat, while the idle fields
+  // carry other profiles, ahead of the masked second beat
+  function automatic Frame after_sop_gap(Frame frame);
+    frame.pause_beat = 1;
+    frame.pause      = $urandom_range(0, 4);
+    return frame;
+  endfunction
+
   // Copies that differ only in masked bytes, and so in their FCS
   task automatic test_masked();
     Frame later [$];
@@ -1591,20 +1680,20 @@ module ddp_top_tb;
           port = $urandom_range(0, PORTS - 1);
         end while (used[port]);
         used[port] = 1'b1;
-        send(port, (c == 0) ? base : masked_copy(base, port));
+        send(port, after_sop_gap((c == 0) ? base : masked_copy(base, port)));
       end
       if (round % 3 == 0) begin
         later.push_back(masked_copy(base, 0));
         later_port.push_back($urandom_range(0, PORTS - 1));
       end
       if (later.size() > 0 && round % 3 == 2 && round > 60) begin
-        send(later_port.pop_front(), later.pop_front());
+        send(later_port.pop_front(), after_sop_gap(later.pop_front()));
       end
       wait_cycles($urandom_range(6, 30));
     end
     wait_cycles(300);
     while (later.size() > 0) begin
-      send(later_port.pop_front(), later.pop_front());
+      send(later_port.pop_front(), after_sop_gap(later.pop_front()));
       wait_cycles(4);
     end
     drain();
@@ -1818,6 +1907,34 @@ module ddp_top_tb;
     drain();
   endtask
 
+  // Seven tags into an empty set of shard 0 before the crossing, and an
+  // eighth after it, which must take the one free way. An empty way reads as
+  // stamp 0, so just after the crossing its age is below that of the live
+  // entries, and treating it as taken would evict the oldest live entry.
+  // The crossing is known from TIME_NOW only to within the ring read time,
+  // so four sets start 40 ticks apart, each from its own port.
+  function automatic void crossing_fill(longint crossing);
+    int   ports [4] = '{1, 2, 3, 5};
+    Frame frame;
+    Frame filled [$];
+    for (int group = 0; group < 4; group++) begin
+      longint start;
+      start  = crossing - 110 + 40 * group;
+      filled = {};
+      for (int i = 0; i < WAYS; i++) begin
+        frame = new_frame(64, 0, ports[group], 0, 240 + group);
+        frame.send_at = (i < WAYS - 1) ? start + 2 * i : start + 56;
+        send(ports[group], frame);
+        filled.push_back(frame);
+      end
+      foreach (filled[i]) begin
+        frame = filled[i].copy();
+        frame.send_at = start + 62;
+        send(ports[group], frame);
+      end
+    end
+  endfunction
+
   // Window edges, eviction, timestamp wrap and the sweep lockout
   task automatic test_ageing();
     localparam int LOCK_SHARD  = 4;
@@ -1831,6 +1948,7 @@ module ddp_top_tb;
     longint      offset;
     longint      drift;
     bit          pairs_sent;
+    bit          crossing_sent;
     longint      start;
     Frame        alone [PORTS];
     Frame        again [PORTS];
@@ -1923,7 +2041,8 @@ module ddp_top_tb;
         send((shard == 0) ? 1 : shard, alone[shard]);
       end
     end
-    pairs_sent = 1'b0;
+    pairs_sent    = 1'b0;
+    crossing_sent = 1'b0;
     for (int j = 0; j < LOCK_FRAMES; j++) begin
       int set;
       set = j % 255;
@@ -1951,9 +2070,23 @@ module ddp_top_tb;
           send(p, frame);
         end
       end
+
+      // A full set in shard 0 across the point where bits 14:0 of the tick count wrap
+      if (!crossing_sent) begin
+        longint ticks_left;
+        ticks_left = 32768 - ((model_now + offset) % 65536 + 65536) % 65536;
+        if (ticks_left > 120 && ticks_left <= 600) begin
+          crossing_sent = 1'b1;
+          $display("bits 14:0 of the tick count wrap in about %0d ticks, full sets of shard 0 sent around it", ticks_left);
+          crossing_fill(cycle + ticks_left);
+        end
+      end
     end
     if (!pairs_sent) begin
       fail("bench: the tick count did not reach its wrap during the lockout stream");
+    end
+    if (!crossing_sent) begin
+      fail("bench: the tick count did not pass 32,768 during the lockout stream");
     end
 
     // The copy of A more than 65,536 ticks later must be kept
