@@ -11,20 +11,29 @@ SLICE_CONFIG  := $(ROOT)/flow/ddp_slice/config.mk
 TOP_CONFIG    := $(ROOT)/flow/ddp_top/config.mk
 SLICE_RESULTS := $(ROOT)/build/ddp_slice/results/asap7/ddp_slice/base
 TOP_RESULTS   := $(ROOT)/build/ddp_top/results/asap7/ddp_top/base
-SLICE_VIEWS   := $(ROOT)/build/ddp_top/slice_views
+SLICE_BUDGET  := $(ROOT)/build/ddp_top/slice_views
+SLICE_VIEWS   := $(ROOT)/build/ddp_slice/views
 SLICE_GP      := $(SLICE_RESULTS)/3_3_place_gp.odb
 SLICE_PLACED  := $(SLICE_RESULTS)/3_place.odb
+SLICE_ROUTED  := $(SLICE_RESULTS)/6_final.odb
+SLICE_LAYOUT  ?= eco
+SLICE_LAYDIR  := $(ROOT)/build/ddp_slice/results/asap7/ddp_slice/$(SLICE_LAYOUT)
+SLICE_FINAL   := $(SLICE_LAYDIR)/6_final.odb
+SLICE_OUT     := build/signoff/$(if $(filter base,$(SLICE_LAYOUT)),slice_full,slice_$(SLICE_LAYOUT))
 SLICE_RUN     := make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) run
 
 .PHONY: all check check-model check-unit check-function check-slice-place check-top-floorplan \
-        check-early check-scripts model slice-place slice-views top-synth \
-        top-floorplan top-place clean
+        check-early check-scripts model slice-place slice-route slice-eco slice-signoff \
+        slice-views slice-budget-views check-slice-final top-synth \
+        top-floorplan top-place top-cts top-route top-final top-bumps top-signoff \
+        check-top-final top-image clean
 
 all: slice-place top-place
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# CI has no routed slice, so the top's early run takes the slice's budget views.
 check: check-model check-unit check-function check-slice-place check-top-floorplan check-early check-scripts
 
 check-model:
@@ -44,19 +53,20 @@ check-slice-place:
 	$(SLICE_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_place_health.tcl \
 	  CHECK_DB=$(SLICE_PLACED) CHECK_SDC=constraints/ddp_slice_func.sdc
 
-check-top-floorplan: slice-views
-	flow/run.sh ddp_top floorplan NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(SLICE_VIEWS)
+check-top-floorplan: slice-budget-views
+	flow/run.sh ddp_top floorplan NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(SLICE_BUDGET)
 
 check-early:
 	signoff run signoff/ddp_slice.toml --early $(SLICE_PLACED) --out build/signoff/ci_slice_early
-	signoff run signoff/ddp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
+	signoff run signoff/ddp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D slice_views=$(SLICE_BUDGET) \
+	  --out build/signoff/ci_top_early
 
 check-scripts:
 	scripts/check_slvt.tcl $(SLICE_PLACED)
 	scripts/check_utilization.tcl $(SLICE_PLACED)
 	scripts/check_floorplan_slice.tcl $(SLICE_PLACED)
 	scripts/check_channels.sh $(TOP_RESULTS)/2_floorplan.odb
-	scripts/check_floorplan_top.sh $(TOP_RESULTS)/2_floorplan.odb
+	CHECK_SCAN=0 scripts/check_floorplan_top.sh $(TOP_RESULTS)/2_floorplan.odb
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -75,18 +85,203 @@ model:
 slice-place:
 	flow/run.sh ddp_slice place NUM_CORES=$(THREADS)
 
-# Budget views of the slice for the top, from the slice's placed abstract
-slice-views: $(SLICE_GP)
+slice-route:
+	flow/run.sh ddp_slice finish NUM_CORES=$(THREADS)
+
+$(SLICE_ROUTED):
+	flow/run.sh ddp_slice finish NUM_CORES=$(THREADS)
+
+# Post-route repair against the extraction of the base layout's sign-off
+# run (make slice-signoff SLICE_LAYOUT=base), into the flow variant eco.
+# SLICE_LAYOUT selects the layout that the targets below take.
+slice-eco: $(SLICE_ROUTED) $(ROOT)/build/signoff/slice_full/parasitics/SS.spef
+	$(SLICE_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/ddp_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_DB=$(SLICE_ROUTED) ECO_SPEF_SLOW=$(ROOT)/build/signoff/slice_full/parasitics/SS.spef \
+	  ECO_SPEF_FAST=$(ROOT)/build/signoff/slice_full/parasitics/FF.spef
+	make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) FLOW_VARIANT=eco do-6_report do-gds
+
+$(ROOT)/build/ddp_slice/results/asap7/ddp_slice/eco/6_final.odb: $(SLICE_ROUTED)
+	$(MAKE) slice-eco
+
+# The base layout's run fails before the repair; only its extraction is used.
+$(ROOT)/build/signoff/slice_full/parasitics/SS.spef: $(SLICE_ROUTED)
+	-$(MAKE) slice-signoff SLICE_LAYOUT=base
+	test -s $@
+
+slice-signoff: $(SLICE_FINAL)
+	signoff run signoff/ddp_slice.toml -D layout=$(SLICE_LAYOUT) $(SIGNOFF_FLAGS) --out $(SLICE_OUT)
+
+# Abstract and Liberty views of the routed slice, one session a corner
+slice-views: $(SLICE_FINAL)
 	mkdir -p $(SLICE_VIEWS)
+	for corner in slow typical fast; do \
+	  $(SLICE_RUN) RUN_SCRIPT=$(ROOT)/flow/ddp_slice/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(SLICE_VIEWS) VIEWS_DB=$(SLICE_FINAL) \
+	    VIEWS_SPEF=$(SLICE_LAYDIR)/6_final.spef VIEWS_SDC=constraints/ddp_slice_views.sdc || exit 1; \
+	done
+	for view in ddp_slice.lef ddp_slice_slow.lib ddp_slice_typical.lib ddp_slice_fast.lib; do \
+	  test -s $(SLICE_VIEWS)/$$view || { echo "error: no $(SLICE_VIEWS)/$$view"; exit 1; }; \
+	done
+
+# The project's own checks of the routed slice
+check-slice-final: $(SLICE_FINAL)
+	scripts/check_slvt.tcl $(SLICE_FINAL)
+	scripts/check_utilization.tcl $(SLICE_FINAL)
+	scripts/check_floorplan_slice.tcl $(SLICE_FINAL)
+	for corner in slow fast; do \
+	  $(SLICE_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$$corner \
+	    CHECK_DB=$(SLICE_FINAL) CHECK_SPEF=$(SLICE_LAYDIR)/6_final.spef \
+	    CHECK_SDC=constraints/ddp_slice_func.sdc CHECK_CORNER=$$corner || exit 1; \
+	done
+
+# Budget views of the slice for the top, from the slice's placed abstract
+slice-budget-views: $(SLICE_GP)
+	mkdir -p $(SLICE_BUDGET)
 	$(SLICE_RUN) RUN_SCRIPT=$(ROOT)/flow/ddp_top/slice_abstract.tcl \
-	  SLICE_DB=$(SLICE_GP) SLICE_LEF_OUT=$(SLICE_VIEWS)/ddp_slice.lef
-	python3 flow/ddp_top/slice_budget_lib.py $(SLICE_VIEWS)/ddp_slice.lef $(SLICE_VIEWS)
+	  SLICE_DB=$(SLICE_GP) SLICE_LEF_OUT=$(SLICE_BUDGET)/ddp_slice.lef
+	python3 flow/ddp_top/slice_budget_lib.py $(SLICE_BUDGET)/ddp_slice.lef $(SLICE_BUDGET)
 
 $(SLICE_GP):
 	flow/run.sh ddp_slice $(SLICE_GP) NUM_CORES=$(THREADS)
 
-top-place: slice-views
-	flow/run.sh ddp_top place NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(SLICE_VIEWS)
+top-place: $(if $(wildcard $(SLICE_VIEWS)/ddp_slice_fast.lib),,slice-budget-views)
+	flow/run.sh ddp_top place NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Top layout and sign-off
+# ----------------------------------------------------------------------------
+# The top takes the slice's own views once they exist, else its budget views.
+TOP_VIEWS = $(if $(wildcard $(SLICE_VIEWS)/ddp_slice_fast.lib),$(SLICE_VIEWS),$(SLICE_BUDGET))
+TOP_FLOW  = flow/run.sh ddp_top
+TOP_FINAL = $(TOP_RESULTS)/6_final.odb
+TOP_SPEF  = build/signoff/top_full/parasitics
+
+top-cts:
+	$(TOP_FLOW) cts NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS)
+
+top-route:
+	$(TOP_FLOW) route NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS)
+
+# The GDS merge needs the slice's routed GDS.
+top-final:
+	$(TOP_FLOW) finish NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS)
+
+# IR source points of the bumps, from the floorplan's M9 straps
+top-bumps:
+	python3 flow/ddp_top/bump_sources.py $(TOP_RESULTS)/2_floorplan.odb signoff/ddp_top.toml
+
+top-signoff:
+	signoff run signoff/ddp_top.toml $(SIGNOFF_FLAGS) --out build/signoff/top_full
+
+# The project's own checks of the routed top, on sign-off's parasitics
+check-top-final:
+	scripts/check_channels.sh $(TOP_FINAL)
+	scripts/check_floorplan_top.sh $(TOP_FINAL)
+	for corner in slow fast; do \
+	  DDP_SLICE_VIEWS=$(TOP_VIEWS) scripts/check_clock_tree_top.tcl $(TOP_FINAL) $$corner \
+	    $(TOP_SPEF)/$$([ $$corner = slow ] && echo SS || echo FF).spef || exit 1; \
+	done
+
+top-image:
+	DDP_SLICE_VIEWS=$(TOP_VIEWS) $(PYTHON_EXE) flow/ddp_top/layout_image.py $(TOP_FINAL) build/ddp_top/images
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation and flat timing (outside CI)
+# ----------------------------------------------------------------------------
+.PHONY: scan-flush scan-flush-bad flat-sta flat-sta-bad
+
+SLICE_FINAL_V     ?= $(SLICE_LAYDIR)/6_final.v
+TOP_FINAL_V       ?= $(TOP_RESULTS)/6_final.v
+SCAN_BAD_NETLIST  ?= $(SLICE_FINAL_V)
+FLAT_STA_BAD_SPEF ?= $(SLICE_LAYDIR)/6_final.spef
+FLAT_STA_RUN       = timeout 3600 sta -no_splash -threads 3 -exit scripts/flat_sta.tcl
+
+# The top's flush runs all eight slice netlists inside it.
+scan-flush:
+	scripts/scan_flush.sh --out build/scan/ddp_slice_final $(SLICE_FINAL_V)
+	scripts/scan_flush.sh --slice $(SLICE_FINAL_V) --out build/scan/ddp_top_final $(TOP_FINAL_V)
+
+# Passes only when the flush fails on two crossed chains.
+scan-flush-bad:
+	mkdir -p build/scan/bad
+	tests/cases/scan_chain_fault.py swap $(SCAN_BAD_NETLIST) build/scan/bad/ddp_slice_swap.v
+	if scripts/scan_flush.sh --out build/scan/bad/swap build/scan/bad/ddp_slice_swap.v \
+	     > build/scan/bad/swap.log 2>&1; then \
+	  echo "scan-flush-bad: the crossed chains passed"; exit 1; \
+	fi
+	grep -E '^scan flush: [0-9]+ of [0-9]+ chains pass' build/scan/bad/swap/simulation.log
+	grep FAIL build/scan/bad/swap.log
+
+# Each level's SPEF is the flow's 6_final.spef, or extracted here when the
+# flow wrote none.
+flat-sta:
+	mkdir -p build/flat_sta
+	for level in ddp_slice ddp_top; do \
+	  results=build/$$level/results/asap7/$$level/$$([ $$level = ddp_slice ] && echo $(SLICE_LAYOUT) || echo base); \
+	  if [ -s $$results/6_final.spef ]; then \
+	    ln -sfn $(ROOT)/$$results/6_final.spef build/flat_sta/$$level.spef; \
+	  else \
+	    rm -f build/flat_sta/$$level.spef; \
+	    SPEF_DB=$$results/6_final.odb SPEF_OUT=build/flat_sta/$$level.spef SPEF_SOURCE=extract \
+	      openroad -no_splash -threads 3 -exit scripts/flat_sta_spef.tcl > build/flat_sta/$$level.spef.log 2>&1 \
+	      || { tail -3 build/flat_sta/$$level.spef.log; exit 1; }; \
+	  fi; \
+	done
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    FLAT_STA_MODE=$$mode FLAT_STA_CORNER=$$corner \
+	    FLAT_STA_SLICE_SPEF=build/flat_sta/ddp_slice.spef FLAT_STA_TOP_SPEF=build/flat_sta/ddp_top.spef \
+	      $(FLAT_STA_RUN) > build/flat_sta/$${mode}_$$corner.log 2>&1 \
+	      || { tail -3 build/flat_sta/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	cat build/flat_sta/{func,shift}_{slow,fast}/summary.txt > build/flat_sta/summary.txt
+
+# Passes only when flat timing stops on a slice SPEF that lost most nets.
+flat-sta-bad:
+	mkdir -p build/flat_sta/bad
+	tests/cases/flat_sta_spef_cut.py $(FLAT_STA_BAD_SPEF) build/flat_sta/bad/ddp_slice_cut.spef
+	if FLAT_STA_SLICE_SPEF=build/flat_sta/bad/ddp_slice_cut.spef FLAT_STA_OUT=build/flat_sta/bad/func_slow \
+	     $(FLAT_STA_RUN) > build/flat_sta/bad/func_slow.log 2>&1; then \
+	  echo "flat-sta-bad: the cut SPEF passed"; exit 1; \
+	fi
+	grep 'flat_sta: FAIL, the SPEF leaves' build/flat_sta/bad/func_slow.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views and the whole sign-off (outside CI)
+# ----------------------------------------------------------------------------
+# handoff collects what chip integration receives: GDS, LEF, Liberty,
+# netlist, SPEF and SDC of both levels. The SPEF of each level is sign-off's
+# own extraction, one file a corner. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+HANDOFF := $(ROOT)/build/handoff
+
+.PHONY: handoff signoff
+
+handoff:
+	mkdir -p $(HANDOFF)/ddp_slice $(HANDOFF)/ddp_top
+	cp $(SLICE_LAYDIR)/6_final.gds $(SLICE_LAYDIR)/6_final.v $(HANDOFF)/ddp_slice/
+	cp $(SLICE_VIEWS)/ddp_slice.lef $(SLICE_VIEWS)/ddp_slice_*.lib $(HANDOFF)/ddp_slice/
+	cp $(SLICE_OUT)/parasitics/*.spef $(HANDOFF)/ddp_slice/
+	cp constraints/ddp_slice_func.sdc constraints/ddp_slice_shift.sdc constraints/ddp_slice_interfaces.sdc $(HANDOFF)/ddp_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(HANDOFF)/ddp_top/
+	cp $(TOP_SPEF)/*.spef $(HANDOFF)/ddp_top/
+	cp constraints/ddp_top_func.sdc constraints/ddp_top_shift.sdc constraints/ddp_top_interfaces.sdc $(HANDOFF)/ddp_top/
+	cp doc/memory_map.rst doc/integration.rst $(HANDOFF)/
+	ls -l $(HANDOFF)/ddp_slice $(HANDOFF)/ddp_top
+
+# Every level from a clean checkout to GDS, the ECO included, both sign-off
+# runs and the project's own checks. The slice comes first, because the top
+# needs its views, its GDS and its verdict.
+signoff:
+	$(MAKE) slice-views
+	$(MAKE) top-final
+	-$(MAKE) slice-signoff
+	-$(MAKE) top-signoff
+	$(MAKE) handoff check-slice-final check-top-final scan-flush flat-sta
+	for run in $(SLICE_OUT) build/signoff/top_full; do \
+	  python3 -c "import json,sys; v=json.load(open('$$run/report.json'))['verdict']; print('$$run', v); sys.exit(v != 'PASS')" || exit 1; \
+	done
 
 clean:
 	rm -rf build/*

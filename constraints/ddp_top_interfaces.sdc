@@ -84,9 +84,12 @@ set_input_delay  {*}$ring_clock -max 4500 [get_ports {ring_id*}]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 # The resets are referred to the clock of their synchronizers only so that
-# every input has a delay. The bound below replaces that clocked check.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
+# every input has a delay. The bound below replaces that clocked check. The
+# delay is given against the clock itself, not its mean arrival, because
+# -ignore_clock_latency leaves a reference pin's latency in the arrival, and
+# the bound is meant for the way in from the pin alone.
+set_input_delay -clock clk      0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 
 # rst_n and ring_rst_n may change at any time and reach only their two-flop
 # synchronizers, so the way in is bounded to one core cycle.

@@ -3,7 +3,7 @@ Laitila-DDP Runs
 ==================
 
 Every run below was made from this repository with ``flow/run.sh`` or ``make``
-on the ASAP7 platform copy, eight threads for the slice and four for the top.
+on the ASAP7 platform copy, eight threads for the slice and four or six for the top.
 Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
 10% on the typical-only SRAM views. Placement figures use ideal clocks and
 parasitics estimated from placement.
@@ -24,11 +24,22 @@ S4   ddp_slice  place         -130.7    -4.67     not run    not run   n/a  14,0
 S4c  ddp_slice  global route  -4.8      not read  +12.9      0         n/a  53.6% util.           `slice_congestion.rst`_
 S5   ddp_slice  place         +59.0     0         not run    not run   n/a  13,983 um2 (49.8%)    `slice_sweep_fixed.rst`_
 T1   ddp_top    place         -1,396    not read  +3         not run   n/a  die 790.6 x 404.6 um  `top_crossbar.rst`_
+T2   ddp_top    place         -31.1     -40.0     not read   128,303   n/a  34,049 cells          `top_layout.rst`_
+T6   ddp_top    clock tree    -46.9     -145.0    -61.1      0         n/a  die 800.3 x 408.9 um  `top_layout.rst`_
+T9   ddp_top    global route  -76.6     -149.6    -58.6      0         n/a  die 800.3 x 408.9 um  `top_layout.rst`_
+T10  ddp_top    global route  -79.5     -7.63     +7.4       0         n/a  43,464 cells          `top_layout.rst`_
+S6   ddp_slice  global route  +1.7      0         -14.0      0         n/a  not read              `slice_route.rst`_
+S7   ddp_slice  global route  not run   not run   not run    118       n/a  not read              `slice_route.rst`_
+S8   ddp_slice  global route  not run   not run   +14.7      4         n/a  not read              `slice_route.rst`_
+S9   ddp_slice  GDS           -42.5     -0.139    -10.4      0         0    14,681 um2 (52%)      `slice_route.rst`_
+S9e  ddp_slice  GDS           +11.9     0         +2.8       0         0    52.29% util.          `slice_route.rst`_
 ===  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
-before the next run replaced it. No run has reached detailed routing, so no
-DRC count exists yet.
+before the next run replaced it. The S9 and S9e timing figures are
+sign-off's, after extraction, with the hold figure at the fast corner. S6 shows its hold slack
+before the repair at global routing, where it was stopped, and S8 its hold
+after the clock tree. The DRC column counts the router's markers.
 
 2 Other runs
 ============
@@ -45,5 +56,7 @@ Two runs outside the layout flow decided the RTL:
 .. _slice_sweep_path.rst: slice_sweep_path.rst
 .. _top_crossbar.rst: top_crossbar.rst
 .. _slice_sweep_fixed.rst: slice_sweep_fixed.rst
+.. _top_layout.rst: top_layout.rst
+.. _slice_route.rst: slice_route.rst
 .. _hdr_bytes.rst: hdr_bytes.rst
 .. _mutants_first.rst: mutants_first.rst

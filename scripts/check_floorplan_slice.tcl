@@ -28,6 +28,7 @@ proc fail {message} {
 # ----------------------------------------------------------------------------
 # Designed values
 # ----------------------------------------------------------------------------
+set bottom_layer     M1
 set top_layer        M6
 set table_band_um    90.0
 set buffer_band_um   46.0
@@ -69,7 +70,7 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-foreach name {DIE_AREA CORE_AREA MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+foreach name {DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
   if {![info exists setting($name)] || $setting($name) eq ""} {
     puts "FAIL floorplan: $config does not set $name"
     exit 1
@@ -114,7 +115,12 @@ foreach {name actual} [list DIE_AREA [list $die_x0 $die_y0 $die_x1 $die_y1] CORE
   }
 }
 
-set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set top_level    [[$tech findLayer $top_layer] getRoutingLevel]
+set bottom_level [[$tech findLayer $bottom_layer] getRoutingLevel]
+set min_layer [$tech findLayer $setting(MIN_ROUTING_LAYER)]
+if {$min_layer eq "NULL" || [$min_layer getRoutingLevel] < $bottom_level || [$min_layer getRoutingLevel] > $top_level} {
+  fail "MIN_ROUTING_LAYER is $setting(MIN_ROUTING_LAYER), outside $bottom_layer to $top_layer"
+}
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -358,6 +364,55 @@ if {$open_supply > 5} {
 }
 
 # ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# Once routed, every signal and clock wire and via lies on M1 to M6.
+proc level_name {tech level} {
+  set layer [$tech findRoutingLayer $level]
+  return [expr {$layer eq "NULL" ? "level $level" : [$layer getName]}]
+}
+set routed_nets 0
+set high_nets 0
+set decoder [odb::new_dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  set worst 0
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$decoder getLayer]
+    }
+    if {$layer eq "NULL"} {
+      continue
+    }
+    set level [$layer getRoutingLevel]
+    if {$level > $worst} {
+      set worst $level
+    }
+  }
+  if {$worst > $top_level} {
+    incr high_nets
+    if {$high_nets <= 5} {
+      fail "net [$net getName] is routed on [level_name $tech $worst], above $top_layer"
+    }
+  }
+}
+odb::delete_dbWireDecoder $decoder
+if {$high_nets > 5} {
+  fail "[expr {$high_nets - 5}] more nets are routed above $top_layer"
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Each chain runs from scan_in[k] through scan flops (SI) to scan_out[k],
@@ -455,8 +510,8 @@ if {$chained != $scan_flops} {
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-puts [format "macros %d  cells %d  scan flops %d in chains of %s" \
-  [llength $macros] $cells $scan_flops [lsort -integer -unique $lengths]]
+puts [format "macros %d  cells %d  routed nets %d  scan flops %d in %d chains of %s" \
+  [llength $macros] $cells $routed_nets $scan_flops [llength $lengths] [lsort -integer -unique $lengths]]
 if {$failures} {
   puts "FAIL floorplan: $failures findings in $design"
   exit 1

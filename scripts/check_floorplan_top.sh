@@ -6,6 +6,7 @@
 # Usage: scripts/check_floorplan_top.sh [DATABASE [CONFIG [EDIT.tcl]]]
 # DATABASE defaults to the top's placed database and CONFIG to the top's
 # flow settings. EDIT.tcl, if given, changes the database in memory only.
+# CHECK_SCAN=0 leaves out the scan chains, for a database before placement.
 
 set -euo pipefail
 
@@ -38,7 +39,7 @@ echo "ok   MAX_ROUTING_LAYER = M7"
 # ----------------------------------------------------------------------------
 # Database
 # ----------------------------------------------------------------------------
-output=$(CHECK_DATABASE="$database" CHECK_EDIT="$edit" \
+output=$(CHECK_DATABASE="$database" CHECK_EDIT="$edit" CHECK_SCAN="${CHECK_SCAN:-1}" \
   timeout 900 openroad -no_splash -no_init -exit /dev/stdin 2>&1 <<'EOF'
 read_db $::env(CHECK_DATABASE)
 if {$::env(CHECK_EDIT) ne ""} {
@@ -271,12 +272,143 @@ if {$misses == $power_misses} {
   puts "ok   M8 and M9 mesh on VDD and VSS, M9 pins, all slices joined through M7"
 }
 
+# ----------------------------------------------------------------------------
+# Top scan chains 128 to 135
+# ----------------------------------------------------------------------------
+# Each chain is followed from scan_in through buffers and scan flops to
+# scan_out. Chain 135 holds the ring_clk flops and chains 128 to 134 the
+# clk flops; no synchronizer stage is on a chain.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]]
+}
+
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        foreach pin {CLK A} {
+          if {[$driver findITerm $pin] ne "NULL"} {
+            set next [$driver findITerm $pin]
+            break
+          }
+        }
+      }
+    }
+    if {$next eq "NULL"} break
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# Scan inputs and scan_out ports reached from a net through buffers only
+proc chain_successors {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [$net getName] in $seen} continue
+    lappend seen [$net getName]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN) == 0} {
+  puts "note not checked: scan chains (CHECK_SCAN=0, chains are stitched at placement)"
+} else {
+  set scan_misses $misses
+  set chained 0
+  set lengths {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set on_chain([$inst getName]) 0
+    }
+  }
+  for {set chain 128} {$chain <= 135} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      miss "scan_in\[$chain\] is not connected"
+      continue
+    }
+    set clock  [expr {$chain == 135 ? "ring_clk" : "clk"}]
+    set net    [$port getNet]
+    set length 0
+    while {1} {
+      set next [chain_successors $net]
+      if {[llength $next] != 1} {
+        miss "chain $chain branches or stops after $length flops ([llength $next] successors)"
+        break
+      }
+      lassign [lindex $next 0] kind item
+      if {$kind eq "port"} {
+        if {$item ne "scan_out\[$chain\]"} {
+          miss "chain $chain ends on $item"
+        }
+        break
+      }
+      set name [$item getName]
+      if {![info exists on_chain($name)] || $on_chain($name)} {
+        miss "chain $chain reaches $name twice or a flop that is not a scan flop"
+        break
+      }
+      set on_chain($name) 1
+      incr length
+      if {[string match {*sync_q*} $name]} {
+        miss "chain $chain holds the synchronizer stage $name"
+      }
+      set source [clock_source [$item findITerm CLK]]
+      if {$source ne $clock} {
+        miss "chain $chain holds $name, clocked from '$source' and not $clock"
+      }
+      set net [[$item findITerm QN] getNet]
+    }
+    lappend lengths $length
+    incr chained $length
+  }
+  set loose 0
+  foreach name [array names on_chain] {
+    if {!$on_chain($name)} { incr loose }
+  }
+  if {$loose > 0} {
+    miss "$loose scan flops are on no chain"
+  }
+  set core_lengths [lsort -integer [lrange $lengths 0 6]]
+  if {[llength $core_lengths] == 7 && [lindex $core_lengths end] - [lindex $core_lengths 0] > 1} {
+    miss "clk chains 128 to 134 hold $core_lengths flops, more than one apart"
+  }
+  if {$misses == $scan_misses} {
+    puts "ok   chains 128 to 135 hold $chained scan flops ([join $lengths {, }]), each on its own clock"
+  }
+}
+
 puts [expr {$misses == 0 ? "check_floorplan_top: PASS" : "check_floorplan_top: FAIL, $misses misses"}]
 exit [expr {$misses == 0 ? 0 : 1}]
 EOF
 ) && status=0 || status=$?
 
-echo "$output" | grep -E '^(ok|MISS|check_floorplan_top|Error|\[ERROR)' | head -50 || true
+echo "$output" | grep -E '^(ok|MISS|note|check_floorplan_top|Error|\[ERROR)' | head -50 || true
 if [[ $status -ne 0 ]] || ! grep -q '^check_floorplan_top: PASS$' <<<"$output"; then
   grep -q '^check_floorplan_top: ' <<<"$output" || echo "check_floorplan_top: FAIL, the check did not finish"
   exit 1

@@ -6,10 +6,15 @@ include = "signoff/ddp_slice.limits.toml"
 design  = "designs/ddp_slice.json"
 patience = 4
 
+# The routed layout is the post-route repair (make slice-eco) of the flow's
+# own result, which -D layout=base selects.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/ddp_slice/results/asap7/ddp_slice/base/1_2_yosys.v"
-odb   = "build/ddp_slice/results/asap7/ddp_slice/base/6_final.odb"
-gds   = "build/ddp_slice/results/asap7/ddp_slice/base/6_final.gds"
+odb   = "build/ddp_slice/results/asap7/ddp_slice/$layout/6_final.odb"
+gds   = "build/ddp_slice/results/asap7/ddp_slice/$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -48,6 +48,10 @@ SLVT_FAST_LIBS        = $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLVT_SLOW_LIBS) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLVT_FAST_LIBS) $(MACRO_LIBS)
 
+# The typical corner serves the timing views only.
+SLVT_TYPICAL_LIBS        = $(subst PLACEHOLDER,SL,$(TC_NLDM_LIB_FILES_T))
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLVT_TYPICAL_LIBS) $(MACRO_LIBS)
+
 # The platform assigns DONT_USE_CELLS after this file, so the list is
 # forced here. DFFHQx4 has no scan twin, and the RTL instantiates the ICG.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
@@ -89,8 +93,25 @@ export SCAN_CHAINS                   = 16
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-# The hold margin covers the 4 to 6 ps by which hold inside a block reads
-# worse in flat timing at the top.
+# One LVT buffer size for the whole tree, sized against M5 wires. The SRAM
+# clock pins join the register tree after it is built (pre_cts.tcl,
+# post_cts.tcl). The hold margin covers the 4 to 6 ps by which hold inside
+# a block reads worse in flat timing at the top.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+export PRE_CTS_TCL            = $(SLICE_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(SLICE_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+# Timing repair swaps some cells to SLVT, whose rows then need SLVT fill.
+# The platform adds the LVT fill itself.
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/pre_grt.tcl
+export FILL_CELLS           = $(addsuffix R,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS = 1

@@ -20,13 +20,17 @@ export NUM_CORES       = 4
 # Slice abstract
 # ----------------------------------------------------------------------------
 # The slice's flow writes these views. DDP_SLICE_VIEWS may name another
-# folder that holds ddp_slice.lef, ddp_slice_slow.lib and ddp_slice_fast.lib.
-export DDP_SLICE_VIEWS ?= $(DDP_ROOT)/build/ddp_slice/results/asap7/ddp_slice/base
+# folder that holds ddp_slice.lef, ddp_slice_slow.lib and ddp_slice_fast.lib,
+# such as the budget views of the placed slice.
+export DDP_SLICE_VIEWS ?= $(DDP_ROOT)/build/ddp_slice/views
 export SLICE_LEF        = $(DDP_SLICE_VIEWS)/ddp_slice.lef
 export SLICE_SLOW_LIB   = $(DDP_SLICE_VIEWS)/ddp_slice_slow.lib
 export SLICE_FAST_LIB   = $(DDP_SLICE_VIEWS)/ddp_slice_fast.lib
+export SLICE_GDS       ?= $(DDP_ROOT)/build/ddp_slice/results/asap7/ddp_slice/base/6_final.gds
 export ADDITIONAL_LEFS  = $(SLICE_LEF)
 export ADDITIONAL_LIBS  = $(SLICE_SLOW_LIB)
+export ADDITIONAL_GDS   = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY  = fake.*
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
@@ -65,6 +69,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE          =
 
 # ----------------------------------------------------------------------------
+# Parasitic estimates
+# ----------------------------------------------------------------------------
+export LAYER_PARASITICS_FILE = $(DDP_FLOW)/set_rc.tcl
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 # Two rows of four slices around the spine band. The outline follows the
@@ -90,7 +99,8 @@ export MACRO_ROWS_HALO_X    = 1
 export MACRO_ROWS_HALO_Y    = 1
 export PDN_TCL              = $(DDP_FLOW)/pdn.tcl
 
-# Spine regions: replication stages at the ends, the rest at the middle
+# Spine regions: replication stages fenced at the ends, the crossbar and
+# verdict return over their slices' columns, the rest at the middle
 export DDP_PORT_STRIP   = 6
 export DDP_REP_WIDTH    = 30
 export DDP_MIDDLE_WIDTH = 200
@@ -102,13 +112,21 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.35
 export POST_GLOBAL_PLACE_TCL = $(DDP_FLOW)/release_middle.tcl
-export PRE_RESIZE_TCL        = $(DDP_FLOW)/scan_chains.tcl
+export PRE_RESIZE_TCL        = $(DDP_FLOW)/pre_resize.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-# Port budgets follow the built tree, so the SDC is read again after it.
+# The slices' clk pins get their own H-tree after the register tree, and
+# port budgets follow the built trees, so the SDC is read again after them.
+export DDP_CLOCK_BUFFER       = BUFx12_ASAP7_75t_SL
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                                -distance_between_buffers 60 -buf_list $(DDP_CLOCK_BUFFER)
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+export PRE_CTS_TCL            = $(DDP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(DDP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
-export TNS_END_PERCENT        = 100
+# Repair of every failing endpoint at global route ran past 20 minutes,
+# mostly on the streams' feed-throughs under the budget views, so it stops
+# at the worst 20%.
+export TNS_END_PERCENT        = 20

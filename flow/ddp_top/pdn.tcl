@@ -19,11 +19,14 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+# M9 at 10.8 um puts at least one strap of each net under every 16 um bump.
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The default V6 cut in the stack from the rails stands 34 nm from the next,
+# and the rules ask for 45 nm.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # Default V8 arrays between wide M8 and M9 straps break the cut spacing.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

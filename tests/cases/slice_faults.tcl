@@ -4,7 +4,8 @@
 #
 # Usage: CASE_IN=3_place.odb CASE_OUT=bad.odb CASE_FAULT=NAME \
 #          openroad -no_init -exit tests/cases/slice_faults.tcl
-# NAME is one of: crowded, flipped_way, pin_edge, halo, supply, chain.
+# NAME is one of: crowded, flipped_way, pin_edge, halo, supply, chain,
+# high_route.
 
 read_db $::env(CASE_IN)
 set db    [ord::get_db]
@@ -82,6 +83,26 @@ switch -- $::env(CASE_FAULT) {
         break
       }
     }
+  }
+  high_route {
+    # One signal net gets a wire on M7, above the slice's top layer
+    set layer [[$db getTech] findLayer M7]
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} {
+        break
+      }
+    }
+    set core [$block getCoreArea]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      set wire [odb::dbWire_create $net]
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath $layer ROUTED
+    $encoder addPoint [$core xMin] [$core yMin]
+    $encoder addPoint [expr {[$core xMin] + 10 * $dbu}] [$core yMin]
+    $encoder end
   }
   default {
     error "unknown fault $::env(CASE_FAULT)"

@@ -1,0 +1,35 @@
+# ============================================================================
+# ddp_slice_views.sdc  Slice constraints for writing its timing views
+# ============================================================================
+
+# The views are written in functional mode on the propagated tree. The
+# driving cell on clk is left out, since write_timing_model would count it
+# into every arc. So are the clock uncertainty and the general derates,
+# which the top applies to the slice's cells as to its own.
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+create_clock -name clk -period 1000 [get_ports clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Functional mode holds the test enable low.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+# The top derates every cell by 5%, the slice's views too. The typical-only
+# SRAMs carry 10% in the slice, so they keep the remainder here
+# (1.10 / 1.05 and 0.90 / 0.95).
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.947 $sram_cells
+set_timing_derate -late  -cell_delay 1.048 $sram_cells
+
+# ----------------------------------------------------------------------------
+# Drive and load
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]

@@ -1,0 +1,10 @@
+# ============================================================================
+# pre_resize.tcl  Scan chains and scan_en ahead of repair
+# ============================================================================
+
+source [file join $::env(DDP_FLOW) scan_chains.tcl]
+
+# Both modes hold scan_en by case analysis, so repair would leave its 5,000
+# loads on the port. The hold is lifted for this stage only (the next stage
+# reads the SDC again), so that repair_design builds a buffer tree for it.
+unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,190 @@
+# ============================================================================
+# slice_clock_tree.tcl  H-tree of the slice clock pins
+# ============================================================================
+
+# The eight clk pins stand in four columns, mirrored about the middle of the
+# die and of the band, so a three-level H-tree from the die's centre reaches
+# them all over equal wires. A trunk along the band brings clk from its west
+# pin. Delay stages at the root of the earlier tree then bring each pin, plus
+# the slice's own insertion delay, to the registers' mean arrival.
+
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set tree_cell [[ord::get_db] findMaster $::env(DDP_CLOCK_BUFFER)]
+set port_net  [[$block findBTerm clk] getNet]
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc clock_buffer {master name x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# ----------------------------------------------------------------------------
+# Pins by column
+# ----------------------------------------------------------------------------
+set pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ddp_slice"} continue
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne "NULL"} {
+    utl::error FLW 861 "[$inst getName]/clk is already driven"
+  }
+  set box [$pin getBBox]
+  lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+}
+if {[llength $pins] != 8} {
+  utl::error FLW 862 "[llength $pins] slice clk pins, not 8"
+}
+set pins [lsort -integer -index 0 $pins]
+set centre_y [expr {round(([lindex $pins 0 1] + [lindex $pins 1 1]) / 2.0)}]
+
+# ----------------------------------------------------------------------------
+# Trunk and H-tree, repeated every 50 um
+# ----------------------------------------------------------------------------
+# Short segments keep the tree's delay in its cells, as in the register
+# tree, so that the two stay together from the slow to the fast corner.
+proc repeat {name from to y input} {
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(DDP_CLOCK_BUFFER)]
+  set count  [expr {max(1, int(ceil(abs($to - $from) / (50.0 * $dbu))))}]
+  set net $input
+  for {set stage 1} {$stage < $count} {incr stage} {
+    set output [clock_net ${name}_$stage]
+    clock_buffer $master ${name}_$stage [expr {$from + ($to - $from) * $stage / $count}] $y $net $output
+    set net $output
+  }
+  return $net
+}
+
+set columns {}
+for {set column 0} {$column < 4} {incr column} {
+  set pair [lrange $pins [expr {2 * $column}] [expr {2 * $column + 1}]]
+  lappend columns [expr {round(([lindex $pair 0 0] + [lindex $pair 1 0]) / 2.0)}]
+}
+set west_x  [expr {round(([lindex $columns 0] + [lindex $columns 1]) / 2.0)}]
+set east_x  [expr {round(([lindex $columns 2] + [lindex $columns 3]) / 2.0)}]
+set root_x  [expr {round(($west_x + $east_x) / 2.0)}]
+set start_x [expr {[[$block getCoreArea] xMin] + 2 * $dbu}]
+
+set trunk_net [clock_net slice_clock_trunk_0]
+set first     [clock_buffer $tree_cell slice_clock_trunk_0 $start_x $centre_y $port_net $trunk_net]
+set input     [repeat slice_clock_trunk $start_x $root_x $centre_y $trunk_net]
+set root_net  [clock_net slice_clock_root]
+clock_buffer $tree_cell slice_clock_root $root_x $centre_y $input $root_net
+
+foreach side {west east} branch_x [list $west_x $east_x] leaves {{0 1} {2 3}} {
+  set input      [repeat slice_clock_$side $root_x $branch_x $centre_y $root_net]
+  set branch_net [clock_net slice_clock_branch_$side]
+  clock_buffer $tree_cell slice_clock_branch_$side $branch_x $centre_y $input $branch_net
+  foreach column $leaves {
+    set column_x [lindex $columns $column]
+    set input    [repeat slice_clock_column_$column $branch_x $column_x $centre_y $branch_net]
+    set leaf_net [clock_net slice_clock_leaf_$column]
+    clock_buffer $tree_cell slice_clock_leaf_$column $column_x $centre_y $input $leaf_net
+    foreach entry [lrange $pins [expr {2 * $column}] [expr {2 * $column + 1}]] {
+      [lindex $entry 2] connect $leaf_net
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Delay to the registers' mean arrival less the slice's insertion delay
+# ----------------------------------------------------------------------------
+# The view gives the earliest and latest arrival inside the slice as
+# min_clock_tree_path and max_clock_tree_path on its clk pin. The pin is
+# balanced on their midpoint, the slice's counterpart of the registers' mean.
+set handle [open $::env(SLICE_SLOW_LIB)]
+set text [read $handle]
+close $handle
+set scale [expr {[regexp {time_unit\s*:\s*"1ns"} $text] ? 1000.0 : 1.0}]
+set insertion 0.0
+set paths {}
+foreach side {min max} {
+  if {[regexp "timing_type\\s*:\\s*${side}_clock_tree_path\\s*;\\s*cell_rise\[^\"\]*\"(\[-0-9.eE+\]+)" $text -> value]} {
+    lappend paths [expr {$value * $scale}]
+  }
+}
+if {[llength $paths] == 2} {
+  set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+}
+
+proc clock_arrivals {} {
+  estimate_parasitics -placement
+  set times {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "ddp_slice"} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  set latest 0.0
+  foreach inst [get_cells -filter "ref_name == ddp_slice"] {
+    set latest [expr {max($latest, [get_property [get_pins [get_full_name $inst]/clk] arrival_max_rise])}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] $latest]
+}
+
+# A delay stage goes in at the root of whichever tree is early: the slices'
+# trunk, or the register tree. Both hang on one split buffer at the clk pin,
+# so that a stage on one side leaves the port's load and slew unchanged.
+proc delay_stage {name source loads} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(DDP_CLOCK_BUFFER)]
+  set box    [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+  set net    [clock_net $name]
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  set x [expr {[[$block getCoreArea] xMin] + 4 * $dbu}]
+  return [clock_buffer $master $name $x [expr {([$box yMin] + [$box yMax]) / 2}] $source $net]
+}
+
+set split_net [clock_net clock_split]
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $split_net
+}
+set box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+clock_buffer $tree_cell clock_split [expr {[[$block getCoreArea] xMin] + 2 * $dbu}] \
+  [expr {([$box yMin] + [$box yMax]) / 2}] $port_net $split_net
+
+set_propagated_clock [all_clocks]
+set tolerance 10.0
+set stages    0
+lassign [clock_arrivals] register_mean arrival
+utl::info FLW 864 [format "trees built: registers' mean %.1f ps, slice clk pins %.1f ps" $register_mean $arrival]
+set gap [expr {$register_mean - $insertion - $arrival}]
+while {abs($gap) > $tolerance && $stages < 40} {
+  if {$gap > 0} {
+    set stage [delay_stage slice_clock_delay_$stages $split_net [list [$first findITerm A]]]
+    set first $stage
+  } else {
+    set loads {}
+    foreach iterm [$split_net getITerms] {
+      if {[$iterm getInst] ne $first && ![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set stage [delay_stage register_clock_delay_$stages $split_net $loads]
+  }
+  incr stages
+  lassign [clock_arrivals] register_mean arrival
+  utl::info FLW 864 [format "%s: registers' mean %.1f ps, slice clk pins %.1f ps" [$stage getName] $register_mean $arrival]
+  set previous $gap
+  set gap [expr {$register_mean - $insertion - $arrival}]
+  set tolerance [expr {([get_property [get_pins [$stage getName]/Y] arrival_max_rise] -
+                        [get_property [get_pins [$stage getName]/A] arrival_max_rise]) / 2}]
+  if {abs($gap) >= abs($previous)} break
+}
+utl::info FLW 863 [format "slice clk pins at %.1f ps, registers' mean %.1f ps, slice insertion %.1f ps, %d delay stages" \
+  $arrival $register_mean $insertion $stages]
