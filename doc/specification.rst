@@ -983,8 +983,10 @@ Spine cell count                            planning estimate, not measured in A
 Slice cell area and outline                 derived from the first synthesis              first slice placement
 Top outline                                 derived from the slice outline                the flow's floorplan
 Band track use (78%)                        planning estimate                             first top global route
-IR drop at both levels                      planning estimate                             sign-off IR check
-Block power                                 planning estimate                             sign-off power figure
+IR drop at both levels                      slice 0.42% of its 0.75% share in its         sign-off IR check
+                                            sign-off run; top not run
+Block power                                 slice 82.0 mW in its sign-off run over the    sign-off power figure
+                                            whole workload run; top not run
 Verdict latency (14 cycles)                 in the bench run ``test=latency``             ``test=latency``
 Port rate (992.3 Mbeat/s)                   in the bench run ``test=workload``            ``test=workload``
 Worst-case sweep pass (8,866 cycles)        derived, 4,287 to 4,321 cycles measured in    shard unit bench
