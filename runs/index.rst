@@ -41,7 +41,15 @@ sign-off's, after extraction, with the hold figure at the fast corner. S6 shows 
 before the repair at global routing, where it was stopped, and S8 its hold
 after the clock tree. The DRC column counts the router's markers.
 
-2 Other runs
+2 Sign-off runs
+===============
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run
+of each level, written by ``signoff run ... --record``. It holds the slice's
+run on layout S9e (26 checks pass, slew fails on 3 pins; record in
+`slice_route.rst`_). The top's whole run has not been made.
+
+3 Other runs
 ============
 
 Two runs outside the layout flow decided the RTL:
