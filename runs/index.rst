@@ -28,6 +28,7 @@ T2   ddp_top    place         -31.1     -40.0     not read   128,303   n/a  34,0
 T6   ddp_top    clock tree    -46.9     -145.0    -61.1      0         n/a  die 800.3 x 408.9 um  `top_layout.rst`_
 T9   ddp_top    global route  -76.6     -149.6    -58.6      0         n/a  die 800.3 x 408.9 um  `top_layout.rst`_
 T10  ddp_top    global route  -79.5     -7.63     +7.4       0         n/a  43,464 cells          `top_layout.rst`_
+T10  ddp_top    detail route  not run   not run   not run    0         8    stopped, no database  `top_layout.rst`_
 S6   ddp_slice  global route  +1.7      0         -14.0      0         n/a  not read              `slice_route.rst`_
 S7   ddp_slice  global route  not run   not run   not run    118       n/a  not read              `slice_route.rst`_
 S8   ddp_slice  global route  not run   not run   +14.7      4         n/a  not read              `slice_route.rst`_

@@ -176,12 +176,24 @@ bumps on a 50 um grid, the VSS grid shifted by 25 um in both directions, and
 four points on every strap of the bump's net under each pad (832 and 768
 points). No drop has been computed yet.
 
-6 Not run
-=========
+6 Detailed route and what was not run
+=====================================
 
-At the time of writing, T10's detailed route was in its third iteration,
-with 18,009 violations after the first and 4,110 after the second. Its final
-DRC count, the final report, the GDS merge with the slice's GDS and the
-whole sign-off run had not been made, and the tree's skew among the spine
-registers (52 ps) was over the 50 ps that ``scripts/check_clock_tree_top.tcl``
-allows.
+T10's detailed route ran on six threads for 1 h 46 min. It went from 18,009
+violations after the first iteration and 4,110 after the second to 8 in the
+stubborn-tile iterations, where it stayed at 8 or 9 from iteration 39 on. In the 46th
+it was ended by signal 9, when it held 28.7 GB and a repair of the slice was
+routing beside it on the same 48 GB machine. The run left no routed
+database.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0195] Start 46th stubborn tiles iteration.
+   Command terminated by signal 9
+   Elapsed time: 1:45:58[h:]min:sec. ... Peak memory: 28716588KB.
+
+The final report, the GDS merge with the slice's GDS and the whole sign-off
+run were therefore not made. The tree's skew among the spine registers (52
+ps) is over the 50 ps that ``scripts/check_clock_tree_top.tcl`` allows. The
+next route runs alone, and the 8 markers are to be read before it.

@@ -15,7 +15,9 @@ in ASAP7 at 1.0 GHz on OpenROAD-flow-scripts.
 The design is **not signed off**. The slice is routed to GDS, and its whole
 sign-off run passes every check but the slew limit on 3 pins. The top is
 placed, its clock tree built and globally routed against the slice's own
-views; its detailed routing, GDS and whole sign-off run were not finished.
+views. Its detailed routing reached 8 violations and was then stopped when
+the machine ran out of memory (run T10), so its GDS and whole sign-off run
+were not made.
 The RTL is frozen at commit `0d8706f`; later commits change the testbench,
 the flow and the documents only.
 
@@ -63,8 +65,8 @@ Closed:
 
 Open (each stands in signoff/pending):
 - Slice: 3 pins over the 0.32 ns slew limit after the post-route repair.
-- Top: detailed routing, GDS, the IR check and the whole sign-off run in both
-  modes. Setup at global route misses by 79.5 ps on the reset input and the
+- Top: detailed routing (8 violations when it was stopped), GDS, the IR check
+  and the whole sign-off run in both modes. Setup at global route misses by 79.5 ps on the reset input and the
   replication bus, behind the delay stages that balance the slices' clock
   insertion. Spine register skew is 52 ps.
 - Flat timing across the hierarchy and the scan flush of the routed top wait
