@@ -34,6 +34,7 @@ S7   ddp_slice  global route  not run   not run   not run    118       n/a  not 
 S8   ddp_slice  global route  not run   not run   +14.7      4         n/a  not read              `slice_route.rst`_
 S9   ddp_slice  GDS           -42.5     -0.139    -10.4      0         0    14,681 um2 (52%)      `slice_route.rst`_
 S9e  ddp_slice  GDS           +11.9     0         +2.8       0         0    52.29% util.          `slice_route.rst`_
+S9f  ddp_slice  detail route  not run   not run   not run    not read  n/a  not read              `slice_route.rst`_
 ===  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out

@@ -119,13 +119,93 @@ and on the missing record row:
    error run: runs/signoff.csv has no row for ddp_slice: run once with --record, and commit it
    SIGNOFF FAIL ddp_slice (not signed off): 26 passed; failed: electrical, record
 
-The repair sizes new nets without parasitics (EST-0027), so these three
-nets, two of them on scan shift paths, still read over the limit once
-extracted. A second round with a larger slew margin has not been run. The
-mutant check passed in this run (90% and 100%) on the bench as it then
-stood, which had changed since the S9 run.
+The three pins are on one net, which section 5 describes. The mutant
+check passed in this run (90% and 100%) on the bench as it then stood,
+which had changed since the S9 run. A second whole run on the same layout
+with ``--record`` (build/signoff/slice_record) gave the same verdict with
+electrical as the only failure, and wrote the slice's row of
+runs/signoff.csv.
 
-5 Results
+5 Slew repair round (S9f)
+=========================
+
+The three pins over the limit in S9e are on the net ``u_rx_if/_197_``. Its
+driver is the QN pin of the scan flop ``u_rx_if/beat_data[244]$_DFF_P_``
+(``SDFHx1_ASAP7_75t_R``), which feeds the hold buffer ``hold13682`` and, as
+the next link of the scan chain, the SI pin of
+``u_egress/u_fcs_gen/g_stage[0].previous_data[24]$_DFF_P_`` 30 um away.
+Routed, the net carries 20.1 fF of wire against 1 fF of pins. The following
+lines are from sign-off's extraction of S9e at SS.
+
+.. code-block:: text
+
+   Net u_rx_if/_197_
+    Pin capacitance: 0.8223-1.0768
+    Wire capacitance: 20.1211
+   Driver pins
+    u_rx_if/beat_data[244]$_DFF_P_/QN output (SDFHx1_ASAP7_75t_R) (48, 8)
+
+The repair of S9e counted this net among its 19 slew nets but left it as it
+was. The flop cannot be sized, since every ``SDF*`` cell is dont_use, and the
+resizer judges its buffers by its own estimate of the wire (EST-0027), not
+by the extracted one. Eight more nets over the 288 ps target (the 0.32 ns
+limit less the 10% margin) were left the same way: four other scan flop
+outputs, the port buffers of ``scan_out[1]``, ``scan_out[5]`` and
+``scan_out[7]``, and the inverter driving ``beat_data[222]``. These eight
+read under the limit in S9e's sign-off.
+
+For S9f, eco.tcl was changed to list the nets over the slew target on the
+extracted wires before ``repair_design``. The change is not kept in the
+repository, because the run did not finish, so ``make slice-eco`` still
+rebuilds S9e. Every listed net that the resizer leaves with the
+same pins gets a ``BUFx4_ASAP7_75t_R`` at its driver, which then drives the
+routed wire. After routing, the changed script extracts the new layout with the
+platform's rules and reports slack and slew on those wires, since its
+earlier figures still take the old routes.
+
+Run S9f (``make slice-eco THREADS=6 NUM_CORES=6`` with ``ECO_REROUTE`` set to
+``request_entry\[307\]$_DFFE_PP_``, the database's form of the name) listed
+19 nets and buffered 9. Setup read -57.8 ps after the buffers, because the
+buffered nets keep the old extraction on their driver side, and 13 swaps to
+a faster threshold voltage brought it to +11.4 ps. The hold repair added 3
+buffers (-8.5 ps to +5.4 ps), and 1,854 nets were routed again.
+
+.. code-block:: text
+
+   eco: 19 nets over the slew target
+   eco: buffer net u_rx_if/_197_ after u_rx_if/beat_data[244]$_DFF_P_/QN
+   eco: 9 slew buffers at drivers
+   eco: 39 new or resized cells
+   eco: 1854 nets to route again
+
+Detailed routing started from 8,331 violations after the first pass (7,369
+in S9e) and was at 4,576 with 60% of the second pass done when the run was
+stopped, 26 minutes after the run began, to keep to the time set for this
+round. The S9e results, logs and views were then put back unchanged, so the
+layout in build/ddp_slice is still S9e. S9f therefore has no routed layout,
+no extraction, no views and no sign-off run, and whether the nine buffers
+clear the slew misses has not been checked. The next step is that change
+again, with the run taken to its end, then the views and a whole sign-off
+run with ``--record``.
+
+The figures of both rounds are compared in the following table. Slew is
+sign-off's count of pins over 0.32 ns at SS, and driver buffers are the
+buffers placed at the drivers of nets that the resizer left over the target.
+Setup and hold are the resizer's final figures against the extraction of S9.
+
+=====  ==========  ============  ==========  =========  =============  =================
+Run    Slew pins   Drv. buffers  Setup (ps)  Hold (ps)  Nets rerouted  DRC
+=====  ==========  ============  ==========  =========  =============  =================
+S9e    3           0             +11.4       +5.4       1,587          0
+S9f    not run     9             +11.4       +5.4       1,854          stopped in pass 2
+=====  ==========  ============  ==========  =========  =============  =================
+
+Two starts of S9f failed before routing and are not counted above. The
+first passed both corners' ``BUFx4_ASAP7_75t_R`` to ``insert_buffer``,
+which takes one cell, and the second named the flop in ``ECO_REROUTE``
+without the backslashes that the database keeps in its name.
+
+6 Results
 =========
 
 The runs are compared in the following table. Setup is at the slow corner
@@ -142,6 +222,7 @@ S7     1.35, 2.7 um          not run   not run   not run    118       n/a  not r
 S8     1.35, 5.4 um          not run   not run   +14.7      4         n/a  4,223
 S9     1.35, 5.4 um          -42.5     -0.139    -10.4      0         0    4,547
 S9e    1.35, 5.4 um          +11.9     0         +2.8       0         0    4,550
+S9f    1.35, 5.4 um          not run   not run   not run    not read  n/a  4,550
 =====  ====================  ========  ========  =========  ========  ===  ============
 
 S6 was stopped during the hold repair at global routing, once the grid
