@@ -94,8 +94,14 @@ $(SLICE_ROUTED):
 # Post-route repair against the extraction of the base layout's sign-off
 # run (make slice-signoff SLICE_LAYOUT=base), into the flow variant eco.
 # SLICE_LAYOUT selects the layout that the targets below take.
+# The router stops on this flop's pins (DRT-1231) unless its wires are
+# routed again too. The dollar is doubled twice, for this make and for the
+# flow's, which would read $_ as the shell's variable.
+ECO_REROUTE ?= request_entry\[307\]$$$$_DFFE_PP_
+
 slice-eco: $(SLICE_ROUTED) $(ROOT)/build/signoff/slice_full/parasitics/SS.spef
 	$(SLICE_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/ddp_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  NUM_CORES=$(THREADS) ECO_REROUTE='$(ECO_REROUTE)' \
 	  ECO_DB=$(SLICE_ROUTED) ECO_SPEF_SLOW=$(ROOT)/build/signoff/slice_full/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(ROOT)/build/signoff/slice_full/parasitics/FF.spef
 	make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) FLOW_VARIANT=eco do-6_report do-gds
@@ -162,9 +168,9 @@ top-cts:
 top-route:
 	$(TOP_FLOW) route NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS)
 
-# The GDS merge needs the slice's routed GDS.
+# The GDS merge takes the routed slice of the chosen layout.
 top-final:
-	$(TOP_FLOW) finish NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS)
+	$(TOP_FLOW) finish NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
 
 # IR source points of the bumps, from the floorplan's M9 straps
 top-bumps:
@@ -193,7 +199,7 @@ top-image:
 SLICE_FINAL_V     ?= $(SLICE_LAYDIR)/6_final.v
 TOP_FINAL_V       ?= $(TOP_RESULTS)/6_final.v
 SCAN_BAD_NETLIST  ?= $(SLICE_FINAL_V)
-FLAT_STA_BAD_SPEF ?= $(SLICE_LAYDIR)/6_final.spef
+FLAT_STA_BAD_SPEF ?= $(SLICE_OUT)/parasitics/SS.spef
 FLAT_STA_RUN       = timeout 3600 sta -no_splash -threads 3 -exit scripts/flat_sta.tcl
 
 # The top's flush runs all eight slice netlists inside it.
@@ -212,25 +218,21 @@ scan-flush-bad:
 	grep -E '^scan flush: [0-9]+ of [0-9]+ chains pass' build/scan/bad/swap/simulation.log
 	grep FAIL build/scan/bad/swap.log
 
-# Each level's SPEF is the flow's 6_final.spef, or extracted here when the
-# flow wrote none.
+# Flat timing reads each level's netlist and extraction from its sign-off
+# run, the SS or FF file by corner, so the top's run must exist.
+FLAT_STA_SLICE_RUN ?= $(SLICE_OUT)
+FLAT_STA_TOP_RUN   ?= build/signoff/top_full
+
 flat-sta:
 	mkdir -p build/flat_sta
-	for level in ddp_slice ddp_top; do \
-	  results=build/$$level/results/asap7/$$level/$$([ $$level = ddp_slice ] && echo $(SLICE_LAYOUT) || echo base); \
-	  if [ -s $$results/6_final.spef ]; then \
-	    ln -sfn $(ROOT)/$$results/6_final.spef build/flat_sta/$$level.spef; \
-	  else \
-	    rm -f build/flat_sta/$$level.spef; \
-	    SPEF_DB=$$results/6_final.odb SPEF_OUT=build/flat_sta/$$level.spef SPEF_SOURCE=extract \
-	      openroad -no_splash -threads 3 -exit scripts/flat_sta_spef.tcl > build/flat_sta/$$level.spef.log 2>&1 \
-	      || { tail -3 build/flat_sta/$$level.spef.log; exit 1; }; \
-	  fi; \
-	done
 	for mode in func shift; do \
 	  for corner in slow fast; do \
+	    spef=$$([ $$corner = slow ] && echo SS || echo FF); \
 	    FLAT_STA_MODE=$$mode FLAT_STA_CORNER=$$corner \
-	    FLAT_STA_SLICE_SPEF=build/flat_sta/ddp_slice.spef FLAT_STA_TOP_SPEF=build/flat_sta/ddp_top.spef \
+	    FLAT_STA_SLICE_NETLIST=$(FLAT_STA_SLICE_RUN)/layout/final.v \
+	    FLAT_STA_TOP_NETLIST=$(FLAT_STA_TOP_RUN)/layout/final.v \
+	    FLAT_STA_SLICE_SPEF=$(FLAT_STA_SLICE_RUN)/parasitics/$$spef.spef \
+	    FLAT_STA_TOP_SPEF=$(FLAT_STA_TOP_RUN)/parasitics/$$spef.spef \
 	      $(FLAT_STA_RUN) > build/flat_sta/$${mode}_$$corner.log 2>&1 \
 	      || { tail -3 build/flat_sta/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
@@ -242,6 +244,9 @@ flat-sta-bad:
 	mkdir -p build/flat_sta/bad
 	tests/cases/flat_sta_spef_cut.py $(FLAT_STA_BAD_SPEF) build/flat_sta/bad/ddp_slice_cut.spef
 	if FLAT_STA_SLICE_SPEF=build/flat_sta/bad/ddp_slice_cut.spef FLAT_STA_OUT=build/flat_sta/bad/func_slow \
+	     FLAT_STA_SLICE_NETLIST=$(FLAT_STA_SLICE_RUN)/layout/final.v \
+	     FLAT_STA_TOP_NETLIST=$(FLAT_STA_TOP_RUN)/layout/final.v \
+	     FLAT_STA_TOP_SPEF=$(FLAT_STA_TOP_RUN)/parasitics/SS.spef \
 	     $(FLAT_STA_RUN) > build/flat_sta/bad/func_slow.log 2>&1; then \
 	  echo "flat-sta-bad: the cut SPEF passed"; exit 1; \
 	fi

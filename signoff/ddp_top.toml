@@ -8,7 +8,8 @@ patience = 8
 
 # The slice's own abstract and timing views
 [vars]
-slice_views = "build/ddp_slice/views"
+slice_views  = "build/ddp_slice/views"
+slice_layout = "eco"
 
 [files]
 synth = "build/ddp_top/results/asap7/ddp_top/base/1_2_yosys.v"
@@ -1720,7 +1721,7 @@ model = ["macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "ddp_slice"
 lef  = "$slice_views/ddp_slice.lef"
-gds  = "build/ddp_slice/results/asap7/ddp_slice/base/6_final.gds"
+gds  = "build/ddp_slice/results/asap7/ddp_slice/$slice_layout/6_final.gds"
 lib  = { slow = "$slice_views/ddp_slice_slow.lib", typical = "$slice_views/ddp_slice_typical.lib", fast = "$slice_views/ddp_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------

@@ -45,6 +45,34 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Scan flops cannot be sized, since SDF* is dont_use, so repair_design leaves
+# a scan flop output whose routed wire is over the slew target (the Liberty
+# limit of 320 ps less the 10% margin below). Such a net gets a buffer at
+# its driver, which then drives the routed wire.
+set slew_target 288.0
+set driver_buffers 0
+foreach inst [get_cells -filter "ref_name =~ SDF*"] {
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  set net    [get_nets -quiet -of_objects $output]
+  if {$net eq ""} {
+    continue
+  }
+  set worst 0.0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  if {$worst > $slew_target} {
+    set box [[sta::sta_to_db_inst $inst] getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -location [list $x $y] \
+      -buffer_name eco_slew_buffer_$driver_buffers -net_name eco_slew_net_$driver_buffers
+    puts [format "eco: buffer on %s after %s, %.0f ps" [get_full_name $net] [get_full_name $output] $worst]
+    incr driver_buffers
+  }
+}
+puts "eco: $driver_buffers scan flop outputs buffered"
+
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5

@@ -26,7 +26,7 @@ export DDP_SLICE_VIEWS ?= $(DDP_ROOT)/build/ddp_slice/views
 export SLICE_LEF        = $(DDP_SLICE_VIEWS)/ddp_slice.lef
 export SLICE_SLOW_LIB   = $(DDP_SLICE_VIEWS)/ddp_slice_slow.lib
 export SLICE_FAST_LIB   = $(DDP_SLICE_VIEWS)/ddp_slice_fast.lib
-export SLICE_GDS       ?= $(DDP_ROOT)/build/ddp_slice/results/asap7/ddp_slice/base/6_final.gds
+export SLICE_GDS       ?= $(DDP_ROOT)/build/ddp_slice/results/asap7/ddp_slice/eco/6_final.gds
 export ADDITIONAL_LEFS  = $(SLICE_LEF)
 export ADDITIONAL_LIBS  = $(SLICE_SLOW_LIB)
 export ADDITIONAL_GDS   = $(SLICE_GDS)
@@ -130,3 +130,8 @@ export HOLD_SLACK_MARGIN      = 10
 # mostly on the streams' feed-throughs under the budget views, so it stops
 # at the worst 20%.
 export TNS_END_PERCENT        = 20
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(DDP_FLOW)/netlist_names.tcl

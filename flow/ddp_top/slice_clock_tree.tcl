@@ -13,8 +13,10 @@ set dbu       [$block getDbUnitsPerMicron]
 set tree_cell [[ord::get_db] findMaster $::env(DDP_CLOCK_BUFFER)]
 set port_net  [[$block findBTerm clk] getNet]
 
+# Nets take their driver's name with a suffix, since a Verilog netlist
+# cannot give a net and an instance one name.
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
