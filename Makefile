@@ -159,8 +159,11 @@ top-place: $(if $(wildcard $(SLICE_VIEWS)/ddp_slice_fast.lib),,slice-budget-view
 # The top takes the slice's own views once they exist, else its budget views.
 TOP_VIEWS = $(if $(wildcard $(SLICE_VIEWS)/ddp_slice_fast.lib),$(SLICE_VIEWS),$(SLICE_BUDGET))
 TOP_FLOW  = flow/run.sh ddp_top
-TOP_FINAL = $(TOP_RESULTS)/6_final.odb
-TOP_SPEF  = build/signoff/top_full/parasitics
+TOP_LAYOUT ?= eco
+TOP_LAYDIR = $(ROOT)/build/ddp_top/results/asap7/ddp_top/$(TOP_LAYOUT)
+TOP_FINAL  = $(TOP_LAYDIR)/6_final.odb
+TOP_OUT   = build/signoff/$(if $(filter base,$(TOP_LAYOUT)),top_full,top_$(TOP_LAYOUT))
+TOP_SPEF  = $(TOP_OUT)/parasitics
 
 top-cts:
 	$(TOP_FLOW) cts NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS)
@@ -172,12 +175,28 @@ top-route:
 top-final:
 	$(TOP_FLOW) finish NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
 
+# The nets in the router's markers are routed again, into the flow variant
+# eco, which the top's sign-off configuration takes.
+top-eco:
+	make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(ROOT)/flow/ddp_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(THREADS) \
+	  DDP_SLICE_VIEWS=$(TOP_VIEWS) ECO_DB=$(TOP_RESULTS)/6_final.odb \
+	  ECO_DRC=$(ROOT)/build/ddp_top/reports/asap7/ddp_top/base/5_route_drc.rpt run
+	$(TOP_FLOW) do-6_report do-gds FLOW_VARIANT=eco NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) \
+	  SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
+
+$(ROOT)/build/ddp_top/results/asap7/ddp_top/eco/6_final.odb: $(TOP_RESULTS)/6_final.odb
+	$(MAKE) top-eco
+
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) top-final
+
 # IR source points of the bumps, from the floorplan's M9 straps
 top-bumps:
 	python3 flow/ddp_top/bump_sources.py $(TOP_RESULTS)/2_floorplan.odb signoff/ddp_top.toml
 
-top-signoff:
-	signoff run signoff/ddp_top.toml $(SIGNOFF_FLAGS) --out build/signoff/top_full
+top-signoff: $(TOP_FINAL)
+	signoff run signoff/ddp_top.toml -D layout=$(TOP_LAYOUT) $(SIGNOFF_FLAGS) --out $(TOP_OUT)
 
 # The project's own checks of the routed top, on sign-off's parasitics
 check-top-final:
@@ -197,7 +216,7 @@ top-image:
 .PHONY: scan-flush scan-flush-bad flat-sta flat-sta-bad
 
 SLICE_FINAL_V     ?= $(SLICE_LAYDIR)/6_final.v
-TOP_FINAL_V       ?= $(TOP_RESULTS)/6_final.v
+TOP_FINAL_V       ?= $(TOP_LAYDIR)/6_final.v
 SCAN_BAD_NETLIST  ?= $(SLICE_FINAL_V)
 FLAT_STA_BAD_SPEF ?= $(SLICE_OUT)/parasitics/SS.spef
 FLAT_STA_RUN       = timeout 3600 sta -no_splash -threads 3 -exit scripts/flat_sta.tcl
@@ -221,7 +240,7 @@ scan-flush-bad:
 # Flat timing reads each level's netlist and extraction from its sign-off
 # run, the SS or FF file by corner, so the top's run must exist.
 FLAT_STA_SLICE_RUN ?= $(SLICE_OUT)
-FLAT_STA_TOP_RUN   ?= build/signoff/top_full
+FLAT_STA_TOP_RUN   ?= $(TOP_OUT)
 
 flat-sta:
 	mkdir -p build/flat_sta
@@ -269,7 +288,7 @@ handoff:
 	cp $(SLICE_VIEWS)/ddp_slice.lef $(SLICE_VIEWS)/ddp_slice_*.lib $(HANDOFF)/ddp_slice/
 	cp $(SLICE_OUT)/parasitics/*.spef $(HANDOFF)/ddp_slice/
 	cp constraints/ddp_slice_func.sdc constraints/ddp_slice_shift.sdc constraints/ddp_slice_interfaces.sdc $(HANDOFF)/ddp_slice/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(HANDOFF)/ddp_top/
+	cp $(TOP_LAYDIR)/6_final.gds $(TOP_LAYDIR)/6_final.v $(HANDOFF)/ddp_top/
 	cp $(TOP_SPEF)/*.spef $(HANDOFF)/ddp_top/
 	cp constraints/ddp_top_func.sdc constraints/ddp_top_shift.sdc constraints/ddp_top_interfaces.sdc $(HANDOFF)/ddp_top/
 	cp doc/memory_map.rst doc/integration.rst $(HANDOFF)/
@@ -281,10 +300,11 @@ handoff:
 signoff:
 	$(MAKE) slice-views
 	$(MAKE) top-final
+	$(MAKE) top-eco
 	-$(MAKE) slice-signoff
 	-$(MAKE) top-signoff
 	$(MAKE) handoff check-slice-final check-top-final scan-flush flat-sta
-	for run in $(SLICE_OUT) build/signoff/top_full; do \
+	for run in $(SLICE_OUT) $(TOP_OUT); do \
 	  python3 -c "import json,sys; v=json.load(open('$$run/report.json'))['verdict']; print('$$run', v); sys.exit(v != 'PASS')" || exit 1; \
 	done
 

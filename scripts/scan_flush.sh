@@ -97,42 +97,6 @@ if [[ $slice == *.odb ]]; then
   slice=$out/ddp_slice.v
 fi
 
-# write_verilog can give a net the name of an instance, which Verilog does
-# not allow. Such nets get a suffix in a copy, so that the readers accept it.
-unclash() {
-  python3 - "$1" "$2" <<'PYTHON' | tee -a "$log"
-import re
-import sys
-
-source, target = sys.argv[1:]
-text = open(source).read()
-wires = set(re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\S+)\s*;", text, re.M))
-cells = set(re.findall(r"^\s*[A-Za-z_]\w*\s+(\S+)\s*\(", text, re.M))
-clashes = sorted(wires & cells)
-if not clashes:
-    sys.exit(0)
-for name in clashes:
-    if not re.fullmatch(r"[A-Za-z_]\w*", name):
-        print(f"scan_flush: net and instance {name} share a name that cannot be renamed")
-        sys.exit(1)
-    text = re.sub(r"(?<![\w\\$.])" + name + r"(?=\s*[);,}\]])", name + "_net", text)
-print(f"scan_flush: {len(clashes)} nets share an instance's name ({clashes[0]} first)"
-      f" and are renamed NAME_net in {target}")
-open(target, "w").write(text)
-sys.exit(2)
-PYTHON
-}
-for level in netlist slice; do
-  [[ -n ${!level} ]] || continue
-  copy=$out/$(basename "${!level%.v}").unclashed.v
-  unclash "${!level}" "$copy"
-  case $? in
-    0) ;;
-    2) printf -v "$level" '%s' "$copy" ;;
-    *) fail "cannot rename the clashing nets of ${!level}" ;;
-  esac
-done
-
 top=$(awk '$1 == "module" {sub(/[ (;].*/, "", $2); print $2; exit}' "$netlist")
 [[ -n $top ]] || fail "no module in $netlist"
 if [[ $top != ddp_slice ]] && grep -q '^ *ddp_slice ' "$netlist" && [[ -z $slice ]]; then

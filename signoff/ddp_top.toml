@@ -6,15 +6,17 @@ include = "signoff/ddp_top.limits.toml"
 design  = "designs/ddp_top.json"
 patience = 8
 
-# The slice's own abstract and timing views
+# The slice's own views and layout, and the top's layout: the reroute of
+# the router's markers (make top-eco), or the flow's own with -D layout=base
 [vars]
 slice_views  = "build/ddp_slice/views"
 slice_layout = "eco"
+layout       = "eco"
 
 [files]
 synth = "build/ddp_top/results/asap7/ddp_top/base/1_2_yosys.v"
-odb   = "build/ddp_top/results/asap7/ddp_top/base/6_final.odb"
-gds   = "build/ddp_top/results/asap7/ddp_top/base/6_final.gds"
+odb   = "build/ddp_top/results/asap7/ddp_top/$layout/6_final.odb"
+gds   = "build/ddp_top/results/asap7/ddp_top/$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
