@@ -100,7 +100,7 @@ $(SLICE_ROUTED):
 ECO_REROUTE ?= request_entry\[307\]$$$$_DFFE_PP_
 
 slice-eco: $(SLICE_ROUTED) $(ROOT)/build/signoff/slice_full/parasitics/SS.spef
-	$(SLICE_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/ddp_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(SLICE_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  NUM_CORES=$(THREADS) ECO_REROUTE='$(ECO_REROUTE)' \
 	  ECO_DB=$(SLICE_ROUTED) ECO_SPEF_SLOW=$(ROOT)/build/signoff/slice_full/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(ROOT)/build/signoff/slice_full/parasitics/FF.spef
@@ -175,15 +175,26 @@ top-route:
 top-final:
 	$(TOP_FLOW) finish NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
 
-# The nets in the router's markers are routed again, into the flow variant
-# eco, which the top's sign-off configuration takes.
-top-eco:
+# Post-route repair of the top against the extraction of the base layout's
+# sign-off run (make top-signoff TOP_LAYOUT=base), into the flow variant eco:
+# tie cells for every tie load, slew, setup on the worst 20% and hold, and
+# the nets of the router's markers routed again.
+TOP_BASE_SPEF = $(ROOT)/build/signoff/top_full/parasitics
+
+top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_SPEF)/SS.spef
 	make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=eco \
-	  RUN_SCRIPT=$(ROOT)/flow/ddp_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(THREADS) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(THREADS) \
 	  DDP_SLICE_VIEWS=$(TOP_VIEWS) ECO_DB=$(TOP_RESULTS)/6_final.odb \
+	  ECO_SPEF_SLOW=$(TOP_BASE_SPEF)/SS.spef ECO_SPEF_FAST=$(TOP_BASE_SPEF)/FF.spef \
+	  ECO_TIE_REPAIR=1 ECO_TNS_PERCENT=20 \
 	  ECO_DRC=$(ROOT)/build/ddp_top/reports/asap7/ddp_top/base/5_route_drc.rpt run
 	$(TOP_FLOW) do-6_report do-gds FLOW_VARIANT=eco NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) \
 	  SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
+
+# The base layout's run fails before the repair; only its extraction is used.
+$(TOP_BASE_SPEF)/SS.spef: $(TOP_RESULTS)/6_final.odb
+	-$(MAKE) top-signoff TOP_LAYOUT=base
+	test -s $@
 
 $(ROOT)/build/ddp_top/results/asap7/ddp_top/eco/6_final.odb: $(TOP_RESULTS)/6_final.odb
 	$(MAKE) top-eco

@@ -1,12 +1,15 @@
 # ============================================================================
-# eco.tcl  Timing and slew repair on the routed slice
+# eco.tcl  Timing and slew repair on a routed level
 # ============================================================================
 
-# Run inside the slice's flow environment (make ... run) with FLOW_VARIANT
-# set to the ECO's variant: ECO_DB is the routed database, ECO_SPEF_SLOW and
-# ECO_SPEF_FAST the extracted parasitics of each corner. The repaired
-# database is written as the variant's 6_1_fill.odb, from which the flow's
-# do-6_report and do-gds make the final views.
+# Run inside a level's flow environment (make ... run) with FLOW_VARIANT set
+# to the ECO's variant: ECO_DB is the routed database, ECO_SPEF_SLOW and
+# ECO_SPEF_FAST the extracted parasitics of each corner. ECO_TIE_REPAIR=1
+# gives every tie load a tie cell of its own, ECO_DRC names the router's
+# violation report, whose signal nets are routed again, and ECO_TNS_PERCENT
+# limits setup repair to the worst endpoints. The repaired database is
+# written as the variant's 6_1_fill.odb, from which the flow's do-6_report
+# and do-gds make the final views.
 
 foreach name {ECO_DB ECO_SPEF_SLOW ECO_SPEF_FAST} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
@@ -39,11 +42,32 @@ report_check_types -max_slew -violators
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [$inst getMaster]
+}
+
+# Size and pin shapes of a master. A swap of threshold voltage keeps them,
+# so its cell neither moves nor needs new wires.
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set box [$mterm getBBox]
+    lappend shapes [$mterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  return $shapes
 }
 
 remove_fillers
 global_route -start_incremental
+
+# Tie nets that repair merged after the floorplan can span the die.
+if {[info exists ::env(ECO_TIE_REPAIR)] && $::env(ECO_TIE_REPAIR)} {
+  foreach setting {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+    lassign $::env($setting) cell port
+    set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+    repair_tie_fanout -separation [expr {[info exists ::env(TIE_SEPARATION)] ? $::env(TIE_SEPARATION) : 0}] \
+      $library/$cell/$port
+  }
+}
 
 # Scan flops cannot be sized, since SDF* is dont_use, so repair_design leaves
 # a scan flop output whose routed wire is over the slew target (the Liberty
@@ -74,14 +98,22 @@ foreach inst [get_cells -filter "ref_name =~ SDF*"] {
 puts "eco: $driver_buffers scan flop outputs buffered"
 
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
+set tns_percent [expr {[info exists ::env(ECO_TNS_PERCENT)] ? $::env(ECO_TNS_PERCENT) : 100}]
+repair_timing -setup -setup_margin 10 -repair_tns $tns_percent
 repair_timing -hold -hold_margin 5
 
 # Only new and resized cells move in legalization.
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  set name   [$inst getName]
+  set master [$inst getMaster]
+  set kept   [expr {[dict exists $before $name] && [dict get $before $name] eq $master}]
+  if {!$kept && [dict exists $before $name] && [footprint [dict get $before $name]] eq [footprint $master]} {
+    set kept 1
+    incr swapped
+  }
+  if {$kept} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
@@ -95,7 +127,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "eco: [llength $changed] new or resized cells"
+puts "eco: [llength $changed] new or resized cells, $swapped threshold voltage swaps"
 
 # Wires of every net on a changed cell are routed again, and so are those
 # of its neighbours. ECO_REROUTE names further cells to treat so: the
@@ -120,12 +152,32 @@ foreach name [split [expr {[info exists ::env(ECO_REROUTE)] ? [string trim $::en
   lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
     [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
 }
+# The areas are binned in 10 um tiles, so that each cell is held only
+# against the areas of its own tiles.
+set tile [expr {10 * [$block getDbUnitsPerMicron]}]
+set bins {}
+foreach area $boxes {
+  lassign $area x0 y0 x1 y1
+  for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
+    for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
+      dict lappend bins $tx,$ty $area
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
-  set box [$inst getBBox]
-  foreach area $boxes {
+  set box  [$inst getBBox]
+  set near {}
+  for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
+    for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
+      if {[dict exists $bins $tx,$ty]} {
+        lappend near {*}[dict get $bins $tx,$ty]
+      }
+    }
+  }
+  foreach area $near {
     lassign $area x0 y0 x1 y1
     if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
       lappend touched $inst
@@ -134,6 +186,24 @@ foreach inst [$block getInsts] {
   }
 }
 set dirty {}
+if {[info exists ::env(ECO_DRC)]} {
+  set handle [open $::env(ECO_DRC)]
+  set markers [read $handle]
+  close $handle
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $markers] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        puts "Error: eco: no net $name of the router's markers"
+        exit 1
+      }
+      if {![$net isSpecial]} {
+        dict set dirty $name $net
+      }
+    }
+  }
+  puts "eco: [dict size $dirty] signal nets in the router's markers"
+}
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
