@@ -205,13 +205,43 @@ first passed both corners' ``BUFx4_ASAP7_75t_R`` to ``insert_buffer``,
 which takes one cell, and the second named the flop in ``ECO_REROUTE``
 without the backslashes that the database keeps in its name.
 
-6 Results
+6 Scan flop drivers buffered (S9g)
+==================================
+
+S9g is the post-route repair again (``make slice-eco``, flow/common/eco.tcl,
+commit ``e75b524``) with the S9f change written afresh. Before
+``repair_design``, every scan flop output whose extracted wire is over the
+288 ps target at its loads gets a ``BUFx4_ASAP7_75t_R`` at the driver, since
+the resizer cannot size an ``SDF*`` cell. A threshold-voltage swap keeps its
+cell's footprint, so such cells now stay locked and keep their wires, which
+cut the nets routed again from 1,587 to 1,045.
+
+.. code-block:: text
+
+   eco: buffer on u_egress/_01521_ after u_egress/p2_data[103]$_DFF_P_/QN, 355 ps
+   eco: buffer on u_egress/_01438_ after u_egress/p2_data[185]$_DFF_P_/QN, 291 ps
+   eco: buffer on u_egress/u_fcs_gen/_00906_ after u_egress/u_fcs_gen/g_stage[0].data_q[36]$_DFF_P_/QN, 352 ps
+   eco: buffer on u_egress/u_fcs_gen/_00985_ after u_egress/u_fcs_gen/g_stage[0].previous_data[13]$_DFF_P_/QN, 303 ps
+   eco: buffer on u_rx_if/_197_ after u_rx_if/beat_data[244]$_DFF_P_/QN, 360 ps
+   eco: 5 scan flop outputs buffered
+   eco: 20 new or resized cells, 12 threshold voltage swaps
+   eco: 1045 nets to route again
+
+Two earlier starts of S9g were ended by the kernel for memory while the top
+was routing or being checked beside them; the detailed route of the repair
+needs 25.4 GB on eight threads. The run that finished routed to 0 markers in
+31 minutes. Its views were written one corner per session. Its whole
+sign-off run passed every check but one, the pending row for the slew
+misses, which no longer failed. With that row removed, the run was made
+again with ``--record``.
+
+7 Results
 =========
 
 The runs are compared in the following table. Setup is at the slow corner
 and hold at the fast corner. S6 gives its figures at global routing, with
-hold before the repair there, and S8 its hold after the tree. S9 and S9e
-figures are sign-off's. Hold buffers are those the resizer reports; the
+hold before the repair there, and S8 its hold after the tree. S9, S9e and
+S9g figures are sign-off's. Hold buffers are those the resizer reports; the
 routed S9 database holds 5,255 cells named ``hold*``.
 
 =====  ====================  ========  ========  =========  ========  ===  ============
@@ -223,6 +253,7 @@ S8     1.35, 5.4 um          not run   not run   +14.7      4         n/a  4,223
 S9     1.35, 5.4 um          -42.5     -0.139    -10.4      0         0    4,547
 S9e    1.35, 5.4 um          +11.9     0         +2.8       0         0    4,550
 S9f    1.35, 5.4 um          not run   not run   not run    not read  n/a  4,550
+S9g    1.35, 5.4 um          +10.1     0         +3.1       0         0    4,553
 =====  ====================  ========  ========  =========  ========  ===  ============
 
 S6 was stopped during the hold repair at global routing, once the grid

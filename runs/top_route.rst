@@ -1,0 +1,110 @@
+==================================================
+Runs T10b and T10e: the routed top and its repair
+==================================================
+
+T10b is the detailed route of T10's global-route database (runs/top_layout.rst)
+made again on its own, and T10e the post-route repair of T10b against
+sign-off's extraction (``make top-eco``). The slice views and the slice GDS
+that the top takes are those of the slice's layout named beside each run.
+
+1 Detailed route (T10b)
+=======================
+
+T10b ran ``flow/run.sh ddp_top do-5_2_route`` on ten threads with nothing
+else heavy on the machine. It took 1 h 28 min and 29.1 GB at its peak, in the
+17th iteration, and left one marker.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1.
+   Elapsed time: 1:27:52[h:]min:sec. CPU time: user 31088.01 sys 2181.24 (631%). Peak memory: 29846228KB.
+
+   violation type: Metal Spacing
+        srcs: net:VSS net:net35864
+        bbox = (24.8040, 187.3490) - (24.8220, 187.3630) on Layer M3
+
+``net35864`` is the scan enable of ``u_rep_west``. The final report wrote
+41 nets under new names (``flow/ddp_top/netlist_names.tcl``), all of them
+nets of the slice clock tree that carried their buffer's name, and the GDS
+merge took the slice's layout S9e.
+
+2 Sign-off of T10b
+==================
+
+The base layout's sign-off run (``-D layout=base``, into
+build/signoff/top_full) left out bench, coverage, mutants, drc and record,
+which do not depend on the layout or were kept for the last run. It took
+24 minutes. Its failures were the following.
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 218 pins over; worst u_xbar/g_shard[7].u_arbiter/_0608_/C1 1.469 ns (at most 0.32)
+   FAIL  slack        hold/func/SS: -0.013852 ns, rx3_data[182] to u_slice_3/rx_data[182]; 193 of 13799 endpoints miss
+                      hold/func/FF: -0.012096 ns; 350 of 13799 endpoints miss
+                      setup/func/SS: -0.069323 ns, rep_in[199] to u_rep_west/data_out[199]$_DFF_P_/D; 385 of 13802 endpoints miss
+   FAIL  ir           drop/VDD: 4.3676 % (at most 2.25), 30.6 mV at u_slice_1 (301.797, 87.577)
+                      drop/VSS: 3.7014 % (at most 2.25), 25.9 mV at u_slice_0 (105.381, 87.193)
+   FAIL  routing      rules/Metal_Spacing/M3: 1, VSS and net35864 at 24.813 187.356 um
+   FAIL  clocks       slew/func/TT: 97.682 ps (at most 60), u_xbar/g_source[3].u_fifo/target[0][0]$_DFFE_PN_/CLK; 5 of 5118 pins over
+   FAIL  macros       lef/ddp_slice: the obstructions on SLVTN, the obstructions on SLVTP
+   OPEN  levels       ddp_slice: build/signoff/slice_record/report.json says FAIL
+
+Design, size, structure, placement, equivalence, crossings, parasitics,
+corners, grid, power (697.8 mW), gatesim, rtl, lvs, exceptions, constrained
+and sdc passed.
+
+Of the 113 nets behind the slew misses, 24 are driven by tie cells and the
+rest by buffers and inverters on long wires. A tie net such as ``net40``
+runs 400 um from one ``TIELOx1`` in ``u_xbar/g_source[4].u_fifo`` to the
+same input of all eight arbiters (81 fF of wire), since repair after the
+floorplan merged the separate tie nets. The flow's own repair had judged
+the buffered wires on its estimates, which read them shorter than the
+extraction.
+
+The hold misses are the streams' feed-throughs into the slices, and the
+setup misses the replication inputs, whose hold buffers (ten on a bit) are
+needed because the 5% derates act on some 580 ps of clock at the fast
+corner. The register tree is long because its root carries 15 delay stages
+that balance the slices' clock pins plus their own insertion delay.
+
+The IR misses are at the slices. Each slice draws its own run's 82.0 mW
+(power), and the eight worst nodes are the slices' supply terminals, from
+2.9% to 4.4% on VDD, while the worst standard cell of the top reads 2.15%
+on VDD and 2.08% on VSS. M8 and M9 carry the current laterally to the
+bumps in straps of 1.6 um, and sign-off reads M9 at 0.4 ohm a square. The
+straps must be widened, which needs a new floorplan stage.
+
+The macros item reads the slice abstract that the T6 placement was made
+with, the budget abstract, which has no SLVT implant obstructions. The
+routed database keeps that master, so only a top run from its floorplan
+with the slice's own views clears the item.
+
+3 Flat timing of T10b
+=====================
+
+``scripts/flat_sta.tcl`` read the top's and the slice's netlists and
+extraction from the two sign-off runs (top_full and slice_record), with the
+slice's SPEF read under each of the eight instances, 503,384 cells in all,
+in about 6 minutes a corner.
+The following table gives each mode and corner (``build/flat_sta_base``).
+
+=====  ======  =============  ==========  =============  ==========
+Mode   Corner  Setup WNS (ps)  Setup ends  Hold WNS (ps)  Hold ends
+=====  ======  =============  ==========  =============  ==========
+func   slow    -117.7         568         -6.2           21
+func   fast    +164.7         0           -22.9          1,339
+shift  slow    +713.7         0           +1.2           0
+shift  fast    +804.9         0           -13.4          25
+=====  ======  =============  ==========  =============  ==========
+
+Every path between spine and slice registers meets both checks. The worst
+are +5.3 ps of setup from ``u_slice_0/vd_data[8]`` into the verdict return
+at the slow corner and +15.8 ps of hold from the crossbar's ``lk_data`` into
+``u_slice_2`` at the fast corner. The -83.8 ps of hold from a slice's
+``lq_data`` that the earlier, partly estimated run showed is +46.6 ps on the
+routed data. The misses are the ones sign-off reports on the views, worse
+by up to 11 ps: hold on the streams' inputs into the slices and setup on
+the replication inputs, where the flat run reads -117.7 ps against
+sign-off's -69.3 ps. That difference was not traced. The port budgets
+follow the registers' clock arrivals, and the flat run also sees the
+slices' 57,840 registers, so its input delays may differ from sign-off's.
