@@ -3,7 +3,7 @@ Laitila-DDP Runs
 ==================
 
 Every run below was made from this repository with ``flow/run.sh`` or ``make``
-on the ASAP7 platform copy, eight threads for the slice and four or six for the top.
+on the ASAP7 platform copy, eight threads for the slice and four to ten for the top.
 Setup figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
 10% on the typical-only SRAM views. Placement figures use ideal clocks and
 parasitics estimated from placement.
@@ -35,11 +35,15 @@ S8   ddp_slice  global route  not run   not run   +14.7      4         n/a  not 
 S9   ddp_slice  GDS           -42.5     -0.139    -10.4      0         0    14,681 um2 (52%)      `slice_route.rst`_
 S9e  ddp_slice  GDS           +11.9     0         +2.8       0         0    52.29% util.          `slice_route.rst`_
 S9f  ddp_slice  detail route  not run   not run   not run    not read  n/a  not read              `slice_route.rst`_
+S9g  ddp_slice  GDS           +10.1     0         +3.1       0         0    52.29% util.          `slice_route.rst`_
+T10b ddp_top    GDS           -69.3     -9.04     -12.1      0         1    43,464 cells          `top_route.rst`_
+T10e ddp_top    detail route  -3.2      -0.054    +5.0       not read  n/a  stopped, no database  `top_route.rst`_
 ===  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
-before the next run replaced it. The S9 and S9e timing figures are
-sign-off's, after extraction, with the hold figure at the fast corner. S6 shows its hold slack
+before the next run replaced it. The S9, S9e, S9g and T10b timing figures
+are sign-off's, after extraction, with the hold figure at the fast corner.
+T10e gives the resizer's figures before its detailed route. S6 shows its hold slack
 before the repair at global routing, where it was stopped, and S8 its hold
 after the clock tree. The DRC column counts the router's markers.
 
@@ -48,8 +52,8 @@ after the clock tree. The DRC column counts the router's markers.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 of each level, written by ``signoff run ... --record``. It holds the slice's
-run on layout S9e (26 checks pass, slew fails on 3 pins; record in
-`slice_route.rst`_). The top's whole run has not been made.
+run on layout S9g (SIGNOFF PASS, 27 checks) and the top's on layout T10b
+(records in `slice_route.rst`_ and `top_route.rst`_).
 
 3 Other runs
 ============
@@ -68,5 +72,6 @@ Two runs outside the layout flow decided the RTL:
 .. _slice_sweep_fixed.rst: slice_sweep_fixed.rst
 .. _top_layout.rst: top_layout.rst
 .. _slice_route.rst: slice_route.rst
+.. _top_route.rst: top_route.rst
 .. _hdr_bytes.rst: hdr_bytes.rst
 .. _mutants_first.rst: mutants_first.rst

@@ -108,3 +108,32 @@ the replication inputs, where the flat run reads -117.7 ps against
 sign-off's -69.3 ps. That difference was not traced. The port budgets
 follow the registers' clock arrivals, and the flat run also sees the
 slices' 57,840 registers, so its input delays may differ from sign-off's.
+
+4 Post-route repair (T10e)
+==========================
+
+``make top-eco`` runs flow/common/eco.tcl on T10b with the extraction of
+its sign-off run. A trial of the script up to its detailed route gave the
+following figures (the resizer's, on that extraction).
+
+.. code-block:: text
+
+   [INFO RSZ-0042] Inserted 119 tie TIELOx1_ASAP7_75t_R instances.
+   [INFO RSZ-0042] Inserted 96 tie TIEHIx1_ASAP7_75t_R instances.
+   [INFO RSZ-0038] Inserted 211 buffers in 200 nets.
+   [INFO RSZ-0051] Resized 1785 instances: 222 up, 1 up match, 0 down, 1562 VT
+   [INFO RSZ-0032] Inserted 887 hold buffers.
+   eco: 1456 new or resized cells, 1471 threshold voltage swaps
+   eco: 10017 nets to route again
+   worst slack max -3.24
+   worst slack min 5.00
+
+Setup went from -69.6 to -3.2 ps and hold from -14.2 to +5.0 ps before
+routing. The detailed route of the 10,017 nets started from 22,507
+markers after its first iteration and was ended by the kernel for memory
+(16.4 GB) while the slice's and the top's sign-off runs shared the
+machine. T10e therefore has no routed database and no sign-off run. Its
+route is to be run with the machine otherwise idle, and it will hold the
+cells of the T10b database for the items that the repair does not reach:
+the IR drop, the clock slew, the budget abstract and the long register
+tree.
