@@ -82,29 +82,30 @@ with the slice's own views clears the item.
 3 Flat timing of T10b
 =====================
 
-``scripts/flat_sta.tcl`` read the top's and the slice's netlists and
-extraction from the two sign-off runs (top_full and slice_record), with the
-slice's SPEF read under each of the eight instances, 503,384 cells in all,
-in about 6 minutes a corner.
-The following table gives each mode and corner (``build/flat_sta_base``).
+``make flat-sta TOP_LAYOUT=base`` ran ``scripts/flat_sta.tcl`` on the
+top's and the slice's netlists and extraction from their sign-off runs
+(top_full on T10b, slice_eco on S9g), with the slice's SPEF read under each
+of the eight instances, 503,384 cells in all, in about 6 minutes a corner.
+The following table gives each mode and corner (build/flat_sta). A run on
+the S9e slice before it read within 2 ps and 42 endpoints of these figures.
 
-=====  ======  =============  ==========  =============  ==========
+=====  ======  ==============  ==========  =============  ==========
 Mode   Corner  Setup WNS (ps)  Setup ends  Hold WNS (ps)  Hold ends
-=====  ======  =============  ==========  =============  ==========
-func   slow    -117.7         568         -6.2           21
-func   fast    +164.7         0           -22.9          1,339
-shift  slow    +713.7         0           +1.2           0
-shift  fast    +804.9         0           -13.4          25
-=====  ======  =============  ==========  =============  ==========
+=====  ======  ==============  ==========  =============  ==========
+func   slow    -118.1          570         -6.0           21
+func   fast    +164.4          0           -23.1          1,381
+shift  slow    +713.7          0           +1.7           0
+shift  fast    +804.9          0           -13.7          28
+=====  ======  ==============  ==========  =============  ==========
 
 Every path between spine and slice registers meets both checks. The worst
-are +5.3 ps of setup from ``u_slice_0/vd_data[8]`` into the verdict return
-at the slow corner and +15.8 ps of hold from the crossbar's ``lk_data`` into
+are +5.4 ps of setup from ``u_slice_0/vd_data[8]`` into the verdict return
+at the slow corner and +13.9 ps of hold from the crossbar's ``lk_data`` into
 ``u_slice_2`` at the fast corner. The -83.8 ps of hold from a slice's
-``lq_data`` that the earlier, partly estimated run showed is +46.6 ps on the
+``lq_data`` that the earlier, partly estimated run showed is +46.9 ps on the
 routed data. The misses are the ones sign-off reports on the views, worse
 by up to 11 ps: hold on the streams' inputs into the slices and setup on
-the replication inputs, where the flat run reads -117.7 ps against
+the replication inputs, where the flat run reads -118.1 ps against
 sign-off's -69.3 ps. That difference was not traced. The port budgets
 follow the registers' clock arrivals, and the flat run also sees the
 slices' 57,840 registers, so its input delays may differ from sign-off's.

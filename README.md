@@ -30,13 +30,13 @@ slice's layout S9g was made with the scripts of commit `e75b524` and its
 sign-off run on commit `df64573`; the routed top T10b comes from the
 scripts of `f7031d8` for its placement, tree and global route, with the
 final report of `dc5bd9e` and the GDS merge of `e75b524`, and its sign-off
-and flat timing ran on commit `df64573`.
+and flat timing (on the S9g slice) ran on commits `df64573` and `73aca1d`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | slack >= 0 | slice +10.1 ps; top -69.3 ps (rep_in); flat -117.7 ps | S9g sign-off; T10b sign-off; flat timing |
-| Hold at FF | slack >= 0 | slice +3.1 ps; top -12.1 ps (stream inputs into the slices); flat -22.9 ps | S9g sign-off; T10b sign-off; flat timing |
-| Paths between spine and slice registers | slack >= 0 | setup +5.3 ps (SS), hold +15.8 ps (FF) | flat timing of T10b |
+| Core clock, SS 0.63 V 100 C, setup | slack >= 0 | slice +10.1 ps; top -69.3 ps (rep_in); flat -118.1 ps | S9g sign-off; T10b sign-off; flat timing |
+| Hold at FF | slack >= 0 | slice +3.1 ps; top -12.1 ps (stream inputs into the slices); flat -23.1 ps | S9g sign-off; T10b sign-off; flat timing |
+| Paths between spine and slice registers | slack >= 0 | setup +5.4 ps (SS), hold +13.9 ps (FF) | flat timing of T10b |
 | Port throughput, 65-byte frames | >= 882 Mbeat/s | 992.3 Mbeat/s | bench test=workload |
 | Verdict latency | <= 15 cycles | 14 cycles | bench test=latency |
 | SLVT share | <= 25% of cells | slice 0.34%; top 16.57% (routed) | S9g, T10b, scripts/check_slvt.tcl |
@@ -53,7 +53,7 @@ and flat timing ran on commit `df64573`.
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20; slice 27 of 30, 20 of 20 | signoff mutants |
 
 The top is timed against the slice's Liberty views, and flat timing against
-the slice netlist and extraction of layout S9e under each of the eight
+the slice netlist and extraction of layout S9g under each of the eight
 instances. Figures that use the SRAMs' typical-only timing views are
 estimates at SS and FF.
 
