@@ -26,11 +26,11 @@ the flow and the documents only.
 
 The figures below come from the runs named beside them (runs/index.rst).
 Bench, coverage and mutant figures were made on commit `36d6937`. The
-slice's layout S9g was made with the scripts of commit `e75b524` and its
-sign-off run on commit `df64573`; the routed top T10b comes from the
-scripts of `f7031d8` for its placement, tree and global route, with the
-final report of `dc5bd9e` and the GDS merge of `e75b524`, and its sign-off
-and flat timing (on the S9g slice) ran on commits `df64573` and `73aca1d`.
+slice's layout S9g was made with the scripts of commit `e75b524`. The
+routed top T10b comes from the scripts of `f7031d8` for its placement, tree
+and global route, with the final report of `dc5bd9e` and the GDS merge of
+`e75b524`. Both sign-off runs were made on the tree of `e75b524`, with the
+pending list of `df64573` for the slice's, and flat timing on `73aca1d`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
