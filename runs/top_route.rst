@@ -31,27 +31,36 @@ merge took the slice's layout S9e.
 2 Sign-off of T10b
 ==================
 
-The base layout's sign-off run (``-D layout=base``, into
-build/signoff/top_full) left out bench, coverage, mutants, drc and record,
-which do not depend on the layout or were kept for the last run. It took
-24 minutes. Its failures were the following.
+A first run of the base layout (``-D layout=base``) left out bench,
+coverage, mutants and drc and took 24 minutes; its extraction fed the
+repair below. The whole run of both modes (``make top-signoff
+TOP_LAYOUT=base SIGNOFF_FLAGS="--record -j 4"``, with the slice's views and
+GDS of S9g) then took 2 h 50 min, 2 h 23 min of it in drc, which ran on 665
+of the die's 3,321 windows and passed. It wrote runs/signoff.csv and ended
+SIGNOFF FAIL on the following items.
 
 .. code-block:: text
 
    FAIL  electrical   slew/func/SS: 218 pins over; worst u_xbar/g_shard[7].u_arbiter/_0608_/C1 1.469 ns (at most 0.32)
-   FAIL  slack        hold/func/SS: -0.013852 ns, rx3_data[182] to u_slice_3/rx_data[182]; 193 of 13799 endpoints miss
-                      hold/func/FF: -0.012096 ns; 350 of 13799 endpoints miss
+   FAIL  slack        hold/func/SS: -0.013999 ns, rx3_data[182] to u_slice_3/rx_data[182]; 214 of 13799 endpoints miss
+                      hold/func/FF: -0.012116 ns; 473 of 13799 endpoints miss
                       setup/func/SS: -0.069323 ns, rep_in[199] to u_rep_west/data_out[199]$_DFF_P_/D; 385 of 13802 endpoints miss
    FAIL  ir           drop/VDD: 4.3676 % (at most 2.25), 30.6 mV at u_slice_1 (301.797, 87.577)
                       drop/VSS: 3.7014 % (at most 2.25), 25.9 mV at u_slice_0 (105.381, 87.193)
    FAIL  routing      rules/Metal_Spacing/M3: 1, VSS and net35864 at 24.813 187.356 um
    FAIL  clocks       slew/func/TT: 97.682 ps (at most 60), u_xbar/g_source[3].u_fifo/target[0][0]$_DFFE_PN_/CLK; 5 of 5118 pins over
    FAIL  macros       lef/ddp_slice: the obstructions on SLVTN, the obstructions on SLVTP
-   OPEN  levels       ddp_slice: build/signoff/slice_record/report.json says FAIL
+   OPEN  levels       ddp_slice: build/signoff/slice_eco/report.json says FAIL
+   FAIL  record       pending/*: nothing fails under the pending row ddp_top:record
 
-Design, size, structure, placement, equivalence, crossings, parasitics,
-corners, grid, power (697.8 mW), gatesim, rtl, lvs, exceptions, constrained
-and sdc passed.
+The run took the pending list of its start, which still held rows for
+levels and record. Its levels item read the slice's first S9g run, which
+had failed only on a stale pending row; the slice's run that followed says
+PASS, and ``--only levels`` then passed.
+
+Lock, design, bench, coverage, mutants, size, structure, placement,
+equivalence, crossings, parasitics, corners, grid, power (697.8 mW),
+gatesim, rtl, lvs, drc, exceptions, constrained, sdc and goals passed.
 
 Of the 113 nets behind the slew misses, 24 are driven by tie cells and the
 rest by buffers and inverters on long wires. A tie net such as ``net40``

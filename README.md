@@ -15,9 +15,10 @@ in ASAP7 at 1.0 GHz on OpenROAD-flow-scripts.
 The design is **not signed off**. The slice (layout S9g, its post-route
 repair) gives SIGNOFF PASS in a whole sign-off run of both modes. The top is
 routed to GDS with the eight slices merged (run T10b), and its whole
-sign-off run fails on slew, hold and setup at the ports, static IR drop,
-one routing marker, clock slew on one leaf and the abstract its database
-holds (runs/top_route.rst). Its post-route repair is written (`make
+sign-off run of both modes (recorded) passes 22 checks, DRC and LVS among
+them, and fails on slew, hold and setup at the ports, static IR drop, one
+routing marker, clock slew on one leaf and the abstract its database holds
+(runs/top_route.rst). Its post-route repair is written (`make
 top-eco`) but has not been routed to its end.
 The RTL is frozen at commit `0d8706f`; later commits change the testbench,
 the flow and the documents only.
