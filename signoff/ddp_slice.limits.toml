@@ -32,3 +32,7 @@ ir_drop_pct = 0.75            # the slice's share of the 3% static drop per rail
 
 [power]
 macro_mw = { fakeram_256x64 = 2.0, fakeregfile_64x64 = 1.5 }
+
+[[goal]]
+figure = "die_area_um2"       # slice outline at 52% utilization (186.57 x 154.44 um)
+max = 28900

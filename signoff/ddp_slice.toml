@@ -100,6 +100,13 @@ name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The window ends with the workload's full-rate traffic, as at the top.
+[power]
+to_ns = "rate_end_ns"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -78,3 +78,7 @@ min = 882
 [[goal]]
 figure = "bench_verdict_cycles" # largest verdict latency in the latency run
 max = 15
+
+[[goal]]
+figure = "die_area_um2"       # eight slice outlines, 80 um spine band, channels of at most 12 um
+max = 328000
