@@ -151,12 +151,20 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
+  # clk enters in the south row's middle channel, below the tree's root
+  if {$name eq "clk"} {
+    if {"south" ni $edges || $x <= $slice_x1(1) || $x >= $slice_x0(2)} {
+      miss "pin clk is not on the south edge between u_slice_1 and u_slice_2"
+    }
+    continue
+  }
+
   # Ring, replication, clocks, resets and the top's chains in the band
   if {[regexp {^(rep_in|ring_in_)} $name]} {
     set allowed {west}
   } elseif {[regexp {^(rep_out|ring_out_)} $name]} {
     set allowed {east}
-  } elseif {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|ring_id\[[0-9]+\]|scan_(in|out)\[13[0-5]\]|scan_(in|out)\[12[89]\])$} $name]} {
+  } elseif {[regexp {^(ring_clk|rst_n|ring_rst_n|scan_en|ring_id\[[0-9]+\]|scan_(in|out)\[13[0-5]\]|scan_(in|out)\[12[89]\])$} $name]} {
     set allowed {west east}
   } else {
     miss "pin $name has no designed edge"
@@ -199,6 +207,26 @@ foreach net [$block getNets] {
 }
 if {$misses == $wire_misses} {
   puts "ok   no signal wire above M7"
+}
+
+# ----------------------------------------------------------------------------
+# One load on every tie cell
+# ----------------------------------------------------------------------------
+set tie_misses $misses
+set tie_count 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  incr tie_count
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+    if {$loads > 1} {
+      miss "tie cell [$inst getName] drives $loads loads"
+    }
+  }
+}
+if {$misses == $tie_misses} {
+  puts "ok   $tie_count tie cells, one load each"
 }
 
 # ----------------------------------------------------------------------------
