@@ -111,8 +111,16 @@ export DDP_MIDDLE_WIDTH = 200
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.35
+export PRE_GLOBAL_PLACE_TCL  = $(COMMON)/tie_split.tcl
+export DDP_TIE_CELLS         = $(TIELO_CELL_AND_PORT) $(TIEHI_CELL_AND_PORT)
+export DDP_TIE_SEPARATION    = $(TIE_SEPARATION)
 export POST_GLOBAL_PLACE_TCL = $(DDP_FLOW)/release_middle.tcl
 export PRE_RESIZE_TCL        = $(DDP_FLOW)/pre_resize.tcl
+# Long M4 wires in busy channels extract at 0.217 fF/um against the layer's
+# mean of 0.186 (runs/top_rc.rst), which a per-layer estimate cannot follow,
+# so repair keeps 20% of the slew and capacitance limits in hand.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -120,6 +128,8 @@ export PRE_RESIZE_TCL        = $(DDP_FLOW)/pre_resize.tcl
 # The slices' clk pins get their own H-tree after the register tree, and
 # port budgets follow the built trees, so the SDC is read again after them.
 export DDP_CLOCK_BUFFER       = BUFx12_ASAP7_75t_SL
+export DDP_TREE_INVERTER      = INVx13_ASAP7_75t_SL
+export DDP_TREE_SEGMENT       = 100
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
                                 -distance_between_buffers 60 -buf_list $(DDP_CLOCK_BUFFER)
 export SKIP_CTS_REPAIR_TIMING = 1

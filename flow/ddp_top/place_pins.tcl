@@ -39,6 +39,22 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 811 "[llength $placed] pins placed opposite their slice pins"
 
 # ----------------------------------------------------------------------------
+# clk in the middle channel of the south row
+# ----------------------------------------------------------------------------
+# The channel between u_slice_1 and u_slice_2 lies under the clock tree's
+# root at the die centre, so the trunk runs 200 um straight up to it. The
+# pin keeps the slices' M5 track grid, and so the size of their clk pins.
+set clock_shape [lindex [[lindex [[$::slice_master findMTerm clk] getMPins] 0] getGeometry] 0]
+set clock_width [expr {[$clock_shape getDX] / double($::dbu)}]
+set clock_length [expr {[$clock_shape getDY] / double($::dbu)}]
+set slice_pin_x [expr {[lindex $::slice_place(u_slice_2) 0] + ([$clock_shape xMin] + [$clock_shape xMax]) / 2.0 / $::dbu}]
+set channel_x [expr {([lindex $::slice_place(u_slice_1) 0] + $slice_width + [lindex $::slice_place(u_slice_2) 0]) / 2.0}]
+set clock_x [expr {$slice_pin_x - round(($slice_pin_x - $channel_x) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$clock_length / 2}]] \
+  -pin_size [list $clock_width $clock_length] -force_to_die_boundary
+lappend placed clk
+
+# ----------------------------------------------------------------------------
 # West and east edges, inside the spine band
 # ----------------------------------------------------------------------------
 set west {}
@@ -47,7 +63,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {$name in $placed || [$bterm getSigType] in {POWER GROUND}} continue
 
-  if {[regexp {^(rep_in|ring_in_|ring_id|clk$|ring_clk$|rst_n$|ring_rst_n$|scan_en$|scan_in\[)} $name]} {
+  if {[regexp {^(rep_in|ring_in_|ring_id|ring_clk$|rst_n$|ring_rst_n$|scan_en$|scan_in\[)} $name]} {
     lappend west $name
   } elseif {[regexp {^(rep_out|ring_out_|scan_out\[)} $name]} {
     lappend east $name

@@ -4,14 +4,17 @@
 
 # The eight clk pins stand in four columns, mirrored about the middle of the
 # die and of the band, so a three-level H-tree from the die's centre reaches
-# them all over equal wires. A trunk along the band brings clk from its west
-# pin. Delay stages at the root of the earlier tree then bring each pin, plus
-# the slice's own insertion delay, to the registers' mean arrival.
+# them all over equal wires. clk enters below the centre, in the south row's
+# middle channel, and a trunk runs straight up to the root. Inverters of one
+# size drive every segment, since an inverter stage is about half a buffer's
+# delay. Delay stages at the root of the earlier tree then bring each pin,
+# plus the slice's own insertion delay, to the registers' mean arrival.
 
-set block     [ord::get_db_block]
-set dbu       [$block getDbUnitsPerMicron]
-set tree_cell [[ord::get_db] findMaster $::env(DDP_CLOCK_BUFFER)]
-set port_net  [[$block findBTerm clk] getNet]
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set tree_cell   [[ord::get_db] findMaster $::env(DDP_CLOCK_BUFFER)]
+set port_net    [[$block findBTerm clk] getNet]
+set ::segment   [expr {$::env(DDP_TREE_SEGMENT) * $dbu}]
 
 # Nets take their driver's name with a suffix, since a Verilog netlist
 # cannot give a net and an instance one name.
@@ -21,7 +24,7 @@ proc clock_net {name} {
   return $net
 }
 
-proc clock_buffer {master name x y input output} {
+proc clock_cell {master name x y input output} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
@@ -49,54 +52,74 @@ if {[llength $pins] != 8} {
 set pins [lsort -integer -index 0 $pins]
 set centre_y [expr {round(([lindex $pins 0 1] + [lindex $pins 1 1]) / 2.0)}]
 
-# ----------------------------------------------------------------------------
-# Trunk and H-tree, repeated every 50 um
-# ----------------------------------------------------------------------------
-# Short segments keep the tree's delay in its cells, as in the register
-# tree, so that the two stay together from the slow to the fast corner.
-proc repeat {name from to y input} {
-  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $::env(DDP_CLOCK_BUFFER)]
-  set count  [expr {max(1, int(ceil(abs($to - $from) / (50.0 * $dbu))))}]
-  set net $input
-  for {set stage 1} {$stage < $count} {incr stage} {
-    set output [clock_net ${name}_$stage]
-    clock_buffer $master ${name}_$stage [expr {$from + ($to - $from) * $stage / $count}] $y $net $output
-    set net $output
-  }
-  return $net
-}
-
 set columns {}
 for {set column 0} {$column < 4} {incr column} {
   set pair [lrange $pins [expr {2 * $column}] [expr {2 * $column + 1}]]
   lappend columns [expr {round(([lindex $pair 0 0] + [lindex $pair 1 0]) / 2.0)}]
 }
-set west_x  [expr {round(([lindex $columns 0] + [lindex $columns 1]) / 2.0)}]
-set east_x  [expr {round(([lindex $columns 2] + [lindex $columns 3]) / 2.0)}]
-set root_x  [expr {round(($west_x + $east_x) / 2.0)}]
-set start_x [expr {[[$block getCoreArea] xMin] + 2 * $dbu}]
+set west_x [expr {round(([lindex $columns 0] + [lindex $columns 1]) / 2.0)}]
+set east_x [expr {round(([lindex $columns 2] + [lindex $columns 3]) / 2.0)}]
+set root_x [expr {round(($west_x + $east_x) / 2.0)}]
 
-set trunk_net [clock_net slice_clock_trunk_0]
-set first     [clock_buffer $tree_cell slice_clock_trunk_0 $start_x $centre_y $port_net $trunk_net]
-set input     [repeat slice_clock_trunk $start_x $root_x $centre_y $trunk_net]
-set root_net  [clock_net slice_clock_root]
-clock_buffer $tree_cell slice_clock_root $root_x $centre_y $input $root_net
+set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set ::port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set ::split_y [expr {[[$block getCoreArea] yMin] + 2 * $dbu}]
+
+# ----------------------------------------------------------------------------
+# Trunk and H-tree
+# ----------------------------------------------------------------------------
+# A run of equal segments, each ending in an inverter, the last one at the
+# far end. Segments stay under DDP_TREE_SEGMENT.
+proc run {name from_x from_y to_x to_y input {count 0}} {
+  set master [[ord::get_db] findMaster $::env(DDP_TREE_INVERTER)]
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  if {$count == 0} {
+    set count [expr {max(1, int(ceil($length / double($::segment))))}]
+  }
+  set net $input
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set output [clock_net ${name}_$stage]
+    clock_cell $master ${name}_$stage [expr {$from_x + ($to_x - $from_x) * $stage / $count}] \
+      [expr {$from_y + ($to_y - $from_y) * $stage / $count}] $net $output
+    set net $output
+  }
+  return [list $net $count]
+}
+
+proc stages {from_x from_y to_x to_y} {
+  expr {max(1, int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / double($::segment))))}
+}
+
+# The split buffer keeps the port's load at one cell. The trunk, common to
+# all eight pins, takes one more stage where the count would leave the pins
+# inverted.
+set split_net [clock_net clock_split]
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $split_net
+}
+clock_cell $tree_cell clock_split $::port_x $::split_y $port_net $split_net
+
+set trunk_count [stages $::port_x $::split_y $root_x $centre_y]
+set inversions [expr {$trunk_count + [stages $root_x $centre_y $west_x $centre_y] + \
+                      [stages $west_x $centre_y [lindex $columns 0] $centre_y]}]
+if {$inversions % 2} {
+  incr trunk_count
+}
+lassign [run slice_clock_trunk $::port_x $::split_y $root_x $centre_y $split_net $trunk_count] root_net
+set first [$block findInst slice_clock_trunk_1]
 
 foreach side {west east} branch_x [list $west_x $east_x] leaves {{0 1} {2 3}} {
-  set input      [repeat slice_clock_$side $root_x $branch_x $centre_y $root_net]
-  set branch_net [clock_net slice_clock_branch_$side]
-  clock_buffer $tree_cell slice_clock_branch_$side $branch_x $centre_y $input $branch_net
+  lassign [run slice_clock_$side $root_x $centre_y $branch_x $centre_y $root_net] branch_net
   foreach column $leaves {
     set column_x [lindex $columns $column]
-    set input    [repeat slice_clock_column_$column $branch_x $column_x $centre_y $branch_net]
-    set leaf_net [clock_net slice_clock_leaf_$column]
-    clock_buffer $tree_cell slice_clock_leaf_$column $column_x $centre_y $input $leaf_net
+    lassign [run slice_clock_column_$column $branch_x $centre_y $column_x $centre_y $branch_net] leaf_net
     foreach entry [lrange $pins [expr {2 * $column}] [expr {2 * $column + 1}]] {
       [lindex $entry 2] connect $leaf_net
     }
   }
 }
+utl::info FLW 865 "slice clock tree: $trunk_count trunk stages, $inversions inversions before the trunk's parity step"
 
 # ----------------------------------------------------------------------------
 # Delay to the registers' mean arrival less the slice's insertion delay
@@ -141,24 +164,13 @@ proc delay_stage {name source loads} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::env(DDP_CLOCK_BUFFER)]
-  set box    [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
   set net    [clock_net $name]
   foreach load $loads {
     $load disconnect
     $load connect $net
   }
-  set x [expr {[[$block getCoreArea] xMin] + 4 * $dbu}]
-  return [clock_buffer $master $name $x [expr {([$box yMin] + [$box yMax]) / 2}] $source $net]
+  return [clock_cell $master $name $::port_x [expr {$::split_y + 2 * $dbu}] $source $net]
 }
-
-set split_net [clock_net clock_split]
-foreach iterm [$port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $split_net
-}
-set box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
-clock_buffer $tree_cell clock_split [expr {[[$block getCoreArea] xMin] + 2 * $dbu}] \
-  [expr {([$box yMin] + [$box yMax]) / 2}] $port_net $split_net
 
 set_propagated_clock [all_clocks]
 set tolerance 10.0
