@@ -147,3 +147,117 @@ route is to be run with the machine otherwise idle, and it will hold the
 cells of the T10b database for the items that the repair does not reach:
 the IR drop, the clock slew, the budget abstract and the long register
 tree.
+
+5 Flat timing against sign-off
+==============================
+
+The replication inputs run from a top port through an input buffer and
+nine hold buffers into the spine flops of ``u_rep_west``, and no slice is
+on their data path. Their 550 ps budget is set with ``at_mean_arrival
+clk``, which adds the port delay to the clock arrival of the register
+nearest the mean arrival of all the clock's registers. Sign-off times the top on the slice's Liberty view,
+where that mean covers the spine registers alone. Flat timing counted the
+registers inside the eight slices as well.
+
+The worst path, ``rep_in[199]`` into ``u_rep_west/data_out[199]``, was
+reported again at SS with input pins in an OpenROAD session on the top's
+sign-off database (-69.3 ps, as sign-off) and in an sta session on the
+files of flat timing (-118.1 ps). Every stage of the data path, the capture
+clock (1735.5 ps at the flop), the uncertainty (30.0 ps), the setup time
+(23.2 ps) and the clock reconvergence pessimism (0.0 ps) agree line by
+line. The whole difference lies in the arrival at the reference register.
+
+.. code-block:: text
+
+   sign-off, func SS
+        0.0218    0.0015    0.8174 ^ u_xbar/g_source[6].u_fifo/payload[0][141]$_DFFE_PN_/CLK (SDFHx1_ASAP7_75t_R)
+                            0.5500    1.3674 v input external delay
+                                     -0.0693   slack (VIOLATED)
+   flat timing, func slow, run of section 3
+          20.7    1.7  866.2 ^ u_slice_2/u_shard/window_q[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                     550.0 1416.2 v input external delay
+                           -118.1   slack (VIOLATED)
+
+The following table splits the 48.8 ps. Mean arrivals are taken midway
+between early and late, as the SDC helper takes them.
+
+=============================================  ========  ========  ==========
+Part at SS                                     Sign-off  Flat      Difference
+=============================================  ========  ========  ==========
+clk register pins in the mean                  4,816     62,656
+Mean clock arrival (ps)                        770.2     814.2     +44.0
+Reference register off the mean (ps)           0.0       0.0       0.0
+Late minus mid arrival at the reference (ps)   47.2      52.0      +4.8
+Late arrival at the reference (ps)             817.4     866.2     +48.8
+Data path, capture clock, margins, CRPR (ps)   equal     equal     0.0
+Setup slack (ps)                               -69.3     -118.1    -48.8
+=============================================  ========  ========  ==========
+
+The 57,744 slice flops arrive at 817.8 ps on average, behind the slice
+clock tree and the slices' own insertion, against 770.2 ps for the spine.
+The slices' 96 SRAM clock pins (868.5 ps) add 0.1 ps of the 44.0 ps. The
+other 4.8 ps come from the derates, because setup takes the reference at
+its late arrival and the 5% derates open a wider early-to-late spread on
+the later register (104.0 against 94.4 ps). At the early side the same
+reference had moved the hold budget of every clk input at SS by 39.2 ps
+the other way (762.2 against 723.0 ps).
+
+The other candidates add nothing. Both sessions run one corner with the SS
+libraries and the SS extraction, and the derates come from the same SDC
+lines. CRPR reads 0.0 ps in both, although the sign-off reference shares
+the tree with the capture flop down to ``clkbuf_0_clk``. The 41 nets that
+``flow/ddp_top/netlist_names.tcl`` renamed (``clock_split_net``,
+``register_clock_delay_*_net`` and ``slice_clock_*_net``) each have a
+D_NET in the top SPEF and are annotated in the flat session. The 328
+unannotated top drivers are all ``clkload`` dummy loads of the tree with
+open outputs, and the shared clock stages read the same delays in both
+analyses.
+
+``scripts/flat_sta.tcl`` now hides the slices' registers from
+``all_registers`` while it reads the SDC and restores the command after,
+so every port budget of both clocks counts from the spine registers, as in
+sign-off. The slices' registers are timed as before. The summary gives the
+means the budgets use (clk 770.2 ps and ring_clk 245.8 ps at SS, 539.5 and
+173.3 ps at FF). ``make flat-sta TOP_LAYOUT=base`` was then run in full,
+and ``make flat-sta-bad`` still stops on the cut slice SPEF.
+
+The following table gives each run before the change (section 3) and after
+it, as before / after.
+
+=====  ======  ===============  ===========  ==============  ===========
+Mode   Corner  Setup WNS (ps)   Setup ends   Hold WNS (ps)   Hold ends
+=====  ======  ===============  ===========  ==============  ===========
+func   slow    -118.1 / -69.3   570 / 383    -6.0 / -45.2    21 / 1,359
+func   fast    +164.4 / +174.1  0 / 0        -23.1 / -28.4   1,381 / 1,789
+shift  slow    +713.7 / +713.7  0 / 0        +1.7 / -40.2    0 / 64
+shift  fast    +804.9 / +804.9  0 / 0        -13.7 / -24.4   28 / 99
+=====  ======  ===============  ===========  ==============  ===========
+
+Setup on the replication inputs now equals sign-off at both corners
+(-69.3 and +174.1 ps on ``rep_in[199]``). Hold at the stream inputs into
+the slices reads worse than sign-off, -45.2 against -14.0 ps at SS on
+``rx3_data[182]``. Both analyses now use the same reference (723.0 ps
+early) and reach ``u_slice_3/rx_data[182]`` at the same time (750.9 ps),
+so the 31.2 ps lies between the slice view's hold arc at that pin and the
+slice's own gated clock and hold buffers behind it. Before the change the
+later reference hid it.
+
+The split above was made at SS on one endpoint. The FF and shift figures
+come from the summaries alone. The hold gap of the slice view at its input
+pins was not traced, nor was the FF reading (-28.4 ps on ``rx3_data[34]``
+against sign-off's -12.1 ps on ``rx3_data[182]``). In an sta session the
+helper counts the eight slice clock pins of the view as registers, because
+it leaves macros out only when a database is loaded, and the top on its
+views then reads -68.9 ps. Sign-off runs OpenROAD and is not affected.
+
+The gap at the slice inputs has one plain cause. A setup or hold arc of the
+view holds the slice's own clock path to the capturing register (about 220
+to 370 ps at SS), and the top's 5% derates act on the view's delay arcs
+but never on the inside of a check arc. Flat timing derates that clock
+path, 5% of about 350 ps late at the hold check. The views were written
+once more with the 5% derates in their SDC: ``write_timing_model`` left
+every arc unchanged (the hold arc at ``rx_data[182]`` stayed 152.6 ps),
+so the derates cannot go into the views. The top's flow instead keeps
+15 ps more setup and 30 ps more hold uncertainty at the slices' clock pins
+while it repairs (``flow/ddp_top/slice_margins.tcl``), which sign-off
+does not read.

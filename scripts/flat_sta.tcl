@@ -203,9 +203,27 @@ if {$clocks ni {propagated ideal}} {
 }
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
 set ::env(DDP_CONSTRAINTS) $root/constraints
+
+# The slices' registers are hidden from at_mean_arrival while the SDC is
+# read, so that the port budgets count from the mean clock arrival of the
+# spine registers alone, as in sign-off, where each slice is a Liberty view.
+rename ::sta::all_registers ::sta::all_registers_of_design
+proc ::sta::all_registers {args} {
+  lmap object [all_registers_of_design {*}$args] {
+    if {[scope_of [get_full_name $object]] ne "top"} continue
+    set object
+  }
+}
 if {[catch {read_sdc $sdc} message]} {
   stop "read_sdc $sdc: $message"
 }
+set budget_means {}
+foreach clock [all_clocks] {
+  lappend budget_means [format "%s %.1f ps" [get_name $clock] [mean_clock_arrival $clock]]
+}
+rename ::sta::all_registers {}
+rename ::sta::all_registers_of_design ::sta::all_registers
+
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
@@ -256,6 +274,7 @@ lappend summary "  slice netlist  $slice_netlist (u_slice_0 to u_slice_[expr {$s
 lappend summary "  top SPEF       $top_spef"
 lappend summary "  slice SPEF     $slice_spef, read under each instance"
 lappend summary "  $leaf_count cells, [llength $spine_clock_pins] spine and [llength $slice_clock_pins] slice register clock pins"
+lappend summary "  port budgets from the spine registers' mean arrival: [join $budget_means {, }]"
 lappend summary "Annotation"
 lappend summary {*}$annotation_lines
 

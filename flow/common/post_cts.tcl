@@ -8,6 +8,9 @@
 
 set ::clock_tree_built 1
 log_cmd source $::env(DESIGN_SDC_FILE)
+if {[info exists ::env(DDP_FLOW_MARGINS)] && $::env(DDP_FLOW_MARGINS) ne ""} {
+  log_cmd source $::env(DDP_FLOW_MARGINS)
+}
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -134,6 +134,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -bala
                                 -distance_between_buffers 60 -buf_list $(DDP_CLOCK_BUFFER)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DDP_FLOW)/pre_cts.tcl
+export DDP_FLOW_MARGINS       = $(DDP_FLOW)/slice_margins.tcl
 export POST_CTS_TCL           = $(DDP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 # Repair of every failing endpoint at global route ran past 20 minutes,
