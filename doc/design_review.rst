@@ -13,7 +13,9 @@ The findings are listed in the following table with the fix and the test or run 
 Rows 1 to 10 come from the first review of the plan and rows 11 to 13 from a second review. Row 14
 comes from the shard pipeline model (Laitila-DDP Specification, section 8.4). Row 15 comes from the
 first placement of the top, and its fix changes the crossbar, so it was worked through the same
-cases as the plan. The last column names
+cases as the plan. Row 16 comes from the top's first sign-off IR check. Rows 17 to 22 come from a
+review of the moved clock pin and the new slice clock tree, given only the requirements and the
+changed plan. The last column names
 what covers a case, not a result.
 
 ===  ========================================  ========  ==================================  ==================================
@@ -62,21 +64,23 @@ No.  Failing case                              Severity  Fix                    
                                                          egress releases a frame only after
                                                          its report.
 8    At 150 × 130 µm the twelve macros leave   High      The outline is derived from the     First ASAP7 synthesis of
-     3,586 µm² for cells at 52%, while the               synthesized area at 52%, about      ``ddp_slice``, first slice
-     XOR trees, scan flops and hold buffers              191 × 136 µm. ``HDR_BYTES`` is 48,  placement (recorded under
-     alone need about 4,460 µm² (about 31,000            and the planned slice size is       ``runs/`` when made),
-     cells). No window from 48 to 96 bytes               corrected to the synthesized        ``scripts/check_utilization.tcl``
+     3,586 µm² for cells at 52%, while the               synthesized area at 52%, about      ``ddp_slice``
+     XOR trees, scan flops and hold buffers              191 × 136 µm. ``HDR_BYTES`` is 48,  (``runs/hdr_bytes.rst``), slice
+     alone need about 4,460 µm² (about 31,000            and the planned slice size is       placements S1 and S2
+     cells). No window from 48 to 96 bytes               corrected to the synthesized        (``runs/slice_outline.rst``),
+                                                                                             ``scripts/check_utilization.tcl``
      reaches 27,000 cells.                               52,315 cells, without padding or
                                                          cutting.
-9    About 287 wires per slice give about      High      The band is 80 µm, the crossbar     First top global route,
-     1,766 at a cut beside the crossbar. A 60            shares M4 and M6, the timestamp     recorded under ``runs/`` when
-     µm band offers about 1,640 derated M4               broadcast becomes a one-bit tick,   it has been made
+9    About 287 wires per slice give about      High      The band is 80 µm, the crossbar     Top global routes T6 to T10
+     1,766 at a cut beside the crossbar. A 60            shares M4 and M6, the timestamp     with no overflow
+     µm band offers about 1,640 derated M4               broadcast becomes a one-bit tick,   (``runs/top_layout.rst``), routed
+                                                                                             top T10b (``runs/top_route.rst``)
      and M6 tracks (108% demand), and 15 µm              and the side strips are 12 µm. The
      side strips exceed the 12 µm channel                top outline follows from the slice
      limit.                                              outline and the band.
-10   The 96 macros draw 176 mW and the block   Medium    The 3% is split as 0.75% in the     Sign-off IR check at both
-     about 1.2 to 1.4 W/mm², which gives an              slice and 2.25% at the top, and     levels, in the full sign-off
-     estimated 2.1 to 2.3% drop at the top               each bump is given as source        run
+10   The 96 macros draw 176 mW and the block   Medium    The 3% is split as 0.75% in the     Sign-off IR check: slice S9g
+     about 1.2 to 1.4 W/mm², which gives an              slice and 2.25% at the top, and     0.42% (``runs/slice_route.rst``),
+     estimated 2.1 to 2.3% drop at the top               each bump is given as source        top T10b 4.37%, a miss (row 16)
      with point-fed bumps, against a top                 points across its pad.
      share of 2.0%.
 11   With a timing register added between the  High      The scoreboard forwards every       ``make model``
@@ -119,4 +123,49 @@ No.  Failing case                              Severity  Fix                    
      launches every other cycle would see                granted at the last edge is not
      ``lq_ready`` low behind a waiting head              granted again.
      and lose half its lookup rate.
+16   The top's sign-off IR check on the        High      M8 straps of 2.0 µm at a 6.0 µm     ``scripts/ir_probe.tcl`` on the
+     routed layout T10b read 4.37% (VDD) and             pitch, M9 straps of 4.0 µm, M7      placed grid (``runs/top_ir.rst``),
+     3.70% (VSS) at the slices' supply                   pairs of 0.544 µm over each slice   sign-off IR check of the routed
+     terminals against the top's 2.25%, with             at a 10.8 µm pitch joined to M8,    top
+     82 mW a slice and 698 mW in all (2.1                and M7 straps of 0.288 µm in the
+     W/mm², not the planned 1.2 to 1.4). The             spine band.
+     check feeds each slice's current into
+     its M6 supply straps at the slice's
+     centre line, where it ran along the
+     0.288 µm M6 straps and through the 1.6
+     µm M8 straps to the bumps.
+17   Clock change review: the column row of    High      Each run ends in an inverter at     Sign-off clock slew check of the
+     the tree's table showed no stage, which             its far end, so an inverter stands  routed top
+     reads as one inverter at each branch                at every column and drives only
+     point driving 98 µm and both 40 µm stubs            its two stubs. The plan now says
+     to two 14.6 fF pins, about 220 ps of                so.
+     slew at TT against 60 ps.
+18   Clock change review: the planned 170 ps   High      The plan takes the flow's figures:  Top clock tree run T11
+     at the slice pins assumed 25 ps a stage,            300 ps at SS and 247 ps at FF on    (``runs/top_clock.rst``), ``script
+     but a 100 µm stage carries four times               placement estimates, spine          s/check_clock_tree_top.tcl``
+     the wire delay of a 50 µm one, so the               registers at 600 ps at SS.
+     pins arrive at about 300 to 390 ps.
+19   Clock change review: the plan credited    Medium    The plan gives 5% of the saved      Sign-off timing of the routed top
+     39 ps to every port path, but a port                insertion to port paths (about 11
+     path is derated only on its register's              ps) and both clocks' share to
+     clock.                                              paths between spine and slice
+                                                         registers.
+20   Clock change review: splitting at the     Medium    Not adopted. The split stays at     Flat timing (``make flat-sta``)
+     pin leaves the 201 µm trunk unshared, so            the pin, because port paths get no
+     paths between spine and slice registers             credit from a shared trunk and
+     lose about 2 × 5% of it, some 10 to 14              they hold the misses. Stated in
+     ps.                                                 the plan.
+21   Clock change review: the tree's delay is  Medium    The tree is balanced at SS, and     Top clock check
+     mostly wire and falls less from SS to FF            the own check holds the slices      (``check_clock_tree_top.tcl``)
+     than the buffer delay stages, so the                within 50 ps of the spine           at slow and fast
+     slices' registers arrive late at FF (34             registers' mean at both SS and FF.
+     ps on placement estimates).                         The FF offset is stated in the
+                                                         plan.
+22   Clock change review: the integration      Medium    The integration notes give the      ``scripts/check_floorplan_top.sh``
+     notes did not say that ``clk`` now                  pin, the lane south of the block
+     enters on the south edge between the                and the clock delay of the routed
+     port pins of ports 1 and 2, away from               top. The floorplan check accepts
+     ``ring_clk``, the ring and the                      ``clk`` only there.
+     replication bus, nor that the block's
+     clock delay changes.
 ===  ========================================  ========  ==================================  ==================================

@@ -80,12 +80,20 @@ The block's clock pins are described in the following table.
 ============  ====================  ============================================================
 Clock         Pin                   Drives
 ============  ====================  ============================================================
-``clk``       west edge, within     all slices and the spine. The top-level tree balances each
-              the spine band        slice's ``clk`` pin, with the slice's insertion delay from
-                                    its timing view, against the spine's flops.
+``clk``       south edge, x =       all slices and the spine. The top-level tree balances each
+              400.1 µm, between     slice's ``clk`` pin, with the slice's insertion delay from
+              ``u_slice_1`` and     its timing view, against the spine's flops.
+              ``u_slice_2``, M5
 ``ring_clk``  west edge, within     the ring side of the ring node and scan chain 135
               the spine band
 ============  ====================  ============================================================
+
+``clk`` enters below the die centre, where the block's clock tree has its root, and not on the
+west edge with ``ring_clk``, the ring and the replication bus. The chip's clock must reach the
+south edge at that point, between the port pins of ports 1 and 2, through a lane kept clear south
+of the block. The block's clock delay from the ``clk`` pin to its registers sets the chip's balance
+against the neighbouring block on the replication bus, and is given in section 5 with the run that
+measured it.
 
 No clock is divided, generated or gated at the block's boundary. ``clk`` and ``ring_clk`` are
 asynchronous, and each signal between them passes a two-flop synchronizer. The ring ports are timed
@@ -149,11 +157,11 @@ The pins are placed on the edges given in the following table.
 =====  ================================================================================  ======
 Edge   Pins                                                                              Count
 =====  ================================================================================  ======
-South  ``rx0_`` to ``rx3_``, ``tx0_`` to ``tx3_``, ``st0_`` to ``st3_``, ``scan_in``     2,284
-       and ``scan_out`` [63:0], each group opposite its slice
+South  ``rx0_`` to ``rx3_``, ``tx0_`` to ``tx3_``, ``st0_`` to ``st3_``, ``scan_in``     2,285
+       and ``scan_out`` [63:0], each group opposite its slice, and ``clk``
 North  the same for ports 4 to 7, ``scan_in`` and ``scan_out`` [127:64]                  2,284
-West   ``ring_in_``, ``rep_in``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,       637
-       ``scan_en``, ``ring_id``, ``scan_in`` [135:128]
+West   ``ring_in_``, ``rep_in``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,   636
+       ``ring_id``, ``scan_in`` [135:128]
 East   ``ring_out_``, ``rep_out``, ``scan_out`` [135:128]                                626
 Total                                                                                    5,831
 =====  ================================================================================  ======

@@ -640,32 +640,35 @@ route on M1 to M6.
 5.3 Top outline
 ---------------
 
-The top outline follows from the slice outline, the spine band and the channels, as shown in the
-following table. Like the slice outline, it is derived from the first synthesis.
+The top outline follows from the slice outline, the spine band and the channels. The slice outline
+in use is 186.57 × 154.44 µm (28,814 µm²), from the slice's placement runs (``runs/slice_outline.rst``)
+rather than the synthesis estimate of section 5.1, and it gives the top outline in the following
+table.
 
-=========  ==============================  ========
-Direction  Sum                             Value
-=========  ==============================  ========
-Width      12 + 4 × 191 + 3 × 10 + 12 µm   818 µm
-Height     10 + 136 + 80 + 136 + 10 µm     372 µm
-=========  ==============================  ========
+=========  =====================================  =========
+Direction  Sum                                    Value
+=========  =====================================  =========
+Width      12 + 4 × 186.57 + 3 × 10 + 12 µm       800.28 µm
+Height     10 + 154.44 + 80 + 154.44 + 10 µm      408.88 µm
+=========  =====================================  =========
 
-The aspect ratio is 2.20:1 and the area 0.304 mm². The 12 µm strips at the west and east edges and
-the 10 µm gaps between slices are the top-level channels, within the 12 µm limit. The 10 µm strips
-along the north and south edges hold the port buffers. The slices are placed as in the following
-table, with the lower-left corner of each placed outline.
+The aspect ratio is 1.96:1 and the area 327,218 µm², under the outline goals of section 7. The
+12 µm strips at the west and east edges and the 10 µm gaps between slices are the top-level
+channels, within the 12 µm limit. The 10 µm strips along the north and south edges hold the port
+buffers. The slices are placed as in the following table, with the lower-left corner of each placed
+outline on a 0.192 µm grid, which keeps their M5 and M7 pins on the top's tracks.
 
 =============  ===========  ================
 Instance       Orientation  Lower-left (µm)
 =============  ===========  ================
-``u_slice_0``  R0           (12, 10)
-``u_slice_1``  R0           (213, 10)
-``u_slice_2``  R0           (414, 10)
-``u_slice_3``  R0           (615, 10)
-``u_slice_4``  MX           (12, 226)
-``u_slice_5``  MX           (213, 226)
-``u_slice_6``  MX           (414, 226)
-``u_slice_7``  MX           (615, 226)
+``u_slice_0``  R0           (12.096, 10)
+``u_slice_1``  R0           (208.512, 10)
+``u_slice_2``  R0           (405.120, 10)
+``u_slice_3``  R0           (601.728, 10)
+``u_slice_4``  MX           (12.096, 244.44)
+``u_slice_5``  MX           (208.512, 244.44)
+``u_slice_6``  MX           (405.120, 244.44)
+``u_slice_7``  MX           (601.728, 244.44)
 =============  ===========  ================
 
 The mirrored north row keeps the port edge of each slice on the die edge and its spine edge on the
@@ -674,7 +677,7 @@ band. Slice k serves port k.
 5.4 Spine band
 --------------
 
-The band between the rows is 80 µm high (y = 146 to 226 µm) and is the spine's placement region. The
+The band between the rows is 80 µm high (y = 164.44 to 244.44 µm) and is the spine's placement region. The
 crossbar, allocator, time base, ring node and reset synchronizers sit at its middle, replication
 stage one at its west end and stage two at its east end. The replication bus runs on M6, the
 crossbar shares M4 and M6, and wires turn into the slices on M5 and M7.
@@ -727,11 +730,54 @@ is confirmed by the first top-level global route, which has not been run yet.
 5.5 Clock
 ---------
 
-``clk`` enters on the west edge within the band. The top-level tree runs a trunk along the middle of
-the band and balances each slice's ``clk`` pin, with the slice's insertion delay taken from its
-timing view, against the spine's flops. Each slice builds its own tree from its ``clk`` pin on the
-spine edge, with the macro clock pins on the register tree. ``ring_clk`` also enters on the west
-edge and drives only the ring side of the ring node.
+``clk`` enters on the south edge in the middle channel, between ``u_slice_1`` and ``u_slice_2``
+(x = 400.1 µm, on M5). That channel lies straight below the die centre, which is the root of the
+slices' tree, so the clock reaches the root over 201 µm instead of the 390 µm from the west edge. The
+channel is 9.9 µm wide and holds standard-cell rows with the spine's M1 and M2 rails, so the trunk's
+cells stand in it. A split buffer beside the pin drives two trees, which share nothing after it:
+
+- the register tree of the spine's flops, built by the flow's tree builder, and
+- the slice tree, a trunk up the channel to the die centre and a three-level H-tree to the eight
+  ``clk`` pins.
+
+Each slice's ``clk`` pin lies at the middle of its spine edge, so the pins stand in four columns
+(x = 105.2, 301.8, 498.4 and 695.0 µm) with one pin 40 µm below the band's centre line and one 40 µm
+above it. The H-tree runs from the root along the centre line to a branch point between each pair of
+columns (x = 203.5 and 596.7 µm) and on to each column. Each run is cut into equal segments of at
+most 100 µm, and an SLVT inverter (``INVx13_ASAP7_75t_SL``) stands at the far end of each segment.
+The inverter at the root drives both halves of the H-tree, the one at a branch point both of its
+columns, and the one at a column only the two 40 µm stubs to its pins. The runs are given in the
+following table.
+
+===========================  ========  ======================================
+Run                          Length    Inverters
+===========================  ========  ======================================
+Split to root (trunk)        201 µm    3, the last at the root
+Root to branch point         197 µm    2, the last at the branch point
+Branch point to column       98 µm     1, at the column
+Column to each of its pins   40 µm     none
+Pin to pin                   536 µm    6
+===========================  ========  ======================================
+
+Every pin therefore sees six inversions. On the flow's placement estimates the tree reaches the
+pins at 300 ps at SS and 247 ps at FF (run T11, ``runs/top_clock.rst``). Its delay is mostly wire,
+so it falls less from SS to FF than a tree of buffers does. The tree that it replaces, a buffer
+every 50 µm from the west edge, reached the pins at 593 to 597 ps at SS after extraction.
+
+The slice's registers see its ``clk`` pin arrival plus its own insertion delay, which its timing view
+gives as 218 to 366 ps at SS (midpoint 292 ps) and 135 to 256 ps at FF (midpoint 196 ps). Delay
+stages (``BUFx12_ASAP7_75t_SL``) at the root of the register tree bring the spine registers' mean
+arrival to that of the slices' registers at SS, which took 9 stages and gives 600 ps at SS in T11
+(817.5 ps in T10b). The slices' registers then arrive 9 ps before the spine's mean at SS and 34 ps
+after it at FF, both within the 50 ps skew check of section 7. A port path is derated only on its
+register's clock, so it gains 5% of the 217 ps saved, about 11 ps. A path between spine and slice
+registers gains on both of its clocks.
+
+The split stays at the pin. Moving it to the root would make the 201 µm trunk common to both trees
+and return about 2 × 5% of its 100 ps to the paths between spine and slice registers, but nothing to
+the port paths, which hold the misses that the change addresses.
+
+``ring_clk`` enters on the west edge in the band and drives only the ring side of the ring node.
 
 Clock gates (``ddp_clock_gate`` around ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) gate the
 256-bit stage registers, the configuration registers and the counters.
@@ -797,6 +843,11 @@ Clock crossings               ``set_max_delay`` of at most 1.0 ns on every  sign
 SLVT cells                    at most 25% of each level's cells             project script
 Slice utilization             52%                                           project script
 Top channels                  at most 12 µm                                 project script
+Top clock skew                spine registers within 50 ps of each other,   project script, SS
+                              and each slice's clk pin plus its insertion   and FF
+                              midpoint within 50 ps of their mean
+Outline                       slice at most 28,900 µm², top at most         sign-off goal
+                              328,000 µm²
 Verdict latency               at most 15 cycles                             ``test=latency``
 Port rate                     at least 882 Mbeat/s                          ``test=workload``
 Static IR drop                0.75% slice, 2.25% top                        sign-off IR check

@@ -38,6 +38,7 @@ S9f  ddp_slice  detail route  not run   not run   not run    not read  n/a  not 
 S9g  ddp_slice  GDS           +10.1     0         +3.1       0         0    52.29% util.          `slice_route.rst`_
 T10b ddp_top    GDS           -69.3     -9.04     -12.1      0         1    43,464 cells          `top_route.rst`_
 T10e ddp_top    detail route  -3.2      -0.054    +5.0       not read  n/a  stopped, no database  `top_route.rst`_
+T11  ddp_top    global route  +7.8      0         +10.0      0         n/a  38,272 cells          `top_clock.rst`_
 ===  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
@@ -64,6 +65,8 @@ Two runs outside the layout flow decided the RTL:
   which set ``HDR_BYTES`` to 48.
 * `mutants_first.rst`_ records the first mutant run, which found a construct
   that Verilator evaluates wrongly once Yosys has read it.
+* `top_rc.rst`_ records the fit of the top's wire estimates to sign-off's
+  extraction of T10b.
 
 .. _slice_outline.rst: slice_outline.rst
 .. _slice_congestion.rst: slice_congestion.rst
@@ -75,3 +78,5 @@ Two runs outside the layout flow decided the RTL:
 .. _top_route.rst: top_route.rst
 .. _hdr_bytes.rst: hdr_bytes.rst
 .. _mutants_first.rst: mutants_first.rst
+.. _top_clock.rst: top_clock.rst
+.. _top_rc.rst: top_rc.rst
