@@ -14,32 +14,32 @@ parasitics estimated from placement.
 The runs that decided something are listed in the following table. Area is
 the standard-cell and macro area over the core as the flow reports it.
 
-===  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
-Run  Level      Stage         WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area                  Record
-===  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
-S1   ddp_slice  place         not read  not read  not run    not run   n/a  13,305 um2 (61%)      `slice_outline.rst`_
-S2   ddp_slice  place         not read  not read  not run    not run   n/a  14,537 um2 (53%)      `slice_outline.rst`_
-S3   ddp_slice  global route  not read  not read  not read   983       n/a  14,526 um2 (52%)      `slice_congestion.rst`_
-S4   ddp_slice  place         -130.7    -4.67     not run    not run   n/a  14,008 um2 (49.8%)    `slice_sweep_path.rst`_
-S4c  ddp_slice  global route  -4.8      not read  +12.9      0         n/a  53.6% util.           `slice_congestion.rst`_
-S5   ddp_slice  place         +59.0     0         not run    not run   n/a  13,983 um2 (49.8%)    `slice_sweep_fixed.rst`_
-T1   ddp_top    place         -1,396    not read  +3         not run   n/a  die 790.6 x 404.6 um  `top_crossbar.rst`_
-T2   ddp_top    place         -31.1     -40.0     not read   128,303   n/a  34,049 cells          `top_layout.rst`_
-T6   ddp_top    clock tree    -46.9     -145.0    -61.1      0         n/a  die 800.3 x 408.9 um  `top_layout.rst`_
-T9   ddp_top    global route  -76.6     -149.6    -58.6      0         n/a  die 800.3 x 408.9 um  `top_layout.rst`_
-T10  ddp_top    global route  -79.5     -7.63     +7.4       0         n/a  43,464 cells          `top_layout.rst`_
-T10  ddp_top    detail route  not run   not run   not run    0         8    stopped, no database  `top_layout.rst`_
-S6   ddp_slice  global route  +1.7      0         -14.0      0         n/a  not read              `slice_route.rst`_
-S7   ddp_slice  global route  not run   not run   not run    118       n/a  not read              `slice_route.rst`_
-S8   ddp_slice  global route  not run   not run   +14.7      4         n/a  not read              `slice_route.rst`_
-S9   ddp_slice  GDS           -42.5     -0.139    -10.4      0         0    14,681 um2 (52%)      `slice_route.rst`_
-S9e  ddp_slice  GDS           +11.9     0         +2.8       0         0    52.29% util.          `slice_route.rst`_
-S9f  ddp_slice  detail route  not run   not run   not run    not read  n/a  not read              `slice_route.rst`_
-S9g  ddp_slice  GDS           +10.1     0         +3.1       0         0    52.29% util.          `slice_route.rst`_
-T10b ddp_top    GDS           -69.3     -9.04     -12.1      0         1    43,464 cells          `top_route.rst`_
-T10e ddp_top    detail route  -3.2      -0.054    +5.0       not read  n/a  stopped, no database  `top_route.rst`_
-T11  ddp_top    global route  +7.8      0         +10.0      0         n/a  38,272 cells          `top_clock.rst`_
-===  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
+====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
+Run   Level      Stage         WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area                  Record
+====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
+S1    ddp_slice  place         not read  not read  not run    not run   n/a  13,305 um2 (61%)      `slice_outline.rst`_
+S2    ddp_slice  place         not read  not read  not run    not run   n/a  14,537 um2 (53%)      `slice_outline.rst`_
+S3    ddp_slice  global route  not read  not read  not read   983       n/a  14,526 um2 (52%)      `slice_congestion.rst`_
+S4    ddp_slice  place         -130.7    -4.67     not run    not run   n/a  14,008 um2 (49.8%)    `slice_sweep_path.rst`_
+S4c   ddp_slice  global route  -4.8      not read  +12.9      0         n/a  53.6% util.           `slice_congestion.rst`_
+S5    ddp_slice  place         +59.0     0         not run    not run   n/a  13,983 um2 (49.8%)    `slice_sweep_fixed.rst`_
+T1    ddp_top    place         -1,396    not read  +3         not run   n/a  die 790.6 x 404.6 um  `top_crossbar.rst`_
+T2    ddp_top    place         -31.1     -40.0     not read   128,303   n/a  34,049 cells          `top_layout.rst`_
+T6    ddp_top    clock tree    -46.9     -145.0    -61.1      0         n/a  die 800.3 x 408.9 um  `top_layout.rst`_
+T9    ddp_top    global route  -76.6     -149.6    -58.6      0         n/a  die 800.3 x 408.9 um  `top_layout.rst`_
+T10   ddp_top    global route  -79.5     -7.63     +7.4       0         n/a  43,464 cells          `top_layout.rst`_
+T10   ddp_top    detail route  not run   not run   not run    0         8    stopped, no database  `top_layout.rst`_
+S6    ddp_slice  global route  +1.7      0         -14.0      0         n/a  not read              `slice_route.rst`_
+S7    ddp_slice  global route  not run   not run   not run    118       n/a  not read              `slice_route.rst`_
+S8    ddp_slice  global route  not run   not run   +14.7      4         n/a  not read              `slice_route.rst`_
+S9    ddp_slice  GDS           -42.5     -0.139    -10.4      0         0    14,681 um2 (52%)      `slice_route.rst`_
+S9e   ddp_slice  GDS           +11.9     0         +2.8       0         0    52.29% util.          `slice_route.rst`_
+S9f   ddp_slice  detail route  not run   not run   not run    not read  n/a  not read              `slice_route.rst`_
+S9g   ddp_slice  GDS           +10.1     0         +3.1       0         0    52.29% util.          `slice_route.rst`_
+T10b  ddp_top    GDS           -69.3     -9.04     -12.1      0         1    43,464 cells          `top_route.rst`_
+T10e  ddp_top    detail route  -3.2      -0.054    +5.0       not read  n/a  stopped, no database  `top_route.rst`_
+T11   ddp_top    global route  +7.8      0         +10.0      0         n/a  38,272 cells          `top_clock.rst`_
+====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
 before the next run replaced it. The S9, S9e, S9g and T10b timing figures
