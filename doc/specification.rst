@@ -785,27 +785,36 @@ Clock gates (``ddp_clock_gate`` around ``ICGx1_ASAP7_75t_R``, test enable on ``s
 6 Power
 =======
 
-The slice grid has M1 and M2 rails with M5 and M6 straps, and the slice's supply pins are on M6. The
-top grid is an M8 and M9 mesh over the whole die, joined to the slice pins and to the spine's own
-grid through M7. The top is fed from VDD and VSS bumps on M9 at a 50 µm pitch, and each bump is
-given to the IR check as source points across its pad.
+6.1 Grid
+--------
+
+The slice grid has M1 and M2 rails with M5 and M6 straps, and the slice's supply pins are the M6
+straps (0.288 µm at a 5.4 µm pitch). The top grid is an M8 and M9 mesh over the whole die, joined to
+the spine's rails and to the slices' M6 pins through M7. The top is fed from VDD and VSS bumps on M9 at
+a 50 µm pitch, and each bump is given to the IR check as source points across its 16 µm pad.
 
 The static IR drop limit of 3% of the supply per rail is shared between the levels, because the drop
 through the top's mesh and the drop inside a slice add. The shares are given in the following table
-with their planning estimates.
+with the figures measured so far.
 
 =============  ======  ==========================================  ================================
-Level          Share   Path                                        Estimate
+Level          Share   Path                                        Measured
 =============  ======  ==========================================  ================================
-``ddp_slice``  0.75%   slice M6 pins to the cell rails             about 0.2%
-``ddp_top``    2.25%   bumps to the slice pins and the spine       2.1 to 2.3% at 1.2 to 1.4 W/mm²
-                       cells
+``ddp_slice``  0.75%   slice M6 pins to the cell rails             0.42%, sign-off run of S9g
+``ddp_top``    2.25%   bumps to the slice pins and the spine       4.37% on T10b's grid; 1.78% on
+                       cells                                       the grid below, IR probe at
+                                                                   106.6 mW a slice
 Sum            3.0%
 =============  ======  ==========================================  ================================
 
-The top estimate lies close to its share, which is why the bumps are given as spread source points
-and not as one point each. Both shares are checked by the sign-off IR check, which has not run yet.
-The IR check takes the macro power in the following table.
+6.2 Power and current
+---------------------
+
+The sign-off runs measured 88.9 mW for a slice over the full-rate window of ``test=workload`` (layout
+S9g) and 697.8 mW for the block with 82.0 mW slices (T10b), about 2.1 W/mm² over the 0.327 mm²
+outline. The grid is sized for 106.6 mW a slice, 30% above the 82.0 mW figure and 20% above the
+full-rate one, which is 152 mA on each rail. The IR check takes the macro power in the following
+table.
 
 =====================  ===========  ===========  =============
 Macro                  Power each   In a slice   In the block
@@ -815,9 +824,37 @@ Macro                  Power each   In a slice   In the block
 Sum                                 22 mW        176 mW
 =====================  ===========  ===========  =============
 
-At the estimated 1.2 to 1.4 W/mm² the block draws about 0.37 to 0.43 W over the derived outline
-(planning estimate). The sign-off
-power figure takes its activity from ``test=workload``.
+6.3 Strap sizes
+---------------
+
+The IR check joins a slice's supply terminal to its M6 straps at the slice's centre line, so a whole
+slice's current enters the top grid there, about 5.2 mA on each of the 29 M6 straps of a rail. On
+T10b's grid (M7 0.544 µm, M8 and M9 1.6 µm, all at a 10.8 µm pitch) that current ran along the M6
+straps to M7 straps up to 6 µm away and then along M8, and the drop reached 4.37%
+(``runs/top_ir.rst``). The top grid is therefore sized from the centre line outward, as given in
+the following table.
+
+=======  ==============  ==========  ===========  ============  ==============================
+Layer    Where           Width (µm)  Pitch (µm)   Spacing (µm)  Cuts at a crossing
+=======  ==============  ==========  ===========  ============  ==============================
+M7       over a slice    0.544       10.8         0.072         V6 4 × 7 = 28 (0.29 Ω)
+M7       spine           0.288       10.8         0.288         V6 in the stack from the rails
+M8       die             2.0         6.0          1.0           V7 26 × 7 = 182 (0.045 Ω)
+M9       die             4.0         10.8         1.0           V8 17 × 35 = 595 (0.011 Ω)
+=======  ==============  ==========  ===========  ============  ==============================
+
+Over each slice one M7 pair straddles the centre line, 0.308 µm to either side, and the rest follow
+at 10.8 µm. Its 28-cut V6 arrays drop 1.5 mV for the 29 straps together. The 0.544 µm strap is the
+widest in M7's width table (0.74 Ω/µm), so each crossing must reach M8 within 3.0 µm, which sets the
+M8 pitch at 6.0 µm. M8 is at most 2.0 µm wide, and straps of 1.0 µm and more need 1.0 µm to the
+next, so 2.0 µm at 6.0 µm is the densest legal M8 (1.2 Ω per square for each rail). M9 has no width
+limit, and 4.0 µm straps with 1.0 µm gaps at 10.8 µm keep one strap of each net under every bump
+(1.1 Ω per square). The spine draws 41.8 mW over the band, so its M7 straps stay at 0.288 µm and
+leave tracks to its signals. On the placed T10b database with 106.6 mW slices this grid reads 1.78%
+on VDD and 1.19% on VSS at the slices and about 1% at the spine (IR probe, not the sign-off check).
+
+The drop at the centre line is the IR check's model. A slice's real current is spread over its M6
+straps, and the drop inside a slice is its own share.
 
 7 Budgets
 =========
