@@ -65,6 +65,8 @@ Two runs outside the layout flow decided the RTL:
   which set ``HDR_BYTES`` to 48.
 * `mutants_first.rst`_ records the first mutant run, which found a construct
   that Verilator evaluates wrongly once Yosys has read it.
+* `slice_mutant20.rst`_ records why the slice's mutant 20 (the sweep's
+  pending bit of way 0) reaches no output under any lookup stream.
 * `top_rc.rst`_ records the fit of the top's wire estimates to sign-off's
   extraction of T10b.
 
@@ -80,3 +82,4 @@ Two runs outside the layout flow decided the RTL:
 .. _mutants_first.rst: mutants_first.rst
 .. _top_clock.rst: top_clock.rst
 .. _top_rc.rst: top_rc.rst
+.. _slice_mutant20.rst: slice_mutant20.rst

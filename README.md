@@ -85,8 +85,11 @@ Open (each stands in signoff/pending):
 - A frame longer than 16,383 bytes is outside the interface, and the rx side
   does not cut it; its egress branch is the one branch no run reaches.
 - Three slice mutants survive: two that change no output (a reset constant of
-  an unused eop flag, an SRAM enable held on) and one sweep mutant whose effect
-  needs about 65,536 ticks of a repeated collision to show.
+  an unused eop flag, an SRAM enable held on) and the sweep's pending bit of
+  way 0 (mutant 20), whose effect no lookup stream can hold long enough to
+  reach an output: the longest hold measured was 1,056 cycles against the
+  32,769 needed (runs/slice_mutant20.rst). The shard's unit bench tests the
+  delayed clear on way 1 only.
 - The slice's power window covers the whole workload run, slower phases
   included; the top's ends at `rate_end_ns`.
 - `make signoff` has not been run end to end from a clean checkout; each of
