@@ -177,16 +177,17 @@ top-final:
 
 # Post-route repair of the top against the extraction of the base layout's
 # sign-off run (make top-signoff TOP_LAYOUT=base), into the flow variant eco:
-# tie cells for every tie load, slew, setup on the worst 20% and hold, and
+# tie cells for every tie load, slew, setup and hold, and
 # the nets of the router's markers routed again.
 TOP_BASE_SPEF = $(ROOT)/build/signoff/top_full/parasitics
+TOP_ECO_TNS  ?= 100
 
 top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_SPEF)/SS.spef
 	make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=eco \
 	  RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(THREADS) \
 	  DDP_SLICE_VIEWS=$(TOP_VIEWS) ECO_DB=$(TOP_RESULTS)/6_final.odb \
 	  ECO_SPEF_SLOW=$(TOP_BASE_SPEF)/SS.spef ECO_SPEF_FAST=$(TOP_BASE_SPEF)/FF.spef \
-	  ECO_TIE_REPAIR=1 ECO_TNS_PERCENT=20 \
+	  ECO_TIE_REPAIR=1 ECO_TNS_PERCENT=$(TOP_ECO_TNS) \
 	  ECO_DRC=$(ROOT)/build/ddp_top/reports/asap7/ddp_top/base/5_route_drc.rpt run
 	$(TOP_FLOW) do-6_report do-gds FLOW_VARIANT=eco NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) \
 	  SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
