@@ -9,7 +9,7 @@ ddp_slice,excepted_endpoints,0
 ddp_slice,exceptions,2
 ddp_slice,hold_slack_ns,0.003145
 ddp_slice,period_ns,1
-ddp_slice,power_mw,82.0356
+ddp_slice,power_mw,88.9122
 ddp_slice,setup_slack_ns,0.010078
 ddp_slice,synth_cells,50000
 ddp_slice,timed_endpoints,31552

@@ -10,16 +10,18 @@ holds the digest crossbar, the verdict return, the ring node with its clock
 crossing, the time base and the 552-bit replication pipe. The block is built
 in ASAP7 at 1.0 GHz on OpenROAD-flow-scripts.
 
-<img src="runs/images/slice_route.png" width="360" alt="Routed slice, layout S9g">
+<img src="runs/images/top_small.png" width="420" alt="Routed top, layout T12e">
 
 The design is **not signed off**. The slice (layout S9g, its post-route
-repair) gives SIGNOFF PASS in a whole sign-off run of both modes. The top is
-routed to GDS with the eight slices merged (run T10b), and its whole
-sign-off run of both modes (recorded) passes 22 checks, DRC and LVS among
-them, and fails on slew, hold and setup at the ports, static IR drop, one
-routing marker, clock slew on one leaf and the abstract its database holds
-(runs/top_route.rst). Its post-route repair is written (`make
-top-eco`) but has not been routed to its end.
+repair) gives SIGNOFF PASS in a whole sign-off run of both modes, recorded
+with its full-rate power window. The top was rebuilt from its floorplan on
+the slice's own views with its clock pin moved to the south edge, an
+inverter H-tree, one tie cell a load and a new power grid (run T12), and
+repaired after routing (T12e, `make top-eco`). Its sign-off run of both
+modes, without drc, bench, coverage and mutants, passes hold, IR drop
+(1.44%), routing, LVS, equivalence and the slice abstract, and fails on
+setup (-99.0 ps on crossbar paths across the band), 13 slew pins and clock
+slew on one leaf (runs/top_clock.rst).
 The RTL is frozen at commit `0d8706f`; later commits change the testbench,
 the flow and the documents only.
 
@@ -27,27 +29,27 @@ the flow and the documents only.
 
 The figures below come from the runs named beside them (runs/index.rst).
 Bench, coverage and mutant figures were made on commit `36d6937`. The
-slice's layout S9g was made with the scripts of commit `e75b524`. The
-routed top T10b comes from the scripts of `f7031d8` for its placement, tree
-and global route, with the final report of `dc5bd9e` and the GDS merge of
-`e75b524`. Both sign-off runs were made on the tree of `e75b524`, with the
-pending list of `df64573` for the slice's, and flat timing on `73aca1d`.
+slice's layout S9g was made with the scripts of commit `e75b524`, and its
+recorded sign-off run on the tree of `800490c`. The routed top T12 was made
+with the scripts of `d4ed9bd` and its repair T12e with those of `800490c`,
+whose sign-off runs, own checks and flat timing ran on `800490c`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | slack >= 0 | slice +10.1 ps; top -69.3 ps (rep_in); flat -118.1 ps | S9g sign-off; T10b sign-off; flat timing |
-| Hold at FF | slack >= 0 | slice +3.1 ps; top -12.1 ps (stream inputs into the slices); flat -23.1 ps | S9g sign-off; T10b sign-off; flat timing |
-| Paths between spine and slice registers | slack >= 0 | setup +5.4 ps (SS), hold +13.9 ps (FF) | flat timing of T10b |
+| Core clock, SS 0.63 V 100 C, setup | slack >= 0 | slice +10.1 ps; top -99.0 ps (crossbar across the band); flat -99.0 ps | S9g sign-off; T12e sign-off; flat timing |
+| Hold at FF | slack >= 0 | slice +3.1 ps; top +4.3 ps; flat -1.4 ps (inside the slices) | S9g sign-off; T12e sign-off; flat timing |
+| Paths between spine and slice registers | slack >= 0 | setup +41.3 ps (SS), hold +5.0 ps (FF) | flat timing of T12e |
 | Port throughput, 65-byte frames | >= 882 Mbeat/s | 992.3 Mbeat/s | bench test=workload |
 | Verdict latency | <= 15 cycles | 14 cycles | bench test=latency |
-| SLVT share | <= 25% of cells | slice 0.34%; top 16.57% (routed) | S9g, T10b, scripts/check_slvt.tcl |
+| SLVT share | <= 25% of cells | slice 0.34%; top 9.99% (routed) | S9g, T12, scripts/check_slvt.tcl |
 | Slice utilization | 52% | 52.29% (routed) | S9g |
-| Top channels | <= 12 um | 8.8 to 11.0 um | T10b |
+| Top channels | <= 12 um | 8.8 to 11.0 um | T12 |
 | Static IR drop, slice share | <= 0.75% | 0.42% (VDD and VSS) | S9g sign-off |
-| Static IR drop, top share | <= 2.25% | 4.37% (VDD), 3.70% (VSS) at the slices' terminals | T10b sign-off |
-| Slew | <= 0.32 ns | slice: none over; top: 218 pins over, worst 1.469 ns | S9g, T10b sign-off |
+| Outline | slice <= 28,900 um2, top <= 328,000 um2 | 28,814 um2; 327,218 um2 | S9g, T12 |
+| Static IR drop, top share | <= 2.25% | 1.44% (VDD), 1.05% (VSS) at 752.2 mW | T12e sign-off |
+| Slew | <= 0.32 ns | slice: none over; top: 13 pins over, worst 0.355 ns | S9g, T12e sign-off |
 | Clock skew and insertion, slice | measured | 279.5 to 348.8 ps insertion, 69.3 ps register skew at SS | S9g, make check-slice-final |
-| Clock skew, top spine registers | <= 50 ps (own check) | 58.8 ps, 795 to 854 ps insertion at SS; slice clk pins 67.5 to 71.7 ps late | T10b, make check-top-final |
+| Clock skew, top | <= 50 ps (own check) | spine 49.4 ps SS, 43.7 ps FF, insertion 551 to 601 ps SS; slices +4 to +27 ps (SS) and +38 to +59 ps (FF) from the spine mean | T12e, scripts/check_clock_tree_top.tcl |
 | Scan | 16 chains per slice, 8 at the top | flushed: 16 slice chains on S9g; 136 top chains on T10b with eight S9e slices | make scan-flush |
 | Slice size | planned 27,000 cells | 52,315 cells after synthesis (corrected plan) | runs/hdr_bytes.rst |
 | Coverage | 90% lines and branches | top 100% / 99.7%; slice 100% / 99.6% | signoff coverage |
@@ -69,19 +71,35 @@ Closed:
   coverage above 90% at both levels and mutants above their bars at both levels.
 - Slice: clock tree, power grid, routing, GDS, post-route repair, abstract and
   Liberty views (one corner per session), and a whole sign-off run with SIGNOFF PASS.
-- Top: placement, clock tree, routing and GDS with the slices merged, a whole
-  sign-off run of both modes, flat timing of both modes at both corners, and
-  the scan flush of all 136 chains on the routed netlists.
+- Top: clk on the south edge with an inverter H-tree (spine registers at
+  578 ps at SS against 818 ps before), one tie cell a load, a grid sized
+  from the slices' current (IR 1.44% against 4.37%), wire estimates fitted
+  to the extraction, routing without a marker and a post-route repair
+  (T12e); flat timing that counts port budgets as sign-off does.
 
-Open (each stands in signoff/pending):
-- Top slew (218 pins) and hold at the slice inputs: the post-route repair
-  (`make top-eco`) fixes both before routing, but its detailed route needs
-  the machine alone and was ended for memory.
-- Top setup on the replication inputs (-69.3 ps), behind the long register
-  tree that balances the slices' clock pins; spine register skew 58.8 ps.
-- Top static IR drop (4.37%) at the slices: the M8 and M9 straps need widening.
-- One M3 spacing marker at the top, clock slew on one crossbar leaf, and the
-  budget abstract that the top's database holds.
+Open (each miss stands in signoff/pending):
+- Top setup -99.0 ps on 96 crossbar paths across the band (T12e): the
+  register tree's west and east halves reach the two ends 76 ps apart once
+  routed, and the repair's +10 ps before its reroute did not survive the
+  new wires. A second repair round and a tree balanced on routed wires are
+  next.
+- Top slew on 13 pins (worst 0.355 ns) and clock slew on one leaf of
+  `u_rep_east` (92.9 ps at TT against 60 ps).
+- Top clock check: the slices' registers arrive up to 59 ps after the spine
+  registers' mean at FF (limit 50 ps), since the H-tree is mostly wire and
+  the register tree's delay stages are cells.
+- Flat timing: hold -1.4 ps at FF on seven paths inside the slices, which
+  the slice alone meets by 3.1 ps.
+- The top's drc item was not run on T12e (2 h 23 min on T10b), nor bench,
+  coverage and mutants, whose RTL and bench did not change. No whole top
+  sign-off run of T12e is recorded; runs/signoff.csv keeps T10b's.
+- The scan flush of the top ran on T10b, not on T12e.
+- The slice flow does not yet split tie loads before placement: one tie
+  cell drives eight loads in S9g, which passes its slew limit. The split
+  (flow/common/tie_split.tcl) waits for the next slice layout.
+- `make signoff` has not been run end to end from a clean checkout. With
+  both post-route repairs and the top's drc it is estimated at about eight
+  hours sequentially, over the six-hour aim.
 - A frame longer than 16,383 bytes is outside the interface, and the rx side
   does not cut it; its egress branch is the one branch no run reaches.
 - Three slice mutants survive: two that change no output (a reset constant of
@@ -90,10 +108,9 @@ Open (each stands in signoff/pending):
   reach an output: the longest hold measured was 1,056 cycles against the
   32,769 needed (runs/slice_mutant20.rst). The shard's unit bench tests the
   delayed clear on way 1 only.
-- The slice's power window covers the whole workload run, slower phases
-  included; the top's ends at `rate_end_ns`.
-- `make signoff` has not been run end to end from a clean checkout; each of
-  its stages has been run on its own.
+- The slice's timing views carry no derate, since `write_timing_model`
+  leaves the SDC's derates out, so the top's flow repairs with 15 ps setup
+  and 30 ps hold in hand at the slice clock pins.
 
 ## Use
 
