@@ -182,7 +182,9 @@ top clock check on T12e's extraction reads spine registers at 551.4 to
 +26.6 ps from the spine mean at SS and +38.4 to +59.1 ps at FF, five of
 them over 50 ps. Flat timing (``make flat-sta``) reads the same -99.0 ps
 at SS, hold -1.4 ps at FF on seven paths inside the slices and passes
-every path between spine and slice registers and both shift runs.
+every path between spine and slice registers and both shift runs. The
+scan flush (``scripts/scan_flush.sh`` with the S9g slice netlist) passes
+all 136 chains of T12e in 1,632 shift cycles.
 
 .. image:: images/top_route_t12e.png
    :width: 600

@@ -50,7 +50,7 @@ whose sign-off runs, own checks and flat timing ran on `800490c`.
 | Slew | <= 0.32 ns | slice: none over; top: 13 pins over, worst 0.355 ns | S9g, T12e sign-off |
 | Clock skew and insertion, slice | measured | 279.5 to 348.8 ps insertion, 69.3 ps register skew at SS | S9g, make check-slice-final |
 | Clock skew, top | <= 50 ps (own check) | spine 49.4 ps SS, 43.7 ps FF, insertion 551 to 601 ps SS; slices +4 to +27 ps (SS) and +38 to +59 ps (FF) from the spine mean | T12e, scripts/check_clock_tree_top.tcl |
-| Scan | 16 chains per slice, 8 at the top | flushed: 16 slice chains on S9g; 136 top chains on T10b with eight S9e slices | make scan-flush |
+| Scan | 16 chains per slice, 8 at the top | flushed: 16 slice chains on S9g; 136 top chains on T12e with eight S9g slices (1,632 shift cycles) | make scan-flush |
 | Slice size | planned 27,000 cells | 52,315 cells after synthesis (corrected plan) | runs/hdr_bytes.rst |
 | Coverage | 90% lines and branches | top 100% / 99.7%; slice 100% / 99.6% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20; slice 27 of 30, 20 of 20 | signoff mutants |
@@ -75,7 +75,8 @@ Closed:
   578 ps at SS against 818 ps before), one tie cell a load, a grid sized
   from the slices' current (IR 1.44% against 4.37%), wire estimates fitted
   to the extraction, routing without a marker and a post-route repair
-  (T12e); flat timing that counts port budgets as sign-off does.
+  (T12e), whose 136 chains flush; flat timing that counts port budgets as
+  sign-off does.
 
 Open (each miss stands in signoff/pending):
 - Top setup -99.0 ps on 96 crossbar paths across the band (T12e): the
@@ -93,7 +94,6 @@ Open (each miss stands in signoff/pending):
 - The top's drc item was not run on T12e (2 h 23 min on T10b), nor bench,
   coverage and mutants, whose RTL and bench did not change. No whole top
   sign-off run of T12e is recorded; runs/signoff.csv keeps T10b's.
-- The scan flush of the top ran on T10b, not on T12e.
 - The slice flow does not yet split tie loads before placement: one tie
   cell drives eight loads in S9g, which passes its slew limit. The split
   (flow/common/tie_split.tcl) waits for the next slice layout.
