@@ -91,9 +91,11 @@ slice-route:
 $(SLICE_ROUTED):
 	flow/run.sh ddp_slice finish NUM_CORES=$(THREADS)
 
-# Post-route repair against the extraction of the base layout's sign-off
-# run (make slice-signoff SLICE_LAYOUT=base), into the flow variant eco.
-# SLICE_LAYOUT selects the layout that the targets below take.
+# Post-route repair against sign-off's extraction of the base layout, into
+# the flow variant eco.
+# SLICE_LAYOUT selects the layout that the targets below take. Hold inside
+# the slice reads 4 to 6 ps worse in the top's flat timing than alone, so
+# the repair keeps 12 ps of hold in hand.
 # The router stops on this flop's pins (DRT-1231) unless its wires are
 # routed again too. The dollar is doubled twice, for this make and for the
 # flow's, which would read $_ as the shell's variable.
@@ -101,7 +103,7 @@ ECO_REROUTE ?= request_entry\[307\]$$$$_DFFE_PP_
 
 slice-eco: $(SLICE_ROUTED) $(ROOT)/build/signoff/slice_full/parasitics/SS.spef
 	$(SLICE_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  NUM_CORES=$(THREADS) ECO_REROUTE='$(ECO_REROUTE)' \
+	  NUM_CORES=$(THREADS) ECO_REROUTE='$(ECO_REROUTE)' ECO_HOLD_MARGIN=12 \
 	  ECO_DB=$(SLICE_ROUTED) ECO_SPEF_SLOW=$(ROOT)/build/signoff/slice_full/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(ROOT)/build/signoff/slice_full/parasitics/FF.spef
 	make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) FLOW_VARIANT=eco do-6_report do-gds
@@ -109,9 +111,9 @@ slice-eco: $(SLICE_ROUTED) $(ROOT)/build/signoff/slice_full/parasitics/SS.spef
 $(ROOT)/build/ddp_slice/results/asap7/ddp_slice/eco/6_final.odb: $(SLICE_ROUTED)
 	$(MAKE) slice-eco
 
-# The base layout's run fails before the repair; only its extraction is used.
+# Only the base layout's extraction is used, so its run stops there.
 $(ROOT)/build/signoff/slice_full/parasitics/SS.spef: $(SLICE_ROUTED)
-	-$(MAKE) slice-signoff SLICE_LAYOUT=base
+	signoff run signoff/ddp_slice.toml -D layout=base --only parasitics --out build/signoff/slice_full
 	test -s $@
 
 slice-signoff: $(SLICE_FINAL)
@@ -175,10 +177,10 @@ top-route:
 top-final:
 	$(TOP_FLOW) finish NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
 
-# Post-route repair of the top against the extraction of the base layout's
-# sign-off run (make top-signoff TOP_LAYOUT=base), into the flow variant eco:
-# tie cells for every tie load, slew, setup and hold, and
-# the nets of the router's markers routed again.
+# Post-route repair of the top against sign-off's extraction of the base
+# layout, into the flow variant eco:
+# slew, setup and hold, and the nets of the router's markers routed again.
+# Tie loads already have their own cells from before global placement.
 TOP_BASE_SPEF = $(ROOT)/build/signoff/top_full/parasitics
 TOP_ECO_TNS  ?= 100
 
@@ -187,14 +189,14 @@ top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_SPEF)/SS.spef
 	  RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(THREADS) \
 	  DDP_SLICE_VIEWS=$(TOP_VIEWS) ECO_DB=$(TOP_RESULTS)/6_final.odb \
 	  ECO_SPEF_SLOW=$(TOP_BASE_SPEF)/SS.spef ECO_SPEF_FAST=$(TOP_BASE_SPEF)/FF.spef \
-	  ECO_TIE_REPAIR=1 ECO_TNS_PERCENT=$(TOP_ECO_TNS) \
+	  ECO_TNS_PERCENT=$(TOP_ECO_TNS) \
 	  ECO_DRC=$(ROOT)/build/ddp_top/reports/asap7/ddp_top/base/5_route_drc.rpt run
 	$(TOP_FLOW) do-6_report do-gds FLOW_VARIANT=eco NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) \
 	  SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
 
-# The base layout's run fails before the repair; only its extraction is used.
+# Only the base layout's extraction is used, so its run stops there.
 $(TOP_BASE_SPEF)/SS.spef: $(TOP_RESULTS)/6_final.odb
-	-$(MAKE) top-signoff TOP_LAYOUT=base
+	signoff run signoff/ddp_top.toml -D layout=base --only parasitics --out build/signoff/top_full
 	test -s $@
 
 $(ROOT)/build/ddp_top/results/asap7/ddp_top/eco/6_final.odb: $(TOP_RESULTS)/6_final.odb

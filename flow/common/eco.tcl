@@ -25,7 +25,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # Routed design with extracted parasitics
 # ----------------------------------------------------------------------------
 read_db $::env(ECO_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 set ::clock_tree_built 1
@@ -47,6 +51,32 @@ foreach inst [$block getInsts] {
 
 # Size and pin shapes of a master. A swap of threshold voltage keeps them,
 # so its cell neither moves nor needs new wires.
+# Nets on the cells that repair adds have no extraction, and repair read
+# them as bare pins (EST-0027): T12e's repair ended at +10.0 ps where
+# sign-off read -99.0 ps. They get placement estimates after each step.
+# Estimates for the whole design cannot be mixed with the extraction
+# (EST-0104), nor kept up during repair beside the incremental global
+# route (GRT-0703).
+proc estimate_new_nets {before} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  puts "eco: [dict size $nets] nets on new cells estimated"
+  report_worst_slack -max
+}
+
 proc footprint {master} {
   set shapes [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {
@@ -98,9 +128,16 @@ foreach inst [get_cells -filter "ref_name =~ SDF*"] {
 puts "eco: $driver_buffers scan flop outputs buffered"
 
 repair_design -slew_margin 10
+estimate_new_nets $before
+
 set tns_percent [expr {[info exists ::env(ECO_TNS_PERCENT)] ? $::env(ECO_TNS_PERCENT) : 100}]
 repair_timing -setup -setup_margin 10 -repair_tns $tns_percent
-repair_timing -hold -hold_margin 5
+estimate_new_nets $before
+repair_timing -setup -setup_margin 10 -repair_tns $tns_percent
+estimate_new_nets $before
+
+repair_timing -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+estimate_new_nets $before
 
 # Only new and resized cells move in legalization.
 set changed {}
@@ -220,7 +257,11 @@ dict for {name net} $dirty {
 }
 puts "eco: [dict size $dirty] nets to route again"
 global_connect
-global_route -end_incremental
+if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
+  global_route -end_incremental -resistance_aware
+} else {
+  global_route -end_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Detailed routing and fill

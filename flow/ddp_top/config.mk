@@ -130,10 +130,16 @@ export CAP_MARGIN            = 20
 export DDP_CLOCK_BUFFER       = BUFx12_ASAP7_75t_SL
 export DDP_TREE_INVERTER      = INVx13_ASAP7_75t_SL
 export DDP_TREE_SEGMENT       = 100
+# The slices are balanced ahead of the registers' mean, because routing
+# delays their H-tree by about 35 ps at SS and 25 ps at FF against the
+# placement estimate (T11 to T12e), and the tree is mostly wire, which
+# slows less than the register tree's buffers from FF to SS.
+export DDP_SLICE_CLOCK_LEAD   = 45
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
                                 -distance_between_buffers 60 -buf_list $(DDP_CLOCK_BUFFER)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DDP_FLOW)/pre_cts.tcl
+export DDP_LEAF_GAP           = 50
 export DDP_FLOW_MARGINS       = $(DDP_FLOW)/slice_margins.tcl
 export POST_CTS_TCL           = $(DDP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
@@ -141,6 +147,9 @@ export HOLD_SLACK_MARGIN      = 10
 # mostly on the streams' feed-throughs under the budget views, so it stops
 # at the worst 20%.
 export TNS_END_PERCENT        = 20
+# T12's worst crossbar path read +39 ps at global route and -143 ps after
+# extraction, since its 95 um runs between repeaters went on M2.
+export SETUP_SLACK_MARGIN     = 30
 
 # ----------------------------------------------------------------------------
 # Final views

@@ -172,12 +172,16 @@ proc delay_stage {name source loads} {
   return [clock_cell $master $name $::port_x [expr {$::split_y + 2 * $dbu}] $source $net]
 }
 
+# The slices are balanced DDP_SLICE_CLOCK_LEAD ahead of the registers' mean
+# at SS. Their H-tree is mostly wire and slows less from FF to SS than the
+# register tree's buffers, so a lead at SS becomes a lag at FF.
+set lead      [expr {[info exists ::env(DDP_SLICE_CLOCK_LEAD)] ? $::env(DDP_SLICE_CLOCK_LEAD) : 0.0}]
 set_propagated_clock [all_clocks]
 set tolerance 10.0
 set stages    0
 lassign [clock_arrivals] register_mean arrival
 utl::info FLW 864 [format "trees built: registers' mean %.1f ps, slice clk pins %.1f ps" $register_mean $arrival]
-set gap [expr {$register_mean - $insertion - $arrival}]
+set gap [expr {$register_mean - $insertion - $arrival - $lead}]
 while {abs($gap) > $tolerance && $stages < 40} {
   if {$gap > 0} {
     set stage [delay_stage slice_clock_delay_$stages $split_net [list [$first findITerm A]]]
@@ -195,10 +199,10 @@ while {abs($gap) > $tolerance && $stages < 40} {
   lassign [clock_arrivals] register_mean arrival
   utl::info FLW 864 [format "%s: registers' mean %.1f ps, slice clk pins %.1f ps" [$stage getName] $register_mean $arrival]
   set previous $gap
-  set gap [expr {$register_mean - $insertion - $arrival}]
+  set gap [expr {$register_mean - $insertion - $arrival - $lead}]
   set tolerance [expr {([get_property [get_pins [$stage getName]/Y] arrival_max_rise] -
                         [get_property [get_pins [$stage getName]/A] arrival_max_rise]) / 2}]
   if {abs($gap) >= abs($previous)} break
 }
-utl::info FLW 863 [format "slice clk pins at %.1f ps, registers' mean %.1f ps, slice insertion %.1f ps, %d delay stages" \
-  $arrival $register_mean $insertion $stages]
+utl::info FLW 863 [format "slice clk pins at %.1f ps, registers' mean %.1f ps, slice insertion %.1f ps, lead %.1f ps, %d delay stages" \
+  $arrival $register_mean $insertion $lead $stages]
