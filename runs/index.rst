@@ -36,6 +36,7 @@ S9    ddp_slice  GDS           -42.5     -0.139    -10.4      0         0    14,
 S9e   ddp_slice  GDS           +11.9     0         +2.8       0         0    52.29% util.          `slice_route.rst`_
 S9f   ddp_slice  detail route  not run   not run   not run    not read  n/a  not read              `slice_route.rst`_
 S9g   ddp_slice  GDS           +10.1     0         +3.1       0         0    52.29% util.          `slice_route.rst`_
+S9h   ddp_slice  GDS           +8.8      0         +10.4      0         0    52.29% util.          `slice_route.rst`_
 T10b  ddp_top    GDS           -69.3     -9.04     -12.1      0         1    43,464 cells          `top_route.rst`_
 T10e  ddp_top    detail route  -3.2      -0.054    +5.0       not read  n/a  stopped, no database  `top_route.rst`_
 T11   ddp_top    global route  +7.8      0         +10.0      0         n/a  38,272 cells          `top_clock.rst`_
@@ -44,7 +45,7 @@ T12e  ddp_top    GDS           -99.0     -2.38     +4.3       0         0    aft
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
-before the next run replaced it. The S9, S9e, S9g, T10b, T12 and T12e timing figures
+before the next run replaced it. The S9, S9e, S9g, S9h, T10b, T12 and T12e timing figures
 are sign-off's, after extraction, with the hold figure at the fast corner.
 T10e gives the resizer's figures before its detailed route. S6 shows its hold slack
 before the repair at global routing, where it was stopped, and S8 its hold

@@ -241,7 +241,7 @@ again with ``--record``.
 The runs are compared in the following table. Setup is at the slow corner
 and hold at the fast corner. S6 gives its figures at global routing, with
 hold before the repair there, and S8 its hold after the tree. S9, S9e and
-S9g figures are sign-off's. Hold buffers are those the resizer reports; the
+S9g and S9h figures are sign-off's. Hold buffers are those the resizer reports; the
 routed S9 database holds 5,255 cells named ``hold*``.
 
 =====  ====================  ========  ========  =========  ========  ===  ============
@@ -254,9 +254,36 @@ S9     1.35, 5.4 um          -42.5     -0.139    -10.4      0         0    4,547
 S9e    1.35, 5.4 um          +11.9     0         +2.8       0         0    4,550
 S9f    1.35, 5.4 um          not run   not run   not run    not read  n/a  4,550
 S9g    1.35, 5.4 um          +10.1     0         +3.1       0         0    4,553
+S9h    1.35, 5.4 um          +8.8      0         +10.4      0         0    4,573
 =====  ====================  ========  ========  =========  ========  ===  ============
 
 S6 was stopped during the hold repair at global routing, once the grid
 estimate was known. The scan shift simulation flushed all 16 chains of
 S9g, and flat timing with the top (runs/top_route.rst) took S9e. The SRAM clock feed of the east ways is left as
 it is, and should come from a leaf net near them.
+
+8 Hold kept for flat timing (S9h)
+=================================
+
+Flat timing of the top T12e with eight S9g slices read hold -1.4 ps at FF
+on seven paths inside the slices (``rx_if`` beat data into the frame
+buffer's SRAM), which the slice alone met by 3.1 ps. S9h is the post-route
+repair run again from S9's routed database and extraction with two
+changes: its hold margin is 12 ps instead of 5 ps (``ECO_HOLD_MARGIN``),
+and the nets of every cell that the repair adds get placement estimates
+before the next repair step (runs/top_t13.rst, section 1.1). The repair
+added 12 slew buffers and 26 hold buffers and swapped 11 cells' threshold
+voltage, and the router took 43.7 minutes (26.0 GB peak) to reach 0
+markers on 2,014 rerouted nets.
+
+.. code-block:: text
+
+   eco: 43 new or resized cells, 11 threshold voltage swaps
+   eco: 2014 nets to route again
+   worst slack max 11.44
+   worst slack min 12.13
+
+Sign-off's whole run of S9h (``make slice-signoff SIGNOFF_FLAGS=--record``)
+reads setup +8.8 ps at SS and hold +10.4 ps at FF. The abstract LEF written
+from S9h equals S9g's, so the top's database needs no new slice master.
+
