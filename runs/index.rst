@@ -56,7 +56,7 @@ after the clock tree. The DRC column counts the router's markers.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 of each level, written by ``signoff run ... --record``. It holds the slice's
-run on layout S9g (SIGNOFF PASS, 27 checks) and the top's on layout T10b
+run on layout S9h (SIGNOFF PASS, 28 checks) and the top's on layout T10b
 (records in `slice_route.rst`_ and `top_route.rst`_).
 
 3 Other runs
