@@ -178,18 +178,20 @@ top-final:
 	$(TOP_FLOW) finish NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
 
 # Post-route repair of the top against sign-off's extraction of the base
-# layout, into the flow variant eco:
+# layout, into the flow variant eco: the clock trimmed on extracted wires,
 # slew, setup and hold, and the nets of the router's markers routed again.
 # Tie loads already have their own cells from before global placement.
 TOP_BASE_SPEF = $(ROOT)/build/signoff/top_full/parasitics
 TOP_ECO_TNS  ?= 100
+# As in the slice, the router stopped on this flop's pins (DRT-1231) in T13e.
+TOP_ECO_REROUTE ?= u_rep_west/data_out\[115\]$$$$_DFF_P_
 
 top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_SPEF)/SS.spef
 	make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=eco \
 	  RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(THREADS) \
 	  DDP_SLICE_VIEWS=$(TOP_VIEWS) ECO_DB=$(TOP_RESULTS)/6_final.odb \
 	  ECO_SPEF_SLOW=$(TOP_BASE_SPEF)/SS.spef ECO_SPEF_FAST=$(TOP_BASE_SPEF)/FF.spef \
-	  ECO_TNS_PERCENT=$(TOP_ECO_TNS) \
+	  ECO_TNS_PERCENT=$(TOP_ECO_TNS) ECO_REROUTE='$(TOP_ECO_REROUTE)' ECO_PRE_REPAIR_TCL=$(ROOT)/flow/ddp_top/slice_clock_trim.tcl \
 	  ECO_DRC=$(ROOT)/build/ddp_top/reports/asap7/ddp_top/base/5_route_drc.rpt run
 	$(TOP_FLOW) do-6_report do-gds FLOW_VARIANT=eco NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) \
 	  SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds

@@ -767,11 +767,26 @@ every 50 µm from the west edge, reached the pins at 593 to 597 ps at SS after e
 The slice's registers see its ``clk`` pin arrival plus its own insertion delay, which its timing view
 gives as 218 to 366 ps at SS (midpoint 292 ps) and 135 to 256 ps at FF (midpoint 196 ps). Delay
 stages (``BUFx12_ASAP7_75t_SL``) at the root of the register tree bring the spine registers' mean
-arrival to that of the slices' registers at SS, which took 9 stages and gives 600 ps at SS in T11
-(817.5 ps in T10b). The slices' registers then arrive 9 ps before the spine's mean at SS and 34 ps
-after it at FF, both within the 50 ps skew check of section 7. A port path is derated only on its
-register's clock, so it gains 5% of the 217 ps saved, about 11 ps. A path between spine and slice
-registers gains on both of its clocks.
+arrival to 45 ps after that of the slices' registers at SS on placement estimates, which took 11
+stages in T13 (registers' mean 642 ps). The lead is there because the H-tree is mostly wire: it
+slows less from FF to SS than the register tree's buffers, so the slices fall about 55 ps later
+against the spine's mean at FF than at SS, and routing moves its pins later again. A port path is
+derated only on its register's clock, so it gains 5% of the 176 ps saved against T10b, about 9 ps.
+A path between spine and slice registers gains on both of its clocks.
+
+Routed, the columns of the H-tree do not stay equal: in T13 the east columns reached their pins
+up to 41 ps before the west ones at SS, and a few leaves of the register tree lay outside the
+50 ps window. The post-route repair therefore trims the clock on the extraction before it repairs
+data paths (``flow/ddp_top/slice_clock_trim.tcl``). Each column gets ``BUFx12_ASAP7_75t_SL``
+stages until its slices lie nearest 27 ps before the registers' mean at SS, which puts them about
+as far after it at FF. A leaf whose sinks lie more than 18 ps before the registers' mean gets one
+delay stage, and one more than 18 ps after it gets a ``BUFx24_ASAP7_75t_SL`` driver.
+
+The tree builder can put sinks that lie far apart on one leaf: in T12 one leaf of twelve sinks
+spanned 167 µm, and its two far pins in the east replication fence read 93 ps of clock slew at
+TT. After the tree is built, a leaf whose sinks leave a gap of more than 50 µm along the band is
+cut at that gap, and the smaller side gets a copy of the leaf buffer on the same parent net
+(``flow/ddp_top/clock_leaf_split.tcl``).
 
 The split stays at the pin. Moving it to the root would make the 201 µm trunk common to both trees
 and return about 2 × 5% of its 100 ps to the paths between spine and slice registers, but nothing to

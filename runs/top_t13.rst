@@ -4,8 +4,11 @@ Run T13: the top's clock balance and post-route repair
 
 T13 took T12's placement (``3_place.odb``) and ran the clock tree, global
 and detailed routing again with the changes below, on the slice views of
-layout S9g. Its post-route repair T13e ran on the slice views of layout
-S9h, the slice's repair of this round (section 5).
+layout S9g (``flow/run.sh ddp_top grt``, then ``route`` and ``finish``; six
+threads to global route, ten to detailed route). Its post-route repair T13e
+(``make top-eco``) ran on the views of layout S9h, the slice's repair of
+this round (``runs/slice_route.rst``, section 8), whose abstract equals
+S9g's.
 
 1 Causes
 ========
@@ -64,6 +67,7 @@ dropped.
 1.3 Slice clock pins at FF
 --------------------------
 
+
 T12e's slices reached their registers +4 to +27 ps from the spine
 registers' mean at SS and +38 to +59 ps at FF. The H-tree is mostly wire,
 so it slows less from FF to SS than the register tree's buffers, and
@@ -82,3 +86,51 @@ against 60 ps. ``flow/ddp_top/clock_leaf_split.tcl`` cuts a leaf at any
 gap over 50 um between its sinks along the band and gives the smaller side
 a copy of the leaf buffer on the same net. On T12's tree it splits only
 this leaf.
+
+1.5 Post-route clock trim
+-------------------------
+
+Routed and extracted, T13's tree placed its columns 41 ps apart at SS
+(section 2), and the spine registers spread 54.9 ps, 98% of them inside
+44 ps with the tails on a few leaves. ``flow/ddp_top/slice_clock_trim.tcl``
+runs in the post-route repair ahead of every other change, on the
+extraction: a column gets ``BUFx12_ASAP7_75t_SL`` stages until its slices
+lie nearest 27 ps before the registers' mean at SS, a leaf whose sinks lie
+more than 18 ps before the mean gets one delay stage, and a leaf more than
+18 ps after it a ``BUFx24_ASAP7_75t_SL`` driver. On T13 it added two
+stages to column 3 and one to column 2, delayed 10 leaves and sped up 15.
+
+2 Run T13
+=========
+
+The tree builder split one leaf and placed eleven delay stages:
+
+.. code-block:: text
+
+   [INFO FLW-0871] clknet_leaf_168_clk: 2 of 12 sinks across a 127.1 um gap moved to clkbuf_leaf_168_clk_split
+   [INFO FLW-0863] slice clk pins at 299.9 ps, registers' mean 642.0 ps, slice insertion 292.0 ps, lead 45.0 ps, 11 delay stages
+
+The clock tree step took 5.6 minutes and placed 3,796 hold buffers, global
+routing 18.4 minutes with no overflow and 828 more, and detailed routing
+51.8 minutes (17.3 GB peak) to 0 markers. Global routing read -23.4 ps on
+the slices' ``tx_ready`` pins and +30.8 ps or more on the crossbar.
+
+Sign-off's extraction of T13 gives the following against T12 (``signoff
+run ... --only slack,electrical,clocks`` on the base layout).
+
+==========================  ==========================  ==========================
+Figure (SS unless noted)    T12                         T13
+==========================  ==========================  ==========================
+Setup WNS                   -143.3 ps                   -93.7 ps
+Setup TNS, endpoints        -18.02 ns, 409              -7.24 ns, 283
+Slew pins over 0.32 ns      155                         117
+Spine register skew         not read                    54.9 ps (FF 45.1 ps)
+Slices from spine mean      not read                    -22 to -63 ps (FF -7 to +31 ps)
+==========================  ==========================  ==========================
+
+The worst path is again a FIFO's ``read_select`` to an arbiter's
+``lk_data`` three columns away. The slices' figures come from
+``scripts/check_clock_tree_top.tcl`` on sign-off's extraction: columns 0
+and 1 (west) reach their pins 30 to 40 ps after columns 2 and 3 at SS,
+although the tree is symmetric about the root.
+

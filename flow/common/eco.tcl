@@ -99,6 +99,11 @@ if {[info exists ::env(ECO_TIE_REPAIR)] && $::env(ECO_TIE_REPAIR)} {
   }
 }
 
+# A level's own changes ahead of repair
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
+
 # Scan flops cannot be sized, since SDF* is dont_use, so repair_design leaves
 # a scan flop output whose routed wire is over the slew target (the Liberty
 # limit of 320 ps less the 10% margin below). Such a net gets a buffer at

@@ -140,6 +140,11 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -bala
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DDP_FLOW)/pre_cts.tcl
 export DDP_LEAF_GAP           = 50
+# Post-route clock trim (slice_clock_trim.tcl): routed T13 read its slices
+# 53 to 56 ps later at FF than at SS from the registers' mean, so the
+# columns aim at -27 ps at SS; leaves keep within 18 ps of the mean.
+export DDP_SLICE_CLOCK_TARGET = -27
+export DDP_LEAF_WINDOW        = 18
 export DDP_FLOW_MARGINS       = $(DDP_FLOW)/slice_margins.tcl
 export POST_CTS_TCL           = $(DDP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
