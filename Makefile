@@ -183,8 +183,8 @@ top-final:
 # Tie loads already have their own cells from before global placement.
 TOP_BASE_SPEF = $(ROOT)/build/signoff/top_full/parasitics
 TOP_ECO_TNS  ?= 100
-# As in the slice, the router stopped on this flop's pins (DRT-1231) in T13e.
-TOP_ECO_REROUTE ?= u_rep_west/data_out\[115\]$$$$_DFF_P_
+# As in the slice, the router stopped on these flops' pins (DRT-1231) in T13e.
+TOP_ECO_REROUTE ?= u_rep_west/data_out\[115\]$$$$_DFF_P_ u_ring/u_agent/rdata_q\[54\]$$$$_DFF_P_
 
 top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_SPEF)/SS.spef
 	make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=eco \

@@ -134,3 +134,39 @@ The worst path is again a FIFO's ``read_select`` to an arbiter's
 and 1 (west) reach their pins 30 to 40 ps after columns 2 and 3 at SS,
 although the tree is symmetric about the root.
 
+3 Repair T13e
+=============
+
+``make top-eco`` read sign-off's extraction of T13 (``--only parasitics``)
+and the S9h views. The clock trim gave:
+
+.. code-block:: text
+
+   [INFO FLW-0885] registers' mean 641.3 ps at SS: 10 leaves delayed, 15 sped up
+   [INFO FLW-0882] slice_clock_column_2_1_net: -54.4 ps from the registers' mean at SS, 1 delay stages
+   [INFO FLW-0882] slice_clock_column_3_1_net: -63.4 ps from the registers' mean at SS, 2 delay stages
+
+After the trim and the slew repair the resizer read -106.2 ps with every
+new net estimated, and its setup repair ended at +10.2 ps (293 new or
+resized cells, 310 threshold voltage swaps, about 4,100 nets routed
+again). The first two detailed routes stopped on scan enable pins without
+an access point (DRT-1231), first on ``u_rep_west/data_out[115]`` in the
+first pass and then on ``u_ring/u_agent/rdata_q[54]`` in the third; both
+flops are now in the Makefile's reroute list (``TOP_ECO_REROUTE``).
+The third start was still routing when this record was written.
+
+4 Other runs
+============
+
+T12e's drc item ran on its own (``signoff run ... --only drc -j 5``) on
+665 of the die's 3,321 windows in 1 h 42 min and passed: no marker outside
+the 18 rules that stock blocks break too. A drc run of T13 was started and
+stopped to give its threads to T13e's repair.
+
+Flat timing of T12e's top netlist with eight S9h slices (``make flat-sta
+FLAT_STA_TOP_RUN=...`` on T12e's sign-off run) reads setup -99.0 ps at SS, the figure
+sign-off gives T12e, and hold +4.3 ps at FF in functional mode, where the
+same run with S9g slices read -1.4 ps inside the slices. The worst hold
+paths are now between spine registers and at the slices' ports. The scan
+flush of S9h alone and of T12e with eight S9h slices passes every chain
+(16 and 136).
