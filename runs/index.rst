@@ -43,10 +43,11 @@ T11   ddp_top    global route  +7.8      0         +10.0      0         n/a  38,
 T12   ddp_top    GDS           -143.3    -18.02    +4.3       0         0    45,090 cells          `top_clock.rst`_
 T12e  ddp_top    GDS           -99.0     -2.38     +4.3       0         0    after repair          `top_clock.rst`_
 T13   ddp_top    GDS           -93.7     -7.24     +1.7       0         0    T12's placement       `top_t13.rst`_
+T13e  ddp_top    GDS           -65.0     -1.16     met        0         0    after repair          `top_t13.rst`_
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
-before the next run replaced it. The S9, S9e, S9g, S9h, T10b, T12, T12e and T13 timing figures
+before the next run replaced it. The S9, S9e, S9g, S9h, T10b, T12, T12e, T13 and T13e timing figures
 are sign-off's, after extraction, with the hold figure at the fast corner.
 T10e gives the resizer's figures before its detailed route. S6 shows its hold slack
 before the repair at global routing, where it was stopped, and S8 its hold

@@ -153,7 +153,29 @@ again). The first two detailed routes stopped on scan enable pins without
 an access point (DRT-1231), first on ``u_rep_west/data_out[115]`` in the
 first pass and then on ``u_ring/u_agent/rdata_q[54]`` in the third; both
 flops are now in the Makefile's reroute list (``TOP_ECO_REROUTE``).
-The third start was still routing when this record was written.
+The third start routed to 0 markers in 41 minutes (22.6 GB peak) and the
+repair's own figures after it were +10.2 ps setup and +5.2 ps hold.
+
+Sign-off's extraction of T13e (``--only parasitics,slack,electrical``; the
+clocks, power, IR, LVS, drc and other items were not run on it) and
+``scripts/check_clock_tree_top.tcl`` on that extraction give:
+
+==========================  ==========================  ==========================
+Figure (SS unless noted)    T12e                        T13e
+==========================  ==========================  ==========================
+Setup WNS                   -99.0 ps                    -65.0 ps
+Setup TNS, endpoints        -2.38 ns, 96                -1.16 ns, 47
+Hold at FF                  +4.3 ps                     met (slack item)
+Slew pins over 0.32 ns      13                          19 (1 at TT)
+Spine register skew         49.4 ps (FF 43.7 ps)        66.0 ps (FF 59.4 ps)
+Slices from spine mean      +4 to +27 ps (FF +38..+59)  -43 to -18 ps (FF +6..+32)
+==========================  ==========================  ==========================
+
+Every slice now lies within 50 ps of the spine mean at both corners. The
+spine registers spread wider than before the trim (54.9 ps on T13), so the
+leaf trim overshot and the own check still fails; its cause was not traced
+in this round. The worst setup path is still a FIFO's ``read_select`` to an
+arbiter three columns away.
 
 4 Other runs
 ============

@@ -25,8 +25,10 @@ crossbar paths across the band), 13 slew pins and clock slew on one leaf
 placement with the changes of runs/top_t13.rst: its unrepaired layout
 reads -93.7 ps of setup against T12's -143.3 ps and no clock slew miss.
 Its post-route repair T13e, which now trims the clock on the extraction
-and estimates the nets of new cells, stopped twice in detailed routing on
-a pin without access (DRT-1231) and is not yet finished.
+and estimates the nets of new cells, reads -65.0 ps of setup on 47
+endpoints, hold met, 19 slew pins, and every slice within 50 ps of the
+spine registers' mean at both corners, but a spine register skew of
+66.0 ps; only its slack, electrical and extraction items were run.
 The RTL is frozen at commit `0d8706f`; later commits change the testbench,
 the flow and the documents only.
 
@@ -40,11 +42,13 @@ scripts of `d4ed9bd` and its repair T12e with those of `800490c`, whose
 sign-off runs, own checks and flat timing ran on `800490c`; T12e's drc run
 ran on `a781913`. T13 was made with the scripts of `5cce7b8` from T12's
 placement, and its sign-off figures come from a run of the slack,
-electrical and clock checks only.
+electrical and clock checks only. T13e was made with the scripts of
+`7470f32`, and its figures come from a run of the extraction, slack and
+electrical checks only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | slack >= 0 | slice +8.8 ps; top -99.0 ps (crossbar across the band), T13 unrepaired -93.7 ps; flat -99.0 ps | S9h sign-off; T12e, T13 sign-off; flat timing of T12e |
+| Core clock, SS 0.63 V 100 C, setup | slack >= 0 | slice +8.8 ps; top -99.0 ps (crossbar across the band), T13 unrepaired -93.7 ps, T13e -65.0 ps; flat -99.0 ps (T12e) | S9h sign-off; T12e, T13, T13e sign-off; flat timing of T12e |
 | Hold at FF | slack >= 0 | slice +10.4 ps; top +4.3 ps, T13 +1.7 ps; flat +4.3 ps (T12e with S9h slices; -1.4 ps with S9g) | S9h sign-off; T12e, T13 sign-off; flat timing |
 | Paths between spine and slice registers | slack >= 0 | setup +41.3 ps (SS), hold +5.0 ps (FF) | flat timing of T12e |
 | Port throughput, 65-byte frames | >= 882 Mbeat/s | 992.3 Mbeat/s | bench test=workload |
@@ -55,9 +59,9 @@ electrical and clock checks only.
 | Static IR drop, slice share | <= 0.75% | 0.42% (VDD), 0.40% (VSS) | S9h sign-off |
 | Outline | slice <= 28,900 um2, top <= 328,000 um2 | 28,814 um2; 327,218 um2 | S9h, T12 |
 | Static IR drop, top share | <= 2.25% | 1.44% (VDD), 1.05% (VSS) at 752.2 mW | T12e sign-off |
-| Slew | <= 0.32 ns | slice: none over; top: 13 pins over, worst 0.355 ns (T13 unrepaired: 117) | S9h, T12e, T13 sign-off |
+| Slew | <= 0.32 ns | slice: none over; top: 13 pins over, worst 0.355 ns (T13 unrepaired: 117; T13e: 19, worst 0.391 ns) | S9h, T12e, T13, T13e sign-off |
 | Clock skew and insertion, slice | measured | 279.3 to 349.2 ps insertion, 69.9 ps register skew at SS | S9h, make check-slice-final |
-| Clock skew, top | <= 50 ps (own check) | T12e: spine 49.4 ps SS, 43.7 ps FF, insertion 551 to 601 ps SS; slices +4 to +27 ps (SS) and +38 to +59 ps (FF) from the spine mean. T13 unrepaired: spine 54.9 ps SS, 45.1 ps FF; slices -22 to -63 ps (SS) and -7 to +31 ps (FF) | T12e, T13, scripts/check_clock_tree_top.tcl |
+| Clock skew, top | <= 50 ps (own check) | T12e: spine 49.4 ps SS, 43.7 ps FF, insertion 551 to 601 ps SS; slices +4 to +27 ps (SS) and +38 to +59 ps (FF) from the spine mean. T13 unrepaired: spine 54.9 ps SS, 45.1 ps FF; slices -22 to -63 ps (SS) and -7 to +31 ps (FF). T13e: spine 66.0 ps SS, 59.4 ps FF; slices -43 to -18 ps (SS) and +6 to +32 ps (FF) | T12e, T13, T13e, scripts/check_clock_tree_top.tcl |
 | Scan | 16 chains per slice, 8 at the top | flushed: 16 slice chains on S9h; 136 top chains on T12e with eight S9h slices (1,632 shift cycles) | make scan-flush |
 | Slice size | planned 27,000 cells | 52,315 cells after synthesis (corrected plan) | runs/hdr_bytes.rst |
 | Coverage | 90% lines and branches | top 100% / 99.7%; slice 100% / 99.6% | signoff coverage |
@@ -94,17 +98,19 @@ Open (each miss stands in signoff/pending):
   extract about 20% heavier than the per-layer estimate, and T12e's repair
   worked on the nets it had cut with no parasitics at all. T13 keeps 30 ps
   of setup margin in its flow (-93.7 ps unrepaired, against T12's -143.3),
-  and its repair now estimates the nets of new cells; the repaired T13e is
-  not finished.
+  and its repair now estimates the nets of new cells: the repaired T13e
+  reads -65.0 ps on 47 endpoints, still on FIFO to arbiter paths three
+  columns apart.
 - Top slew on 13 pins (T12e, worst 0.355 ns), left by the reroute of the
   repair. The clock slew miss of T12e's east leaf is gone in T13, whose
   flow splits that leaf, but no repaired T13 layout has been judged.
 - Top clock check: T12e's slices reach their registers up to 59 ps after
   the spine registers' mean at FF. T13's tree leads the slices by 45 ps and
   meets the FF side, but its routed H-tree puts the east columns 41 ps
-  ahead of the west ones at SS (-63 ps) and its spine registers spread
-  54.9 ps; the post-route trim for both is written and was not yet seen on
-  a finished layout.
+  ahead of the west ones at SS (-63 ps). After the post-route trim (T13e)
+  every slice lies within 50 ps at both corners, but the spine registers
+  spread 66.0 ps at SS (54.9 ps before the trim): the leaf trim overshot,
+  cause not yet traced.
 - Flat timing of T12e now meets hold with S9h slices (+4.3 ps at FF in
   functional mode, where S9g read -1.4 ps inside the slices); setup stays
   at -99.0 ps, so its own check still fails.
