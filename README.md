@@ -15,7 +15,7 @@ in ASAP7 at 1.0 GHz on OpenROAD-flow-scripts.
 The design is **not signed off**. The slice (layout S9h, its post-route
 repair with 12 ps of hold in hand) gives SIGNOFF PASS in a whole sign-off
 run of both modes, recorded with its full-rate power window. The top's
-best measured layout is still T12e: its clock pin on the south edge, an
+most fully measured layout is T12e: its clock pin on the south edge, an
 inverter H-tree, one tie cell a load, the new power grid and a post-route
 repair. Its sign-off run of both modes, without bench, coverage and
 mutants, passes hold, IR drop (1.44%), routing, LVS, equivalence, the slice
