@@ -25,7 +25,7 @@ SLICE_RUN     := make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONF
 .PHONY: all check check-model check-unit check-function check-slice-place check-top-floorplan \
         check-early check-scripts model slice-place slice-route slice-eco slice-signoff \
         slice-views slice-budget-views check-slice-final top-synth \
-        top-floorplan top-place top-cts top-route top-final top-bumps top-signoff \
+        top-floorplan top-place top-cts top-route top-final top-eco top-eco2 top-bumps top-signoff \
         check-top-final top-image clean
 
 all: slice-place top-place
@@ -177,32 +177,54 @@ top-route:
 top-final:
 	$(TOP_FLOW) finish NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
 
-# Post-route repair of the top against sign-off's extraction of the base
-# layout, into the flow variant eco: the clock trimmed on extracted wires,
-# slew, setup and hold, and the nets of the router's markers routed again.
-# Tie loads already have their own cells from before global placement.
-TOP_BASE_SPEF = $(ROOT)/build/signoff/top_full/parasitics
+# Post-route repair of the top against sign-off's extraction of the layout
+# before it: the clock trimmed on extracted wires, slew, setup and hold,
+# and the nets of the router's markers routed again. Tie loads already have
+# their own cells from before global placement. The first pass repairs the
+# base layout into the flow variant eco, the second repairs eco into eco2
+# against eco's own extraction, since the first pass times the wires it
+# adds on estimates (T13e: +10.2 ps in the repair, -65.0 ps at sign-off).
+# $(call top_eco_pass,variant,layout before,its extraction,reroute list)
 TOP_ECO_TNS  ?= 100
+TOP_DIR       = $(ROOT)/build/ddp_top/results/asap7/ddp_top
+define top_eco_pass
+	make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=$(1) \
+	  RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(THREADS) \
+	  DDP_SLICE_VIEWS=$(TOP_VIEWS) ECO_DB=$(TOP_DIR)/$(2)/6_final.odb \
+	  ECO_SPEF_SLOW=$(3)/SS.spef ECO_SPEF_FAST=$(3)/FF.spef \
+	  ECO_TNS_PERCENT=$(TOP_ECO_TNS) ECO_REROUTE='$(4)' ECO_PRE_REPAIR_TCL=$(ROOT)/flow/ddp_top/slice_clock_trim.tcl \
+	  ECO_DRC=$(ROOT)/build/ddp_top/reports/asap7/ddp_top/$(2)/5_route_drc.rpt run
+	$(TOP_FLOW) do-6_report do-gds FLOW_VARIANT=$(1) NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) \
+	  SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
+endef
+
+# Only the extraction of the layouts before a pass is used, so their runs
+# stop there.
+TOP_BASE_SPEF = $(ROOT)/build/signoff/top_full/parasitics
+TOP_ECO_SPEF  = $(ROOT)/build/signoff/top_eco/parasitics
 # As in the slice, the router stopped on these flops' pins (DRT-1231) in T13e.
-TOP_ECO_REROUTE ?= u_rep_west/data_out\[115\]$$$$_DFF_P_ u_ring/u_agent/rdata_q\[54\]$$$$_DFF_P_
+TOP_ECO_REROUTE  ?= u_rep_west/data_out\[115\]$$$$_DFF_P_ u_ring/u_agent/rdata_q\[54\]$$$$_DFF_P_
+TOP_ECO2_REROUTE ?=
 
 top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_SPEF)/SS.spef
-	make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=eco \
-	  RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(THREADS) \
-	  DDP_SLICE_VIEWS=$(TOP_VIEWS) ECO_DB=$(TOP_RESULTS)/6_final.odb \
-	  ECO_SPEF_SLOW=$(TOP_BASE_SPEF)/SS.spef ECO_SPEF_FAST=$(TOP_BASE_SPEF)/FF.spef \
-	  ECO_TNS_PERCENT=$(TOP_ECO_TNS) ECO_REROUTE='$(TOP_ECO_REROUTE)' ECO_PRE_REPAIR_TCL=$(ROOT)/flow/ddp_top/slice_clock_trim.tcl \
-	  ECO_DRC=$(ROOT)/build/ddp_top/reports/asap7/ddp_top/base/5_route_drc.rpt run
-	$(TOP_FLOW) do-6_report do-gds FLOW_VARIANT=eco NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) \
-	  SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
+	$(call top_eco_pass,eco,base,$(TOP_BASE_SPEF),$(TOP_ECO_REROUTE))
 
-# Only the base layout's extraction is used, so its run stops there.
+top-eco2: $(TOP_DIR)/eco/6_final.odb $(TOP_ECO_SPEF)/SS.spef
+	$(call top_eco_pass,eco2,eco,$(TOP_ECO_SPEF),$(TOP_ECO2_REROUTE))
+
 $(TOP_BASE_SPEF)/SS.spef: $(TOP_RESULTS)/6_final.odb
 	signoff run signoff/ddp_top.toml -D layout=base --only parasitics --out build/signoff/top_full
 	test -s $@
 
-$(ROOT)/build/ddp_top/results/asap7/ddp_top/eco/6_final.odb: $(TOP_RESULTS)/6_final.odb
+$(TOP_ECO_SPEF)/SS.spef: $(TOP_DIR)/eco/6_final.odb
+	signoff run signoff/ddp_top.toml -D layout=eco --only parasitics --out build/signoff/top_eco
+	test -s $@
+
+$(TOP_DIR)/eco/6_final.odb: $(TOP_RESULTS)/6_final.odb
 	$(MAKE) top-eco
+
+$(TOP_DIR)/eco2/6_final.odb: $(TOP_DIR)/eco/6_final.odb
+	$(MAKE) top-eco2
 
 $(TOP_RESULTS)/6_final.odb:
 	$(MAKE) top-final

@@ -135,10 +135,14 @@ puts "eco: $driver_buffers scan flop outputs buffered"
 repair_design -slew_margin 10
 estimate_new_nets $before
 
+# Pin swaps stay off. A swapped load sits on a pin that the extracted
+# network does not reach, so repair reads no wire delay to it: T13e's
+# repair moved a 145 um net onto pin C2 of an AO222 and read 53 ps where
+# sign-off read 166 ps, and so ended at +10.2 ps against -65.0 ps.
 set tns_percent [expr {[info exists ::env(ECO_TNS_PERCENT)] ? $::env(ECO_TNS_PERCENT) : 100}]
-repair_timing -setup -setup_margin 10 -repair_tns $tns_percent
+repair_timing -setup -skip_pin_swap -setup_margin 10 -repair_tns $tns_percent
 estimate_new_nets $before
-repair_timing -setup -setup_margin 10 -repair_tns $tns_percent
+repair_timing -setup -skip_pin_swap -setup_margin 10 -repair_tns $tns_percent
 estimate_new_nets $before
 
 repair_timing -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]

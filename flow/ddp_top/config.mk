@@ -142,9 +142,11 @@ export PRE_CTS_TCL            = $(DDP_FLOW)/pre_cts.tcl
 export DDP_LEAF_GAP           = 50
 # Post-route clock trim (slice_clock_trim.tcl): routed T13 read its slices
 # 53 to 56 ps later at FF than at SS from the registers' mean, so the
-# columns aim at -27 ps at SS; leaves keep within 18 ps of the mean.
+# columns aim at -27 ps at SS. A leaf more than 12 ps early gets a delay
+# stage of about 20 ps: routed T13 and T13e have late leaves up to +28 ps
+# (T13) that a trim cannot speed up, so the early side is held to -12 ps.
 export DDP_SLICE_CLOCK_TARGET = -27
-export DDP_LEAF_WINDOW        = 18
+export DDP_LEAF_WINDOW        = 12
 export DDP_FLOW_MARGINS       = $(DDP_FLOW)/slice_margins.tcl
 export POST_CTS_TCL           = $(DDP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10

@@ -30,13 +30,15 @@ if {[llength $paths] != 2} {
 set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
 
 set_propagated_clock [all_clocks]
-set times {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne "ddp_slice"} {
-    lappend times [get_property $pin arrival_max_rise]
+proc register_mean {} {
+  set times {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "ddp_slice"} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
   }
+  return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
 }
-set register_mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
 
 # ----------------------------------------------------------------------------
 # Register tree leaves
@@ -44,11 +46,27 @@ set register_mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
 # Routed, T13's spine registers spread 54.9 ps at SS against 50 ps, with
 # 98% of them inside 44 ps and the tails on a few leaves. A leaf whose
 # sinks' mean lies more than DDP_LEAF_WINDOW before the registers' mean gets
-# a delay stage, and one more than that after it gets a stronger driver.
+# a delay stage. Late leaves are left as they are: T13e gave its 15 late
+# leaves BUFx24 drivers, and with the larger input on their routed parent
+# nets they came 7 to 20 ps later still (clknet_leaf_10_clk +21.6 to
+# +41.3 ps at SS), so a leaf driver that an earlier trim swapped goes back
+# to DDP_CLOCK_BUFFER here.
 set window [expr {double($::env(DDP_LEAF_WINDOW))}]
-set fast_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set leaf_master [[ord::get_db] findMaster $::env(DDP_CLOCK_BUFFER)]
+set reverted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_leaf_[0-9]+_clk(_split)?$} [$net getName]]} {
+    continue
+  }
+  set output [$net getFirstOutput]
+  if {$output ne "NULL" && [[[$output getInst] getMaster] getName] eq "BUFx24_ASAP7_75t_SL"} {
+    [$output getInst] swapMaster $leaf_master
+    incr reverted
+  }
+}
+utl::info FLW 886 "$reverted leaf drivers back to $::env(DDP_CLOCK_BUFFER)"
+set register_mean [register_mean]
 set delayed 0
-set sped    0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_leaf_[0-9]+_clk(_split)?$} [$net getName]]} {
     continue
@@ -74,17 +92,14 @@ foreach net [$block getNets] {
       -buffer_name [$driver getName]_trim -net_name [$net getName]_trim
     incr delayed
     utl::info FLW 884 [format "%s: sinks at %.1f ps, delay stage added" [$net getName] $mean]
-  } elseif {$mean > $register_mean + $window && [[$driver getMaster] getName] ne "BUFx24_ASAP7_75t_SL"} {
-    $driver swapMaster $fast_master
-    incr sped
-    utl::info FLW 884 [format "%s: sinks at %.1f ps, driver now BUFx24" [$net getName] $mean]
   }
 }
-utl::info FLW 885 "registers' mean [format %.1f $register_mean] ps at SS: $delayed leaves delayed, $sped sped up"
+utl::info FLW 885 "registers' mean [format %.1f $register_mean] ps at SS: $delayed leaves delayed"
 
 # ----------------------------------------------------------------------------
 # H-tree columns
 # ----------------------------------------------------------------------------
+set register_mean [register_mean]
 set columns {}
 foreach inst [get_cells -filter "ref_name == ddp_slice"] {
   set iterm [[sta::sta_to_db_inst $inst] findITerm clk]
