@@ -135,6 +135,93 @@ puts "eco: $driver_buffers scan flop outputs buffered"
 repair_design -slew_margin 10
 estimate_new_nets $before
 
+# repair_design judges some routed nets by wire-load models (EST-0027) and
+# leaves them over the limit, T13's spine inverters to the slices' vr_
+# pins at 327 ps among them. Their drivers are sized up within their
+# threshold voltage until every pin of the net meets the target. Pins and
+# wires stay, so the extraction still holds for the net. A block's timing
+# view gives its inputs no slew limit, so block pins are held to the same
+# target: T13e's long spine wires reach slice pins at up to 692 ps.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set loads {}
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+    lappend loads [get_pins [escaped $name]]
+  } elseif {[regexp {VIOLATED} $line]} {
+    utl::error FLW 887 "eco: cannot read the slew report line '$line'"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [escaped [$inst getName]]] -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > 320.0} {
+        lappend loads $pin
+      }
+    }
+  }
+}
+set drivers {}
+foreach pin $loads {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name $driver] $net
+  }
+}
+
+set sized 0
+dict for {name net} $drivers {
+  set inst    [get_cells -of_objects [get_pins [escaped $name]]]
+  set current [get_lib_cells -of_objects $inst]
+  set master  [get_name $current]
+  if {[string match SDF* $master] || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+    continue
+  }
+  regexp {_([A-Z]+)$} $master -> flavour
+  set candidates {}
+  foreach equivalent [sta::find_equiv_cells $current] {
+    set candidate [get_name $equivalent]
+    set usable [expr {[string match *_$flavour $candidate] && ![string match CK* $candidate]
+                      && [get_property $equivalent area] > [get_property $current area]}]
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $candidate]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      lappend candidates [list [get_property $equivalent area] $candidate]
+    }
+  }
+  set before_slew [net_slew $net]
+  foreach candidate [lsort -real -index 0 $candidates] {
+    replace_cell $inst [lindex $candidate 1]
+    if {[net_slew $net] <= $slew_target} {
+      break
+    }
+  }
+  puts [format "eco: %s %s to %s, net slew %.0f to %.0f ps" [get_full_name $inst] $master \
+    [get_name [get_lib_cells -of_objects $inst]] $before_slew [net_slew $net]]
+  incr sized
+}
+puts "eco: $sized drivers sized up for slew"
+
 # Pin swaps stay off. A swapped load sits on a pin that the extracted
 # network does not reach, so repair reads no wire delay to it: T13e's
 # repair moved a 145 um net onto pin C2 of an AO222 and read 53 ps where
