@@ -312,25 +312,78 @@ flat-sta-bad:
 # ----------------------------------------------------------------------------
 # Hand-off views and the whole sign-off (outside CI)
 # ----------------------------------------------------------------------------
-# handoff collects what chip integration receives: GDS, LEF, Liberty,
-# netlist, SPEF and SDC of both levels. The SPEF of each level is sign-off's
-# own extraction, one file a corner. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
-HANDOFF := $(ROOT)/build/handoff
+# handoff collects what chip integration receives for each level: the final
+# database, GDS (the top's with its slices), LEF, Liberty at SS, TT and FF,
+# netlist, sign-off's extraction a corner, and a stand-alone SDC for each
+# mode and corner. The budgets count from the register nearest the mean
+# clock arrival, which differs by corner, so each corner has its own SDC.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+HANDOFF       := $(ROOT)/build/handoff
+TOP_OWN_VIEWS := $(ROOT)/build/ddp_top/views
+CORNER_TAGS   := slow:SS typical:TT fast:FF
 
-.PHONY: handoff signoff
+.PHONY: handoff handoff-check handoff-sdc-bad top-views memory-map signoff
+
+# Abstract and Liberty views of the routed top, one session a corner
+top-views: $(TOP_FINAL)
+	mkdir -p $(TOP_OWN_VIEWS)
+	for view in $(CORNER_TAGS); do \
+	  corner=$${view%:*}; \
+	  make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) run \
+	    RUN_SCRIPT=$(ROOT)/flow/ddp_top/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner NUM_CORES=2 \
+	    DDP_SLICE_VIEWS=$(SLICE_VIEWS) VIEW_CORNER=$$corner VIEWS_DIR=$(TOP_OWN_VIEWS) \
+	    VIEWS_DB=$(TOP_FINAL) VIEWS_SPEF=$(ROOT)/$(TOP_SPEF)/$${view#*:}.spef \
+	    VIEWS_SDC=$(ROOT)/constraints/ddp_top_views.sdc || exit 1; \
+	done
+	scripts/check_top_views.tcl $(TOP_OWN_VIEWS) $(TOP_LAYDIR)
+
+# Macro placement table of the memory map, from the final slice
+memory-map: $(SLICE_FINAL)
+	scripts/memory_map.tcl $(SLICE_FINAL) doc/memory_map_layout.rst
 
 handoff:
 	mkdir -p $(HANDOFF)/ddp_slice $(HANDOFF)/ddp_top
-	cp $(SLICE_LAYDIR)/6_final.gds $(SLICE_LAYDIR)/6_final.v $(HANDOFF)/ddp_slice/
+	cp $(SLICE_LAYDIR)/6_final.odb $(SLICE_LAYDIR)/6_final.gds $(SLICE_LAYDIR)/6_final.v $(HANDOFF)/ddp_slice/
 	cp $(SLICE_VIEWS)/ddp_slice.lef $(SLICE_VIEWS)/ddp_slice_*.lib $(HANDOFF)/ddp_slice/
 	cp $(SLICE_OUT)/parasitics/*.spef $(HANDOFF)/ddp_slice/
-	cp constraints/ddp_slice_func.sdc constraints/ddp_slice_shift.sdc constraints/ddp_slice_interfaces.sdc $(HANDOFF)/ddp_slice/
-	cp $(TOP_LAYDIR)/6_final.gds $(TOP_LAYDIR)/6_final.v $(HANDOFF)/ddp_top/
+	cp $(TOP_LAYDIR)/6_final.odb $(TOP_LAYDIR)/6_final.gds $(TOP_LAYDIR)/6_final.v $(HANDOFF)/ddp_top/
+	cp $(TOP_OWN_VIEWS)/ddp_top.lef $(TOP_OWN_VIEWS)/ddp_top_*.lib $(HANDOFF)/ddp_top/
 	cp $(TOP_SPEF)/*.spef $(HANDOFF)/ddp_top/
-	cp constraints/ddp_top_func.sdc constraints/ddp_top_shift.sdc constraints/ddp_top_interfaces.sdc $(HANDOFF)/ddp_top/
-	cp doc/memory_map.rst doc/integration.rst $(HANDOFF)/
+	for mode in func shift; do for view in $(CORNER_TAGS); do corner=$${view#*:}; \
+	  scripts/write_handoff_sdc.tcl ddp_slice $$mode $$corner $(SLICE_OUT) $(HANDOFF)/ddp_slice/ddp_slice_$${mode}_$$corner.sdc && \
+	  scripts/write_handoff_sdc.tcl ddp_top $$mode $$corner $(TOP_OUT) $(HANDOFF)/ddp_top/ddp_top_$${mode}_$$corner.sdc || exit 1; \
+	done; done
+	cp doc/memory_map.rst doc/memory_map_layout.rst doc/integration.rst $(HANDOFF)/
 	ls -l $(HANDOFF)/ddp_slice $(HANDOFF)/ddp_top
+
+# Each hand-off file read back as an integrator would: the views into
+# OpenROAD and OpenSTA, each SDC against its source constraints, and the
+# worst slacks of netlist, SPEF and SDC against sign-off's. Every case runs,
+# and the target fails at the end if any failed.
+handoff-check:
+	failed=0; \
+	scripts/check_top_views.tcl $(HANDOFF)/ddp_top $(TOP_LAYDIR) || failed=1; \
+	for mode in func shift; do for view in $(CORNER_TAGS); do corner=$${view#*:}; \
+	  scripts/check_handoff_sdc.tcl ddp_slice $$mode $$corner $(HANDOFF)/ddp_slice/ddp_slice_$${mode}_$$corner.sdc \
+	    $(HANDOFF)/check/ddp_slice_$${mode}_$$corner $(SLICE_LAYDIR)/6_final.v $(SLICE_OUT)/parasitics/$$corner.spef || failed=1; \
+	  scripts/check_handoff_sdc.tcl ddp_top $$mode $$corner $(HANDOFF)/ddp_top/ddp_top_$${mode}_$$corner.sdc \
+	    $(HANDOFF)/check/ddp_top_$${mode}_$$corner $(TOP_LAYDIR)/6_final.v $(TOP_SPEF)/$$corner.spef || failed=1; \
+	  scripts/handoff_readback.tcl $(HANDOFF) ddp_slice $$mode $$corner $(SLICE_OUT)/report.json \
+	    $(HANDOFF)/readback/ddp_slice_$${mode}_$$corner || failed=1; \
+	  scripts/handoff_readback.tcl $(HANDOFF) ddp_top $$mode $$corner $(TOP_OUT)/report.json \
+	    $(HANDOFF)/readback/ddp_top_$${mode}_$$corner || failed=1; \
+	done; done; \
+	exit $$failed
+
+# A hand-off SDC with one budget moved must fail its check.
+handoff-sdc-bad:
+	mkdir -p $(HANDOFF)/bad
+	tests/cases/handoff_sdc_budget.tcl $(HANDOFF)/ddp_slice/ddp_slice_func_SS.sdc $(HANDOFF)/bad/ddp_slice_func_SS.sdc
+	if scripts/check_handoff_sdc.tcl ddp_slice func SS $(HANDOFF)/bad/ddp_slice_func_SS.sdc $(HANDOFF)/bad/check \
+	     > $(HANDOFF)/bad/check.log 2>&1; then \
+	  echo "handoff-sdc-bad: the moved budget passed"; exit 1; \
+	fi
+	grep 'check_handoff_sdc: FAIL, ddp_slice func SS' $(HANDOFF)/bad/check.log
 
 # Every level from a clean checkout to GDS, the ECO included, both sign-off
 # runs and the project's own checks. The slice comes first, because the top
@@ -341,7 +394,9 @@ signoff:
 	$(MAKE) top-eco
 	-$(MAKE) slice-signoff
 	-$(MAKE) top-signoff
-	$(MAKE) handoff check-slice-final check-top-final scan-flush flat-sta
+	$(MAKE) top-views memory-map handoff
+	$(MAKE) check-slice-final check-top-final scan-flush flat-sta
+	$(MAKE) handoff-check handoff-sdc-bad
 	for run in $(SLICE_OUT) $(TOP_OUT); do \
 	  python3 -c "import json,sys; v=json.load(open('$$run/report.json'))['verdict']; print('$$run', v); sys.exit(v != 'PASS')" || exit 1; \
 	done

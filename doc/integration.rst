@@ -2,104 +2,234 @@
 Laitila-DDP Integration Notes
 =============================
 
-Laitila-DDP is delivered as the hardened block ``ddp_top``, which contains eight placed copies of
-the hardened partition ``ddp_slice`` and the spine logic between them. The chip places ``ddp_top``
-as one macro. Its ports and registers are given in the Laitila-DDP Interface, and its function,
-floorplan and budgets in the Laitila-DDP Specification.
+Laitila-DDP is delivered as the hardened block ``ddp_top``, an 800.28 × 408.88 µm macro in ASAP7
+that runs at 1.0 GHz. It contains eight placed copies of the hardened partition ``ddp_slice`` and
+the spine logic between them, and the chip places it as one macro. Its ports and registers are
+given in the Laitila-DDP Interface, and its function, floorplan and budgets in the Laitila-DDP
+Specification. Every figure below names the run that gave it. The top's figures come from layout
+T13e, the latest top layout with a whole sign-off run (drc, bench, coverage and mutants excepted),
+and the slice's from layout S9h. The runs are listed in the Laitila-DDP Runs.
 
-1 Deliverables
-==============
+1 Hand-off files
+================
 
-Each level is delivered with the views in the following table, built by ``make`` from the final
-routed database of that level. No view has been built yet.
+``make handoff`` collects the files of each level in ``build/handoff/ddp_slice/`` and
+``build/handoff/ddp_top/``, as listed in the following table. The slice's files are made from
+layout S9h and the top's from layout T13e.
 
-===================  ==============  ==========================  ==========================================
-View                 ``ddp_slice``   ``ddp_top``                 Use
-===================  ==============  ==========================  ==========================================
-GDS                  yes             yes, slices included        tape-out merge, DRC and LVS
-LEF abstract         yes             yes                         placement and routing of the parent
-Liberty timing view  SS and FF       SS and FF                   timing of the parent
-Verilog netlist      yes             yes, slices as instances    LVS, equivalence and gate-level simulation
-SPEF                 SS and FF       SS and FF                   timing with parasitics
-SDC                  func and shift  func and shift              constraints by mode (section 2)
-===================  ==============  ==========================  ==========================================
+=====================================  =====  ==============  ==============================================
+File                                   Level  Corner or mode  Made by
+=====================================  =====  ==============  ==============================================
+``6_final.odb``                        both                   the flow, final database after the post-route
+                                                              repair
+``6_final.gds``                        both                   the flow's GDS step. The top's holds the
+                                                              eight slices merged.
+``ddp_slice.lef``                      slice                  ``flow/ddp_slice/write_views.tcl``
+``ddp_top.lef``                        top                    ``flow/ddp_top/write_views.tcl``
+``ddp_slice_slow.lib``                 slice  SS              ``flow/ddp_slice/write_views.tcl``, in a
+                                                              session of its own corner
+``ddp_slice_typical.lib``              slice  TT              same
+``ddp_slice_fast.lib``                 slice  FF              same
+``ddp_top_slow.lib``                   top    SS              ``flow/ddp_top/write_views.tcl``, in a
+                                                              session of its own corner
+``ddp_top_typical.lib``                top    TT              same
+``ddp_top_fast.lib``                   top    FF              same
+``6_final.v``                          both                   the flow, final netlist. The top's holds the
+                                                              slices as ``ddp_slice`` instances.
+``SS.spef``, ``TT.spef``, ``FF.spef``  both   SS, TT, FF      sign-off's own extraction (S9h, T13e)
+``<level>_<mode>_<corner>.sdc``        both   func, shift     ``scripts/write_handoff_sdc.tcl`` from the
+                                              at SS, TT, FF   source constraints (section 4)
+Laitila-DDP Memory Map                 block                  placement table by ``scripts/memory_map.tcl``
+                                                              from the final slice layout
+Laitila-DDP Integration Notes          block                  this document
+=====================================  =====  ==============  ==============================================
 
-The RTL, the testbench and the Laitila-DDP Memory Map come with the views. The macros
-``fakeram_256x64`` and ``fakeregfile_64x64`` are the kit's, and their views are taken from the kit
-and are not delivered. The withdrawn 256x128 table macro is not used.
+The two documents are placed in ``build/handoff/`` itself. Each Liberty view is written from the
+final database in an OpenROAD session that loads only the libraries of its corner, and at the top
+also the slice's view of that corner, because with several corners loaded the fast view would take
+the slow delays. The views SDC of each level sets functional mode and propagated clocks and gives
+the clock pins no driving cell, since ``write_timing_model`` would count it into every arc. Clock
+uncertainty, derates, port budgets and exceptions are left to the parent. Note that
+``write_timing_model`` leaves SDC derates out of the arcs it writes, so neither level's views carry
+the 5% on-chip variation of the paths inside them. The top's flow keeps 15 ps of setup and 30 ps of
+hold in hand at the slice ``clk`` pins for this reason (``flow/ddp_top/slice_margins.tcl``), and the
+chip must allow for the missing variation on the block's arcs.
 
-2 Constraints by mode
-=====================
+Sign-off extracts every corner with one set of RC rules, so the three SPEF files of a level carry
+identical parasitics and the corners differ in their cell libraries only. The top's SPEF covers its
+own nets, and each slice is timed through its Liberty view.
 
-The top-level constraints for each mode are summarized in the following table. Each exception must
-carry a written reason in the constraint file.
+The hand-off SDC is a stand-alone file for each mode and corner. The source constraints count the
+port delays from the register nearest the mean clock arrival (section 4), which differs by corner,
+so each hand-off file names the register that sign-off chose at its corner and belongs to that
+corner's extraction. Its times are in ps and its loads in fF.
 
-==================================  ==========================================  ==============================
-Item                                func                                        shift
-==================================  ==========================================  ==============================
-``scan_en``                         held at 0                                   held at 1
-``clk``                             1.000 ns                                    10.0 ns
-``ring_clk``                        10.0 ns                                     10.0 ns
-Clock relation                      asynchronous                                asynchronous
-Uncertainty                         30 ps setup, 10 ps hold                     30 ps setup, 10 ps hold
-``rx<k>_``, ``tx<k>_``, ``st<k>_``  400 ps input and output delay on ``clk``    not timed
-``rep_in``, ``rep_out``             550 ps input, 500 ps output delay on        not timed
-                                    ``clk``
-``ring_in_``, ``ring_out_``         4.5 ns input and output delay on            not timed
-                                    ``ring_clk``
-``scan_in``, ``scan_out``           not timed                                   400 ps input and output delay
-``ring_id``                         false path, because it is a static strap    false path
-``rst_n``, ``ring_rst_n``           ``set_max_delay`` 1.0 ns to the first       same
-                                    synchronizer flop
-``clk`` to ``ring_clk`` crossings   ``set_max_delay`` 1.0 ns in each direction  same
-Every port                          driven by ``BUFx4_ASAP7_75t_R``, 10 fF      same
-                                    load
-==================================  ==========================================  ==============================
+The GDS of both levels refers to ``fakeram_256x64`` and ``fakeregfile_64x64`` by name and holds no
+layout for them, because the kit has none (section 8). The chip's GDS merge must supply cells of
+those names. The top's GDS holds the S9h slice layout under each of its eight ``ddp_slice``
+references.
 
-The slice is signed off with its own constraints, which split the cycle at its spine-side ports as
-shown in the following table.
+2 Floorplan and pins
+====================
 
-=====  ========================================  ================  ==============================
-Side   Ports                                     Inside the slice  Constraint
-=====  ========================================  ================  ==============================
-Spine  ``lq_``, ``lk_``, ``vd_``, ``vr_``,       350 ps            650 ps input and output delay
-       ``cfg_``, ``ts_tick``, ``srst_n``
-Port   ``rx_``, ``tx_``, ``st_``                 600 ps            400 ps input and output delay
-Port   ``scan_in``, ``scan_out``                 shift mode only   400 ps input and output delay
-=====  ========================================  ================  ==============================
+The block's outline is 800.28 × 408.88 µm (327,218 µm²). Slices 0 to 3 stand in the south row in
+orientation R0 and slices 4 to 7 in the north row in MX, each opposite the pins of its own port, as
+placed in the Laitila-DDP Specification, section 5.3. The spine band between the rows (y = 164.44 to
+244.44 µm) carries the ring, the replication bus and the clocks from west to east, and the 10 µm
+strips along the north and south edges hold the port buffers. Signals route on M1 to M7, and no net
+of T13e lies above M7. M8 and M9 carry the block's power mesh. The LEF abstract obstructs M1 to M9
+over the whole outline, so the chip routes nothing over the block and reaches each pin from its
+edge.
 
-The top times the paths between the slice pins and its own flops with each slice's Liberty view. The
-port buffers in the 10 µm strips along the north and south edges lie on the port-side paths and take
-their delay from the slice's 600 ps.
+The pins of T13e lie on the edges and layers given in the following table.
+
+======  =================================================================================  =====  =====
+Edge    Pins                                                                               Layer  Count
+======  =================================================================================  =====  =====
+South   ``rx0_`` to ``rx3_``, ``tx0_`` to ``tx3_``, ``st0_`` to ``st3_``, ``scan_in`` and  M5     2,285
+        ``scan_out`` [63:0], each group opposite its slice, and ``clk``
+North   the same for ports 4 to 7, ``scan_in`` and ``scan_out`` [127:64]                   M5     2,284
+West    ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data``, ``rep_in``, ``ring_clk``,  M4     636
+        ``rst_n``, ``ring_rst_n``, ``scan_en``, ``ring_id``, ``scan_in`` [135:128]
+East    ``ring_out_valid``, ``ring_out_ready``, ``ring_out_data``, ``rep_out``,            M4     626
+        ``scan_out`` [135:128]
+Supply  ``VDD`` (73 straps) and ``VSS`` (74 straps) over the whole outline                 M9     2
+Total   signal pins                                                                               5,831
+======  =================================================================================  =====  =====
+
+Each port's group holds 571 pins (270 rx, 267 tx, 2 st and 32 scan). Each of them lies straight
+across the strip from its slice pin, at the same x and on the same layer. The west and east pins are
+placed by the pin placer inside the spine band, at y = 167.7 to 244.4 µm on the west edge and
+181.2 to 241.2 µm on the east edge. A ring or replication pin does not stand at the height of its
+counterpart on the other edge (``ring_in_data[0]`` at y = 171.6 µm, ``ring_out_data[0]`` at
+236.7 µm), so blocks placed side by side need routing between them in the chip's channel.
+
+Inside the block each slice (186.57 × 154.44 µm) has 844 signal pins, all on M5, as given in the
+following table for layout S9h. Its supply pins are 29 M6 straps of each net. They are seen by the
+top only.
+
+==========  ======================================================================  ======
+Slice edge  Pins                                                                    Count
+==========  ======================================================================  ======
+Port edge   ``rx_`` 270, ``tx_`` 267, ``st_`` 2, ``scan_in`` 16, ``scan_out`` 16    571
+Spine edge  ``clk``, ``srst_n``, ``scan_en``, ``lq_`` 65, ``lk_`` 65, ``vd_`` 10,   273
+            ``vr_`` 56, ``cfg_`` 73, ``ts_tick``
+==========  ======================================================================  ======
 
 3 Clocks
 ========
 
 The block's clock pins are described in the following table.
 
-============  ====================  ============================================================
-Clock         Pin                   Drives
-============  ====================  ============================================================
-``clk``       south edge, x =       all slices and the spine. The top-level tree balances each
-              400.1 µm, between     slice's ``clk`` pin, with the slice's insertion delay from
-              ``u_slice_1`` and     its timing view, against the spine's flops.
-              ``u_slice_2``, M5
-``ring_clk``  west edge, within     the ring side of the ring node and scan chain 135
-              the spine band
-============  ====================  ============================================================
+============  ===========================================  ========================================
+Clock         Pin                                          Drives
+============  ===========================================  ========================================
+``clk``       south edge, x = 400.1 µm, M5, in the         all slices and the spine
+              channel between ``u_slice_1`` and
+              ``u_slice_2``
+``ring_clk``  west edge, y = 172.2 µm, M4                  the ring side of the ring node and scan
+                                                           chain 135
+============  ===========================================  ========================================
 
-``clk`` enters below the die centre, where the block's clock tree has its root, and not on the
-west edge with ``ring_clk``, the ring and the replication bus. The chip's clock must reach the
-south edge at that point, between the port pins of ports 1 and 2, through a lane kept clear south
-of the block. The block's clock delay from the ``clk`` pin to its registers sets the chip's balance
-against the neighbouring block on the replication bus, and is given in section 5 with the run that
-measured it.
+A split buffer beside the ``clk`` pin drives two trees that share nothing after it, the register
+tree of the spine's flops and an H-tree of ``INVx13_ASAP7_75t_SL`` inverters up the channel to the
+die centre and on to the eight slice ``clk`` pins (Laitila-DDP Specification, section 5.5). The
+chip's clock must reach the south edge at that point, between the port pins of ports 1 and 2,
+through a lane kept clear south of the block.
+
+The clock arrivals measured on T13e with sign-off's extraction (``scripts/check_clock_tree_top.tcl``)
+are given in the following table. A slice's registers see its ``clk`` pin arrival plus the slice's
+own insertion delay, which is the midpoint of the clock-tree-path range in the S9h slice view
+(216.6 to 365.9 ps at SS, 134.5 to 255.8 ps at FF).
+
+=============================================  ==============================  ==============================
+Clock arrival (T13e)                           SS                              FF
+=============================================  ==============================  ==============================
+``clk`` at the 4,816 spine registers           616.1 to 682.1 ps, mean 640.0   417.9 to 477.3 ps, mean 439.4
+``clk`` at the eight slice ``clk`` pins        305.5 to 330.8 ps               250.7 to 275.8 ps
+Slice insertion delay (S9h view)               291.2 ps                        195.1 ps
+``clk`` at the slices' registers               596.8 to 622.0 ps               445.8 to 470.9 ps
+``ring_clk`` at the 302 ring-side registers    280.1 to 296.6 ps, mean 289.1   199.3 to 213.4 ps, mean 208.2
+=============================================  ==============================  ==============================
+
+These arrivals are the block's insertion delay. The top's Liberty views of T13e give the
+clock-tree-path values in the following table for ``clk``, and they do not match the arrivals above.
+Only the maximum fall value at SS comes near the spine registers' arrivals. The clock-tree-path
+values of the views must not be used as the block's insertion delay, and a chip that balances its
+clock against the block must take the measured arrivals instead.
+
+=========================  ==========  ==========  ==========  ==========
+View                       Min rise    Min fall    Max rise    Max fall
+=========================  ==========  ==========  ==========  ==========
+``ddp_top_slow.lib``       260 ps      264 ps      308 ps      710 ps
+``ddp_top_typical.lib``    227 ps      228 ps      273 ps      272 ps
+``ddp_top_fast.lib``       213 ps      212 ps      260 ps      255 ps
+=========================  ==========  ==========  ==========  ==========
 
 No clock is divided, generated or gated at the block's boundary. ``clk`` and ``ring_clk`` are
-asynchronous, and each signal between them passes a two-flop synchronizer. The ring ports are timed
-on ``ring_clk`` and all other data ports on ``clk``.
+asynchronous, and each signal between them passes a two-flop synchronizer. The ring ports,
+``ring_id`` and scan chain 135 are timed on ``ring_clk`` and all other data ports on ``clk``.
 
-4 Resets
+4 Constraints by mode
+=====================
+
+The top's sign-off constraints are summarized by mode in the following table. Every input and
+output delay has a minimum of 0.
+
+==================================  ============================================  ============================
+Item                                func                                          shift
+==================================  ============================================  ============================
+``scan_en``                         held at 0                                     held at 1
+``clk``                             1.000 ns                                      10.0 ns
+``ring_clk``                        10.0 ns                                       10.0 ns
+Uncertainty, both clocks            30 ps setup, 10 ps hold                       same
+Derates                             0.95 early and 1.05 late on cells and nets    same
+``rx<k>_``, ``tx<k>_``, ``st<k>_``  400 ps input and output delay on ``clk``      same
+``rep_in``, ``rep_out``             550 ps input, 500 ps output delay on          same
+                                    ``clk``
+``ring_in_``, ``ring_out_``         4.5 ns input and output delay on              same
+                                    ``ring_clk``
+``ring_id``                         4.5 ns input delay on ``ring_clk``            same
+``scan_in``, ``scan_out`` [134:0]   100 ps input and output delay on ``clk``      4.0 ns on ``clk``
+``scan_in``, ``scan_out`` [135]     100 ps on ``ring_clk``                        4.0 ns on ``ring_clk``
+``rst_n``, ``ring_rst_n``           ``set_max_delay`` 1.0 ns from the pin,        same
+                                    clock latency ignored, hold not checked
+``clk`` to ``ring_clk`` crossings   ``set_max_delay`` 1.0 ns in each direction,   same
+                                    clock latency ignored, hold not checked
+Every port                          driven by ``BUFx4_ASAP7_75t_R``, 10 fF load   same
+==================================  ============================================  ============================
+
+The port delays count from the arrival of their clock at the register nearest the mean arrival at
+the block's port registers, not from the clock pin. On T13e sign-off put this mean at 602.4 ps (SS),
+480.1 ps (TT) and 414.1 ps (FF) for the 1,116 ``clk`` port registers, and at 271.1 ps, 221.9 ps and
+195.6 ps for the 264 ``ring_clk`` port registers. A chip path into or out of the block is therefore
+budgeted from that internal edge, and the chip's clock at the far register must be balanced against
+it.
+
+``ring_id`` is a static strap that must not change while either clock runs (Laitila-DDP Interface,
+section 3). It is timed as an ordinary ring input with the ring budget, which it meets by
+construction, and carries no exception. The only exceptions are the bounds on the reset pins and on
+the clock crossings with their hold cuts, each with a written reason in the constraint file. No
+setup check is cut.
+
+The slice is signed off with its own constraints, which split the cycle at its ports as shown in
+the following table. Its clock has the same periods, uncertainty and derates as the top's, and the
+SRAMs' delays carry a 10% derate (section 8).
+
+=====  ========================================  ===================  ================
+Side   Ports                                     Outside the slice    Inside the slice
+=====  ========================================  ===================  ================
+Spine  ``lq_``, ``lk_``, ``vd_``, ``vr_``,       650 ps               350 ps
+       ``cfg_``, ``ts_tick``, ``srst_n``
+Port   ``rx_``, ``tx_``, ``st_``                 480 ps               520 ps
+Port   ``scan_in``, ``scan_out``                 450 ps, both modes   550 ps
+=====  ========================================  ===================  ================
+
+The 80 ps between the top's 400 ps and the slice's 480 ps on the port side is left to the port
+buffers in the 10 µm strips and the wire between the die edge and the slice pins. The top times the
+paths between the slice pins and its own flops through each slice's Liberty view.
+
+5 Resets
 ========
 
 Both resets are active low and may be asserted and released asynchronously. Their requirements are
@@ -116,97 +246,159 @@ Reset           Minimum low       Synchronized                    Alone, it
                                                                   untouched.
 ==============  ================  ==============================  ========================================
 
-Both clocks must run while a reset is asserted, because all flops are reset synchronously. ``rst_n``
-must be asserted after power-up, because the table clear that gives the tables known contents runs
-only after a core reset. The rx ports accept no beat until the clear has ended, which is at least
-262 ``clk`` cycles after ``rst_n`` rises. The replication pipe has no reset and keeps its two-cycle
-latency through both resets.
+Both clocks must run while a reset is asserted, because all flops are reset synchronously.
+``rst_n`` must be asserted after power-up, because only the table clear after a core reset gives
+the tables known contents. The two resets need no order and may be asserted and released together
+or apart. The rx ports accept no beat until the clear has ended, which is at least 262 ``clk``
+cycles after ``rst_n`` rises, so a chip waits for ``rx_ready`` rather than counting. A ring access
+gets status 1 until the core reset has been released (Laitila-DDP Interface, section 11). The
+replication pipe has no reset and keeps its two-cycle latency through both resets.
 
-5 Power
-=======
-
-The block has one supply pair, VDD and VSS, and no power domains. The top grid is an M8 and M9 mesh
-over the whole die, fed from VDD and VSS bumps on M9 at a 50 µm pitch. The static IR drop limit of
-3% of the supply per rail is shared as in the following table.
-
-=============  ======  ============================================================
-Level          Share   Measured from
-=============  ======  ============================================================
-``ddp_top``    2.25%   the bumps, with each bump given as source points across its
-                       pad
-``ddp_slice``  0.75%   the slice's M6 supply pins
-=============  ======  ============================================================
-
-The chip's bump plan must give the block at least the bump density assumed here. Macro power for the
-IR check is 2.0 mW for each ``fakeram_256x64`` and 1.5 mW for each ``fakeregfile_64x64``, 176 mW for
-the 96 macros. The power estimate of the whole block is given in the Laitila-DDP Specification,
-section 6.
-
-6 Floorplan, abutment and pins
-==============================
-
-The block is a rectangle of about 2:1, whose outline is derived in the Laitila-DDP Specification,
-section 5.3. Slices 0 to 3 stand in the south row and slices 4 to 7 in the north row, each opposite
-the pins of its own port. The spine band between the rows carries the ring, the replication bus and
-the clocks from west to east. Signals route on M1 to M7, and M8 and M9 carry the power mesh, so the
-chip routes no signal over the block. The 10 µm strips along the north and south edges hold the port
-buffers.
-
-The pins are placed on the edges given in the following table.
-
-=====  ================================================================================  ======
-Edge   Pins                                                                              Count
-=====  ================================================================================  ======
-South  ``rx0_`` to ``rx3_``, ``tx0_`` to ``tx3_``, ``st0_`` to ``st3_``, ``scan_in``     2,285
-       and ``scan_out`` [63:0], each group opposite its slice, and ``clk``
-North  the same for ports 4 to 7, ``scan_in`` and ``scan_out`` [127:64]                  2,284
-West   ``ring_in_``, ``rep_in``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,   636
-       ``ring_id``, ``scan_in`` [135:128]
-East   ``ring_out_``, ``rep_out``, ``scan_out`` [135:128]                                626
-Total                                                                                    5,831
-=====  ================================================================================  ======
-
-Each port's group holds 571 pins (270 rx, 267 tx, 2 st and 32 scan). The north and south pins are on
-M5 and the west and east pins on M4 and M6. The ring and replication pins on the west edge are
-placed at the same heights as their counterparts on the east edge, so that blocks placed side by
-side chain with straight wires. The pin order within each group follows the bit order.
-
-Inside the block each slice has 844 pins, as given in the following table. They are seen by the top
-only.
-
-==========  ======================================================================  ======
-Slice edge  Pins                                                                    Count
-==========  ======================================================================  ======
-Port edge   ``rx_`` 270, ``tx_`` 267, ``st_`` 2, ``scan_in`` 16, ``scan_out`` 16    571
-Spine edge  ``clk``, ``srst_n``, ``scan_en``, ``lq_`` 65, ``lk_`` 65, ``vd_`` 10,   273
-            ``vr_`` 56, ``cfg_`` 73, ``ts_tick``
-==========  ======================================================================  ======
-
-7 Scan
+6 Scan
 ======
 
-The chains are stitched by the flow after synthesis, and the RTL ties ``scan_out`` to 0. In shift
+The chains are stitched by the flow after placement, and the RTL ties ``scan_out`` to 0. In shift
 mode ``scan_en`` selects the scan input of each scan flop and opens each clock gate through its SE
-pin, and both clocks run at 10 ns. The chains are listed in the following table.
+pin, and both clocks run at 10 ns. The reset synchronizers and the clock-crossing synchronizers (10
+flops of the spine) are kept off the chains. Slice k (0 to 7) holds chains 16k to 16k+15 on
+``scan_in`` and ``scan_out`` [16k+15:16k]. The chain lengths traced by ``scripts/scan_flush.sh`` on
+T12e with eight S9h slices are given in the following table.
 
-==========  ====================================  ============  ========================================
-Chains      Ports                                 Clock         Flops
-==========  ====================================  ============  ========================================
-0 to 127    ``scan_in`` and ``scan_out``          ``clk``       slice k's flops, 16 chains in each slice
-            [16k+15:16k] for slice k
-128 to 134  ``scan_in`` and ``scan_out``          ``clk``       the spine's ``clk`` flops
-            [134:128]
-135         ``scan_in`` and ``scan_out`` [135]    ``ring_clk``  the ring side of the ring node
-==========  ====================================  ============  ========================================
+=================================  ============  ===================================  ======
+Chains                             Clock         Scan flops                           Length
+=================================  ============  ===================================  ======
+16k to 16k+6, 16k+8 to 16k+14      ``clk``       slice k's flops                      451
+16k+7 and 16k+15                   ``clk``       slice k's flops                      452
+128 to 133                         ``clk``       the spine's ``clk`` flops            687
+134                                ``clk``       the spine's ``clk`` flops            688
+135                                ``ring_clk``  the ring side of the ring node       298
+=================================  ============  ===================================  ======
 
-The reset synchronizers and the clock-crossing synchronizers are kept off the chains. A slice holds
-about 2,750 scan flops (planning estimate), about 172 for each chain, so one pattern shifts in about
-1.7 µs at 10 ns. The chain lengths are taken from the scan insertion report once it exists.
+The block holds 62,852 scan flops, 7,218 in each slice and 5,108 in the spine. The longest chain is
+chain 134 with 688 flops, so one pattern loads in 688 shift cycles, or 6.88 µs at 10 ns. The scan
+flush of T12e with eight S9h slices passed all 136 chains after 1,632 shift cycles, and that of the
+S9h slice alone all 16 chains after 1,160. T13e was built on T12e's placement, and its chains,
+traced from its final netlist with ``scripts/scan_chains.py``, have the same lengths. T13e itself
+has not been flushed.
 
-8 Status
+7 Supply and power
+==================
+
+7.1 Grid and bumps
+------------------
+
+The block has one supply pair, VDD and VSS, and no power domains. The top grid of T13e is made of
+the straps in the following table (``flow/ddp_top/pdn.tcl``), and the slices' M6 supply pins are
+joined to it through the M7 straps over each slice.
+
+=====  ===============  ==========  ============  ==========
+Layer  Where            Width (µm)  Spacing (µm)  Pitch (µm)
+=====  ===============  ==========  ============  ==========
+M1     spine rows       0.018                     0.54
+M2     spine rows       0.018                     0.54
+M7     spine            0.288       0.288         10.8
+M7     over each slice  0.544       0.072         10.8
+M8     whole die        2.0         1.0           6.0
+M9     whole die        4.0         1.0           10.8
+=====  ===============  ==========  ============  ==========
+
+M8 and M9 belong to the block over its whole outline and carry no signal. The chip connects to the
+block only through VDD and VSS bumps on the block's M9 straps, placed as in the following table.
+
+=====  ===============  ======  =============  ======
+Net    First bump (µm)  Pitch   Bumps          Pad
+=====  ===============  ======  =============  ======
+VDD    (25, 25)         50 µm   128 (16 × 8)   16 µm
+VSS    (50, 50)         50 µm   120 (15 × 8)   16 µm
+=====  ===============  ======  =============  ======
+
+The VSS grid is the VDD grid shifted by half a pitch in both directions. The IR check gives each
+bump four source points on every M9 strap of its net under its pad, 928 points on VDD and 864 on
+VSS (``flow/ddp_top/bump_sources.py``). The chip's bump plan must give the block bumps at these
+positions, or a denser plan, for the figures below to hold.
+
+7.2 IR drop
+-----------
+
+The static IR drop limit of 3% of the supply per rail is shared between the levels, because the
+drop through the top's mesh and the drop inside a slice add. The shares and the measured drops are
+given in the following table.
+
+=============  ======  ====================================================  =====
+Level          Share   Measured                                              Run
+=============  ======  ====================================================  =====
+``ddp_top``    2.25%   VDD 1.441% (10.1 mV, at ``u_slice_5``), VSS 1.546%    T13e
+                       (10.8 mV, at the east edge in the band)
+``ddp_slice``  0.75%   VDD 0.42% (2.94 mV), VSS 0.40% (2.81 mV), both at a   S9h
+                       frame-buffer macro
+Sum            3.0%
+=============  ======  ====================================================  =====
+
+7.3 Power
+---------
+
+Power is taken at TT over the full-rate window of the bench run ``test=workload`` (0 to 5,709 ns)
+and is given in the following table. The activity comes from a run without cell delays, so glitch
+power is left out.
+
+========================================================  ========  =====
+Item                                                      Power     Run
+========================================================  ========  =====
+Block                                                     751.2 mW  T13e
+Eight slices, each counted at the 88.91 mW of S9h         711.3 mW  T13e
+Spine cells (internal 19.7, switching 20.1, leakage 0.1)  39.9 mW   T13e
+One slice                                                 88.91 mW  S9h
+SRAM macros of one slice                                  66.67 mW  S9h
+========================================================  ========  =====
+
+8 SRAM macros and estimates
+===========================
+
+The block uses the two macros of the kit given in the following table. Their LEF and Liberty views
+are taken from the kit and are not part of the hand-off. The withdrawn 256x128 table macro is not
+used (Laitila-DDP Memory Map, section 4).
+
+=====================  ===========  ============  ==========================================
+Macro                  In a slice   In the block  Use
+=====================  ===========  ============  ==========================================
+``fakeram_256x64``     8            64            one way of the digest table each
+``fakeregfile_64x64``  4            32            one 64-bit lane of the frame buffer each
+=====================  ===========  ============  ==========================================
+
+The kit gives the two macros a typical Liberty view only and no layout. The following figures rest
+on those views and are estimates:
+
+- The timing of every path through an SRAM at SS and FF, at both levels. The slice's constraints
+  derate the SRAMs' typical delays by 10% (0.90 early, 1.10 late) at every corner in place of slow
+  and fast views. The slice's views SDC keeps the part above the top's 5% (0.947 and 1.048), but
+  the views carry no derate (section 1).
+- The macro power, 66.67 mW of each slice's 88.91 mW (S9h) and so about 533 mW of the block's
+  751.2 mW (T13e).
+- The IR drop of both levels, which follows from that power.
+
+9 Status
 ========
 
-The first ASAP7 synthesis of ``ddp_slice`` has been made, and its cell count and area are given in
-the Laitila-DDP Specification, section 1. No layout or sign-off result is recorded here, and no
-hand-off view exists yet. The outline is derived from the synthesis, and power and chain lengths
-are planning estimates.
+The slice is signed off. Its whole sign-off run of both modes on S9h gives SIGNOFF PASS, with setup
++8.8 ps at SS and hold +10.4 ps at FF.
+
+The top is not signed off. The sign-off run of both modes on T13e, without bench, coverage, mutants
+and drc, passes hold (+2.8 ps at FF), IR drop, power, routing, LVS, equivalence and the gate-level
+runs. Its slack and electrical items fail, and its clocks item failed only on a pending row under
+which nothing failed. The open items, each listed as pending in the sign-off configuration, are
+given in the following table.
+
+========================  ================================================================  =====
+Item                      State                                                             Run
+========================  ================================================================  =====
+Setup, func, SS           -65.0 ps on 47 endpoints (TNS -1.16 ns), crossbar source FIFO to  T13e
+                          an arbiter three columns away
+Slew                      19 pins over 0.32 ns at SS, worst 0.391 ns                        T13e
+Top clock skew            spine registers spread 66.0 ps at SS and 59.4 ps at FF, over the  T13e
+                          50 ps of the project's own check. Every slice lies within 50 ps
+                          of the spine registers' mean at both corners.
+Flat timing               setup -99.0 ps at SS on the crossbar path, hold and shift met     T12e
+========================  ================================================================  =====
+
+Bench, coverage, mutants, drc and a scan flush have not been run on T13e, and ``make signoff`` has
+not been run end to end from a clean checkout.

@@ -129,3 +129,11 @@ whole words and the clear writes zeros, so the project's simulations use the mod
 which write whole words. The kit ships ``fakeregfile_64x64`` with a single-port model, and the
 project's model follows the macro's two-port pins, with a bit-masked write on ``wclk`` and a
 registered read on ``rclk``.
+
+6 Macro placement
+=================
+
+The final slice layout places the twelve macros as in the following table, which names each macro
+as the layout database does and gives its lower-left corner in the slice's own coordinates.
+
+.. include:: memory_map_layout.rst
