@@ -161,7 +161,7 @@ top-place: $(if $(wildcard $(SLICE_VIEWS)/ddp_slice_fast.lib),,slice-budget-view
 # The top takes the slice's own views once they exist, else its budget views.
 TOP_VIEWS = $(if $(wildcard $(SLICE_VIEWS)/ddp_slice_fast.lib),$(SLICE_VIEWS),$(SLICE_BUDGET))
 TOP_FLOW  = flow/run.sh ddp_top
-TOP_LAYOUT ?= eco
+TOP_LAYOUT ?= eco2
 TOP_LAYDIR = $(ROOT)/build/ddp_top/results/asap7/ddp_top/$(TOP_LAYOUT)
 TOP_FINAL  = $(TOP_LAYDIR)/6_final.odb
 TOP_OUT   = build/signoff/$(if $(filter base,$(TOP_LAYOUT)),top_full,top_$(TOP_LAYOUT))
@@ -392,6 +392,7 @@ signoff:
 	$(MAKE) slice-views
 	$(MAKE) top-final
 	$(MAKE) top-eco
+	$(MAKE) top-eco2
 	-$(MAKE) slice-signoff
 	-$(MAKE) top-signoff
 	$(MAKE) top-views memory-map handoff

@@ -36,6 +36,13 @@ set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The level's repair margins, which the flow's later stages take from the
+# SDC written after the clock tree. Without them T13g's repair left hold at
+# five rx ports to slice registers at -2.7 ps in flat timing at FF.
+if {[info exists ::env(DDP_FLOW_MARGINS)] && $::env(DDP_FLOW_MARGINS) ne ""} {
+  source $::env(DDP_FLOW_MARGINS)
+}
+
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
