@@ -779,8 +779,13 @@ up to 41 ps before the west ones at SS, and a few leaves of the register tree la
 50 ps window. The post-route repair therefore trims the clock on the extraction before it repairs
 data paths (``flow/ddp_top/slice_clock_trim.tcl``). Each column gets ``BUFx12_ASAP7_75t_SL``
 stages until its slices lie nearest 27 ps before the registers' mean at SS, which puts them about
-as far after it at FF. A leaf whose sinks lie more than 18 ps before the registers' mean gets one
-delay stage, and one more than 18 ps after it gets a ``BUFx24_ASAP7_75t_SL`` driver.
+as far after it at FF. A leaf whose sinks lie more than 12 ps before the registers' mean gets one
+delay stage of about 20 ps. Late leaves are left as routed, because a stronger leaf driver loads
+its routed parent net and came out later still in T13e (up to 20 ps). The repair runs twice, each
+pass on the extraction of the layout before it, because the first pass times the wires of the
+cells it adds on placement estimates (``runs/top_t13g.rst``). Routed and repaired twice (T13g),
+the spine registers lie within 41.9 ps of each other at SS and 36.1 ps at FF, and the slices'
+registers 18 to 35 ps before their mean at SS and 15 to 29 ps after it at FF.
 
 The tree builder can put sinks that lie far apart on one leaf: in T12 one leaf of twelve sinks
 spanned 167 µm, and its two far pins in the east replication fence read 93 ps of clock slew at

@@ -44,11 +44,14 @@ T12   ddp_top    GDS           -143.3    -18.02    +4.3       0         0    45,
 T12e  ddp_top    GDS           -99.0     -2.38     +4.3       0         0    after repair          `top_clock.rst`_
 T13   ddp_top    GDS           -93.7     -7.24     +1.7       0         0    T12's placement       `top_t13.rst`_
 T13e  ddp_top    GDS           -65.0     -1.16     met        0         0    after repair          `top_t13.rst`_
+T13f  ddp_top    GDS           -69.4     -0.70     not read   0         0    after repair          `top_t13g.rst`_
+T13g  ddp_top    GDS           +2.6      0         +4.0       0         0    second repair         `top_t13g.rst`_
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
-before the next run replaced it. The S9, S9e, S9g, S9h, T10b, T12, T12e, T13 and T13e timing figures
-are sign-off's, after extraction, with the hold figure at the fast corner.
+before the next run replaced it. The S9, S9e, S9g, S9h, T10b, T12, T12e, T13, T13e, T13f and T13g timing figures
+are sign-off's, after extraction, with the hold figure at the fast corner; T13f's are
+OpenSTA's on sign-off's extraction, with sign-off's libraries and constraints.
 T10e gives the resizer's figures before its detailed route. S6 shows its hold slack
 before the repair at global routing, where it was stopped, and S8 its hold
 after the clock tree. The DRC column counts the router's markers.
@@ -82,6 +85,7 @@ Two runs outside the layout flow decided the RTL:
 .. _slice_sweep_fixed.rst: slice_sweep_fixed.rst
 .. _top_layout.rst: top_layout.rst
 .. _top_t13.rst: top_t13.rst
+.. _top_t13g.rst: top_t13g.rst
 .. _slice_route.rst: slice_route.rst
 .. _top_route.rst: top_route.rst
 .. _hdr_bytes.rst: hdr_bytes.rst
