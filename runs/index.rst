@@ -49,7 +49,7 @@ T13g  ddp_top    GDS           +2.6      0         +4.0       0         0    sec
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
-before the next run replaced it. The S9, S9e, S9g, S9h, T10b, T12, T12e, T13, T13e, T13f and T13g timing figures
+before the next run replaced it. The S9, S9e, S9g, S9h, T10b, T12, T12e, T13, T13e and T13g timing figures
 are sign-off's, after extraction, with the hold figure at the fast corner; T13f's are
 OpenSTA's on sign-off's extraction, with sign-off's libraries and constraints.
 T10e gives the resizer's figures before its detailed route. S6 shows its hold slack
