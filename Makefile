@@ -25,7 +25,7 @@ SLICE_RUN     := make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONF
 .PHONY: all check check-model check-unit check-function check-slice-place check-top-floorplan \
         check-early check-scripts model slice-place slice-route slice-eco slice-signoff \
         slice-views slice-budget-views check-slice-final top-synth \
-        top-floorplan top-place top-cts top-route top-final top-eco top-eco2 top-bumps top-signoff \
+        top-floorplan top-place top-cts top-route top-final top-eco top-eco2 top-gds-image top-bumps top-signoff \
         check-top-final top-image clean
 
 all: slice-place top-place
@@ -228,6 +228,10 @@ $(TOP_DIR)/eco2/6_final.odb: $(TOP_DIR)/eco/6_final.odb
 
 $(TOP_RESULTS)/6_final.odb:
 	$(MAKE) top-final
+
+# Picture of the routed top with its slices, for the README
+top-gds-image: $(TOP_FINAL)
+	$(PYTHON_EXE) flow/ddp_top/gds_image.py $(TOP_LAYDIR)/6_final.gds build/ddp_top/images/top_gds.png
 
 # IR source points of the bumps, from the floorplan's M9 straps
 top-bumps:

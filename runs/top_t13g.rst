@@ -135,6 +135,52 @@ Slices from spine mean      -31 to -14 ps (FF +19..+32) -35 to -18 ps (FF +15..+
 Scan flush                  not run                     136 of 136 chains
 ==========================  ==========================  ==========================
 
+5 T13g, whole run
+=================
+
+Sign-off ran on T13g with every item (``signoff run signoff/ddp_top.toml
+-D layout=eco2 -j 8 --record``, 70 minutes, drc on 665 of the die's 3,321
+windows in 67 minutes):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 187 s
+   PASS  slack        30 of 30 items passed, 188 s
+   PASS  lvs          7 of 7 items passed, 1016 s
+   PASS  ir           2 of 2 items passed, 1135 s
+   PASS  clocks       16 of 16 items passed, 1200 s
+   PASS  drc          3 of 3 items passed, 4045 s
+   SIGNOFF PASS ddp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup reads +2.6 ps at SS (``u_xbar/g_source[5].u_fifo/read_select[2]`` to
+an arbiter of shard 7), no pin is over the slew or capacitance limit
+(worst 0.3199 ns at SS), and IR drop reads 1.44% (VDD) and 1.10% (VSS).
+Hold reads +4.0 ps at FF, power 751.6 mW at TT, and bench, coverage (100%
+lines, 99.7% branches) and mutants (29 of 30, 18 of 20) pass. The run's
+figures are in ``runs/signoff.csv``. The project's own checks on T13g
+pass for channels (8.8 to 11.0 um), the floorplan, the clock
+(``check_clock_tree_top.tcl`` at both corners) and the SLVT share
+(12.23%), and the scan flush passes all 136 chains with eight S9h slices.
+
+Flat timing of T13g with eight S9h slices (``make flat-sta``) meets setup
+(+2.6 ps, sign-off's figure) and shift mode at both corners, but misses
+hold at FF in functional mode on five rx ports into slice registers:
+
+.. code-block:: text
+
+   hold    WNS      -2.7 ps  TNS         -5.5 ps       5 violating endpoints
+         -2.7  rx6_data[56] -> u_slice_6/u_rx_if/beat_data[56]$_DFF_P_
+
+The repair read only the source SDC, so it lacked the flow's 40 ps hold
+uncertainty at the slice clk pins (``slice_margins.tcl``), which the
+flow's stages after the clock tree keep in their written SDC and which
+stands in for the slice's own derates that its timing view leaves out.
+``eco.tcl`` now sources those margins too; no layout of record has been
+repaired with them yet.
+
+6 Summary
+=========
+
 Most of the repair of the second pass swapped threshold voltage or sized
 cells in place, so its wires stayed as extracted and its own reading
 (+10.3 ps) came within 8 ps of the routed result. ``make signoff`` now runs
