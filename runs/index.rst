@@ -77,6 +77,8 @@ Two runs outside the layout flow decided the RTL:
   pending bit of way 0) reaches no output under any lookup stream.
 * `top_rc.rst`_ records the fit of the top's wire estimates to sign-off's
   extraction of T10b.
+* `handoff.rst`_ records the hand-off views of S9h and T13g and their
+  read-back into OpenROAD and OpenSTA.
 
 .. _slice_outline.rst: slice_outline.rst
 .. _slice_congestion.rst: slice_congestion.rst
@@ -86,6 +88,7 @@ Two runs outside the layout flow decided the RTL:
 .. _top_layout.rst: top_layout.rst
 .. _top_t13.rst: top_t13.rst
 .. _top_t13g.rst: top_t13g.rst
+.. _handoff.rst: handoff.rst
 .. _slice_route.rst: slice_route.rst
 .. _top_route.rst: top_route.rst
 .. _hdr_bytes.rst: hdr_bytes.rst
