@@ -46,10 +46,11 @@ T13   ddp_top    GDS           -93.7     -7.24     +1.7       0         0    T12
 T13e  ddp_top    GDS           -65.0     -1.16     met        0         0    after repair          `top_t13.rst`_
 T13f  ddp_top    GDS           -69.4     -0.70     not read   0         0    after repair          `top_t13g.rst`_
 T13g  ddp_top    GDS           +2.6      0         +4.0       0         0    second repair         `top_t13g.rst`_
+T13h  ddp_top    GDS           +5.1      0         +5.5       0         0    third pass, margins   `top_t13g.rst`_
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
-before the next run replaced it. The S9, S9e, S9g, S9h, T10b, T12, T12e, T13, T13e and T13g timing figures
+before the next run replaced it. The S9, S9e, S9g, S9h, T10b, T12, T12e, T13, T13e, T13g and T13h timing figures
 are sign-off's, after extraction, with the hold figure at the fast corner; T13f's are
 OpenSTA's on sign-off's extraction, with sign-off's libraries and constraints.
 T10e gives the resizer's figures before its detailed route. S6 shows its hold slack

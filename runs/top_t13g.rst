@@ -178,7 +178,39 @@ stands in for the slice's own derates that its timing view leaves out.
 ``eco.tcl`` now sources those margins too; no layout of record has been
 repaired with them yet.
 
-6 Summary
+6 Run T13h, a third pass with the margins
+=========================================
+
+To see what the margin fix does, ``eco.tcl`` of ``409ab6e`` (which now
+sources ``slice_margins.tcl``) repaired T13g once more against T13g's own
+extraction, with the recipe of ``make top-eco2`` and the flow variant
+``eco3`` given by hand; no Makefile target makes it. With the 40 ps hold
+uncertainty at the slice clk pins the repair found 1,066 hold endpoints
+(worst -14.7 ps, all rx ports into slice pins) and added 1,313 hold
+buffers in the port strips. Setup needed only sizing (1,338 new or
+resized cells in all, 4,924 nets routed again, 0 markers).
+
+==========================  ==========================  ==========================
+Figure                      T13g                        T13h
+==========================  ==========================  ==========================
+Setup WNS, SS               +2.6 ps                     +5.1 ps
+Flat hold, func FF          -2.7 ps (5 endpoints)       +5.5 ps
+Flat setup, func SS         +2.6 ps                     +5.1 ps
+Flat shift, hold FF         +0.9 ps                     +5.5 ps
+Spine register skew         41.9 ps (FF 36.1 ps)        41.9 ps (FF 36.6 ps)
+Slices from spine mean      -35 to -18 ps (FF +15..+29) -35 to -19 ps (FF +15..+31)
+==========================  ==========================  ==========================
+
+Sign-off ran on T13h with every item except drc, bench, coverage and
+mutants (``-D layout=eco3 -j 10``, 25 minutes): 24 items passed and none
+failed (setup +5.1 ps at SS, hold +5.5 ps at FF, IR 1.44% VDD and 1.10%
+VSS, 752.1 mW, LVS, clocks and electrical pass).
+
+T13g stays the layout of record, because T13h has no drc run and no
+Makefile target, and because a clean run with the new ``eco.tcl`` keeps
+the margins in both passes, which makes a third pass needless.
+
+7 Summary
 =========
 
 Most of the repair of the second pass swapped threshold voltage or sized

@@ -96,8 +96,11 @@ Open (each miss of a check stands in signoff/pending):
   rx ports into slice rx_if registers. The repair read only the source
   SDC and so lacked the flow's 40 ps hold uncertainty at the slice clk
   pins, which stands in for the slice's own derates that its timing view
-  leaves out. eco.tcl now reads those margins too, but no layout has been
-  repaired with it.
+  leaves out. eco.tcl now reads those margins too. A third pass with them
+  on T13g (T13h, 1,313 hold buffers at the rx ports, made by hand with the
+  eco2 recipe) meets flat timing in both modes at both corners (hold +5.5
+  ps, setup +5.1 ps) and passes every sign-off item it ran, but it has no
+  drc run and no make target, so T13g stays the layout of record.
 - The slice's shift-mode hand-off SDC does not read back to sign-off's
   figures (hold +44.0 against +36.3 ps at SS): a plain OpenSTA session
   with scan_en at 1 disables the clock arc of the ICGx cells, so 4,213 of
