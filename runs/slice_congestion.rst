@@ -31,4 +31,4 @@ S4c         0           -4.8
 ==========  ==========  ==========
 
 Not run: detailed routing. The clock tree is the stock one (latency 181 to
-550 ps, 4,584 hold buffers), which the next milestone replaces.
+550 ps, 4,584 hold buffers), which a later layout replaces.
