@@ -102,7 +102,8 @@ $(SLICE_ROUTED):
 ECO_REROUTE ?= request_entry\[307\]$$$$_DFFE_PP_
 
 slice-eco: $(SLICE_ROUTED) $(ROOT)/build/signoff/slice_full/parasitics/SS.spef
-	$(SLICE_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	flow/common/eco_run.sh $(ROOT)/build/ddp_slice/logs/asap7/ddp_slice/eco $(ROOT)/build/ddp_slice/results/asap7/ddp_slice/eco \
+	  make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) FLOW_VARIANT=eco \
 	  NUM_CORES=$(THREADS) ECO_REROUTE='$(ECO_REROUTE)' ECO_HOLD_MARGIN=12 \
 	  ECO_DB=$(SLICE_ROUTED) ECO_SPEF_SLOW=$(ROOT)/build/signoff/slice_full/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(ROOT)/build/signoff/slice_full/parasitics/FF.spef
@@ -188,12 +189,12 @@ top-final:
 TOP_ECO_TNS  ?= 100
 TOP_DIR       = $(ROOT)/build/ddp_top/results/asap7/ddp_top
 define top_eco_pass
-	make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=$(1) \
-	  RUN_SCRIPT=$(ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(THREADS) \
+	flow/common/eco_run.sh $(ROOT)/build/ddp_top/logs/asap7/ddp_top/$(1) $(TOP_DIR)/$(1) \
+	  make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=$(1) NUM_CORES=$(THREADS) \
 	  DDP_SLICE_VIEWS=$(TOP_VIEWS) ECO_DB=$(TOP_DIR)/$(2)/6_final.odb \
 	  ECO_SPEF_SLOW=$(3)/SS.spef ECO_SPEF_FAST=$(3)/FF.spef \
 	  ECO_TNS_PERCENT=$(TOP_ECO_TNS) ECO_REROUTE='$(4)' ECO_PRE_REPAIR_TCL=$(ROOT)/flow/ddp_top/slice_clock_trim.tcl \
-	  ECO_DRC=$(ROOT)/build/ddp_top/reports/asap7/ddp_top/$(2)/5_route_drc.rpt run
+	  ECO_DRC=$(ROOT)/build/ddp_top/reports/asap7/ddp_top/$(2)/5_route_drc.rpt
 	$(TOP_FLOW) do-6_report do-gds FLOW_VARIANT=$(1) NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) \
 	  SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
 endef
@@ -389,22 +390,13 @@ handoff-sdc-bad:
 	fi
 	grep 'check_handoff_sdc: FAIL, ddp_slice func SS' $(HANDOFF)/bad/check.log
 
-# Every level from a clean checkout to GDS, the ECO included, both sign-off
-# runs and the project's own checks. The slice comes first, because the top
-# needs its views, its GDS and its verdict.
+# Every level from a clean checkout to GDS, the repairs included, both
+# whole sign-off runs (recorded into runs/signoff.csv) and the project's own
+# checks, side by side where memory allows (scripts/signoff_all.sh, which
+# keeps each stage's log and times in build/signoff_run). The slice comes
+# first, because the top needs its views, its GDS and its verdict.
 signoff:
-	$(MAKE) slice-views
-	$(MAKE) top-final
-	$(MAKE) top-eco
-	$(MAKE) top-eco2
-	-$(MAKE) slice-signoff
-	-$(MAKE) top-signoff
-	$(MAKE) top-views memory-map handoff
-	$(MAKE) check-slice-final check-top-final scan-flush flat-sta
-	$(MAKE) handoff-check handoff-sdc-bad
-	for run in $(SLICE_OUT) $(TOP_OUT); do \
-	  python3 -c "import json,sys; v=json.load(open('$$run/report.json'))['verdict']; print('$$run', v); sys.exit(v != 'PASS')" || exit 1; \
-	done
+	scripts/signoff_all.sh
 
 clean:
 	rm -rf build/*

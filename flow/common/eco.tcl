@@ -11,6 +11,7 @@
 # written as the variant's 6_1_fill.odb, from which the flow's do-6_report
 # and do-gds make the final views.
 
+set ::eco_dir [file dirname [file normalize [info script]]]
 foreach name {ECO_DB ECO_SPEF_SLOW ECO_SPEF_FAST} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "Error: eco: $name is not set or not readable"
@@ -273,63 +274,22 @@ puts "eco: [llength $changed] new or resized cells, $swapped threshold voltage s
 # of its neighbours. ECO_REROUTE names further cells to treat so: the
 # router can stop on an untouched pin that has lost its access point
 # (DRT-1231) until that pin's wires are routed afresh.
-set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set touched $changed
+source [file join $::eco_dir eco_route.tcl]
+set reroute {}
 foreach name [split [expr {[info exists ::env(ECO_REROUTE)] ? [string trim $::env(ECO_REROUTE)] : ""}]] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     puts "Error: eco: no instance $name to route again"
     exit 1
   }
-  lappend changed $inst
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  lappend reroute $inst
 }
-# The areas are binned in 10 um tiles, so that each cell is held only
-# against the areas of its own tiles.
-set tile [expr {10 * [$block getDbUnitsPerMicron]}]
-set bins {}
-foreach area $boxes {
-  lassign $area x0 y0 x1 y1
-  for {set tx [expr {$x0 / $tile}]} {$tx <= $x1 / $tile} {incr tx} {
-    for {set ty [expr {$y0 / $tile}]} {$ty <= $y1 / $tile} {incr ty} {
-      dict lappend bins $tx,$ty $area
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box  [$inst getBBox]
-  set near {}
-  for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
-    for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
-      if {[dict exists $bins $tx,$ty]} {
-        lappend near {*}[dict get $bins $tx,$ty]
-      }
-    }
-  }
-  foreach area $near {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-      lappend touched $inst
-      break
-    }
-  }
-}
-set dirty {}
+set dirty [eco_nets_near $block [concat $changed $reroute]]
 if {[info exists ::env(ECO_DRC)]} {
   set handle [open $::env(ECO_DRC)]
   set markers [read $handle]
   close $handle
+  set marked 0
   foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $markers] {
     foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
@@ -339,26 +299,13 @@ if {[info exists ::env(ECO_DRC)]} {
       }
       if {![$net isSpecial]} {
         dict set dirty $name $net
+        incr marked
       }
     }
   }
-  puts "eco: [dict size $dirty] signal nets in the router's markers"
+  puts "eco: $marked signal nets in the router's markers"
 }
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
-dict for {name net} $dirty {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $dirty] nets to route again"
+eco_destroy_wires $dirty
 global_connect
 if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE)} {
   global_route -end_incremental -resistance_aware
@@ -369,8 +316,11 @@ if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWA
 # ----------------------------------------------------------------------------
 # Detailed routing and fill
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+# The database as it goes into the router is kept, so that a route that
+# stops on DRT-1231 can start again from here (eco_route.tcl).
+write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_grt.sdc
+eco_detailed_route
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

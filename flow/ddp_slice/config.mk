@@ -85,6 +85,12 @@ export MAX_ROUTING_LAYER   = M6
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY                 = 0.60
+# Each tie load gets its own tie cell before the placer runs, as in the
+# top: S9h's repair after the floorplan had left one TIELO driving eight
+# loads.
+export PRE_GLOBAL_PLACE_TCL          = $(COMMON)/tie_split.tcl
+export DDP_TIE_CELLS                 = $(TIELO_CELL_AND_PORT) $(TIEHI_CELL_AND_PORT)
+export DDP_TIE_SEPARATION            = $(TIE_SEPARATION)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(COMMON)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL         = $(COMMON)/supply_connect.tcl

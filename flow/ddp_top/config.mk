@@ -162,3 +162,10 @@ export SETUP_SLACK_MARGIN     = 30
 # Final views
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(DDP_FLOW)/netlist_names.tcl
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# The flow's metric reports took 13 of the 14 minutes of each final report
+# step (T13g), and sign-off makes its own.
+export SKIP_REPORT_METRICS = 1
