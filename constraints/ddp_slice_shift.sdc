@@ -20,7 +20,7 @@ set_clock_uncertainty -hold  10 [get_clocks clk]
 # clock arrival in a plain OpenSTA session on S9h. The gate's rising clock
 # arc (CLK to GCLK) has no condition, so with SE left free the gated
 # registers get the same clock as through an open gate. scan_en drives no
-# other pin.
+# other pin, and takes the scan ports' budget below, towards the gates.
 set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
                        -filter "lib_pin_name == SE"]
 
@@ -28,3 +28,8 @@ set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_
 # Derates, environment and port budgets
 # ----------------------------------------------------------------------------
 source constraints/ddp_slice_interfaces.sdc
+
+# scan_en reaches the clock gates' SE pins as data (setup and hold of the
+# gate), with the scan ports' budget.
+set_input_delay {*}$outside -max 450 [get_ports scan_en]
+set_input_delay {*}$outside -min   0 [get_ports scan_en]

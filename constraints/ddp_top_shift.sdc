@@ -12,7 +12,13 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 # Mode
 # ----------------------------------------------------------------------------
 # Shift mode holds scan_en high, so every scan mux selects its chain input.
-set_case_analysis 1 [get_ports scan_en]
+# The constant goes on the scan flops' SE pins rather than on the port:
+# the port also drives each slice's scan_en, and in flat timing a constant
+# 1 there reaches the SE pins of the slices' clock gates, through which
+# OpenSTA then passes no rising edge (4,213 registers a slice lost their
+# clock on S9h). The spine has no clock gate.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+                       -filter "lib_pin_name == SE"]
 
 # ----------------------------------------------------------------------------
 # Interfaces
@@ -27,3 +33,8 @@ if {[info exists ::env(DDP_CONSTRAINTS)]} {
   set constraints_dir $::env(DDP_CONSTRAINTS)
 }
 source [file join $constraints_dir ddp_top_interfaces.sdc]
+
+# scan_en reaches the slices' scan_en pins, and in flat timing their clock
+# gates' SE pins, as data with the scan ports' budget.
+set_input_delay {*}$core_clock -min 0                [get_ports scan_en]
+set_input_delay {*}$core_clock -max $scan_port_delay [get_ports scan_en]

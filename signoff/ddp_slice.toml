@@ -88,6 +88,13 @@ input_ns  = [0.0, 0.45]
 name      = "scan_out*"
 output_ns = [0.0, 0.45]
 
+# In shift mode scan_en is held at the scan flops' SE pins, not at the
+# port, and reaches the clock gates' SE pins as data with the scan budget.
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
