@@ -68,7 +68,37 @@ functional SDC by 10 ps and passes only when the check fails on it:
 
    check_handoff_sdc: FAIL, ddp_slice func SS: ddp_slice_func_SS.sdc differs from ddp_slice_func.sdc
 
-3 Not read
+3 Shift constraints held at the scan flops
+==========================================
+
+The slice's shift mode failed above because OpenSTA passes no rising edge
+through a clock gate whose SE is held at 1. Both levels' shift
+constraints now hold the scan flops' SE pins instead of the ``scan_en``
+port, and give ``scan_en`` the scan ports' budget towards the gates
+(runs/signoff_run.rst, section 3.4). Sign-off ran its ``parasitics``,
+``slack``, ``clocks``, ``exceptions``, ``constrained`` and ``sdc`` items on
+S9h and T13g with them (``build/signoff/slice_eco_shiftsdc2``,
+``build/signoff/top_eco2_shiftsdc``, and for the items that read the
+configuration ``slice_eco_shiftsdc3`` and ``top_eco2_shiftsdc2``), and
+``make handoff handoff-check`` ran again with ``SLICE_OUT`` and
+``TOP_OUT`` set to the first two and ``HANDOFF=build/handoff_shiftsdc``.
+All 25 cases passed: the top's views, and for each level, mode and corner
+the SDC against its source constraints (slice 2,540 functional and 9,759
+shift constraints, top 17,503 and 22,612) and the read-back against
+sign-off within 1 ps. The shift figures:
+
+=========  ======  ===========  =========
+Level      Corner  Setup (ps)   Hold (ps)
+=========  ======  ===========  =========
+ddp_slice  SS      +8,752.0     +36.3
+ddp_slice  TT      +8,958.8     +18.5
+ddp_slice  FF      +9,052.2     +10.4
+ddp_top    SS      +686.7       +37.7
+ddp_top    TT      +737.2       +17.7
+ddp_top    FF      +770.8       +4.0
+=========  ======  ===========  =========
+
+4 Not read
 ==========
 
 The GDS files were not read back beyond sign-off's own drc and LVS items,

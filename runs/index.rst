@@ -62,8 +62,10 @@ after the clock tree. The DRC column counts the router's markers.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 of each level, written by ``signoff run ... --record``. It holds the slice's
-run on layout S9h (SIGNOFF PASS, 28 checks) and the top's on layout T10b
-(records in `slice_route.rst`_ and `top_route.rst`_).
+run on layout S9h (SIGNOFF PASS, 28 checks) and the top's on layout T13g
+(SIGNOFF PASS, 29 checks; records in `slice_route.rst`_ and
+`top_t13g.rst`_). Both were made with the earlier shift constraints, which
+held ``scan_en`` at the port (`signoff_run.rst`_).
 
 3 Other runs
 ============
@@ -78,6 +80,10 @@ Two runs outside the layout flow decided the RTL:
   pending bit of way 0) reaches no output under any lookup stream.
 * `top_rc.rst`_ records the fit of the top's wire estimates to sign-off's
   extraction of T10b.
+* `signoff_run.rst`_ records how ``make signoff`` is laid out to run from a
+  clean checkout, the pieces tried for it on their own, and the shift
+  constraints of both levels, which now hold the scan flops' SE pins.
+* `handoff.rst`_ records the hand-off views and their read-back.
 * `handoff.rst`_ records the hand-off views of S9h and T13g and their
   read-back into OpenROAD and OpenSTA.
 
@@ -97,3 +103,4 @@ Two runs outside the layout flow decided the RTL:
 .. _top_clock.rst: top_clock.rst
 .. _top_rc.rst: top_rc.rst
 .. _slice_mutant20.rst: slice_mutant20.rst
+.. _signoff_run.rst: signoff_run.rst

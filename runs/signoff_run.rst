@@ -1,0 +1,168 @@
+=======================================
+make signoff from a Clean Checkout
+=======================================
+
+This record covers ``make signoff`` as one run from a clean checkout: how
+its stages are ordered so that it fits the machine (15 cores, 48 GB) in
+about six hours, the pieces that were added for it and how each was tried
+on its own, and the changes to the slice that the run carries.
+
+1 Stage times before
+====================
+
+The stage times below were read from the flow's logs of S9h and T13g
+(``Elapsed time`` of each step; the repair's route from its
+``DRT-0267`` line). Those runs used eight threads for the slice and ten to
+twelve for the top, some beside other runs.
+
+=====================================  ==========  =============
+Stage                                  Time (min)  Peak (GB)
+=====================================  ==========  =============
+slice synthesis to clock tree          11          1.6
+slice global route                     8           2.5
+slice detailed route                   75          24.2
+slice final report and GDS             3           2.7
+slice repair (of which its route)      about 48    26.0
+                                       (44)
+top synthesis to clock tree            20          2.7
+top global route                       18          4.5
+top detailed route                     52          17.3
+top final report and GDS               14          7.7
+top repair pass (of which its route)   about 50    23.2
+                                       (38)
+top final report after each pass       12 to 14    7.7
+slice whole sign-off run               41          not read
+top whole sign-off run (-j 8)          70          about 20
+=====================================  ==========  =============
+
+In sequence, with two top repair passes and the checks, this adds up to
+about ten hours. Of each 14-minute final report step of the top, 13
+minutes went to the flow's metric reports (``report_metrics``), which
+nothing in the project reads; the slice already skipped them.
+
+2 Order of the run
+==================
+
+``make signoff`` calls ``scripts/signoff_all.sh``, which runs make's
+stages in five phases and writes each stage's log and its start, end,
+duration and status to ``build/signoff_run/stages.csv``:
+
+1. The slice to GDS, its post-route repair and its views (one session a
+   corner), alone on 14 threads.
+2. The top to GDS on ten threads, beside the slice's whole sign-off run
+   (``-j 4 --record``), the slice's own checks and the memory map. The
+   slice's run ends before the top reaches its detailed route.
+3. The top's two repair passes, alone on 14 threads.
+4. The top's whole sign-off run (``-j 8 --record``), beside a second
+   extraction of the same layout into ``build/signoff/top_eco2_rc``, from
+   which the top's views, its clock checks, the scan flush of both levels
+   and flat timing in both modes at both corners are made.
+5. ``scripts/same_extraction.sh`` compares the two extractions of the top,
+   then the hand-off, its read-back and its failing case run, and both
+   verdicts are read from the sign-off reports.
+
+No two detailed routes run at once. The script stops at the first failed
+stage that a later phase needs, and fails at the end if any stage or
+verdict failed. The top's flow now skips the metric reports
+(``SKIP_REPORT_METRICS = 1``).
+
+3 Pieces tried on their own
+===========================
+
+3.1 Restart of a repair route stopped on DRT-1231
+-------------------------------------------------
+
+The repair's detailed route can stop on an untouched scan flop's pin that
+has lost its access point (DRT-1231). Until now each such flop was found
+by a failed pass, named in the Makefile's reroute list and the whole pass
+run again (about 50 minutes at the top each time). ``eco.tcl`` now keeps
+the database as it goes into the router (``5_4_eco_grt.odb`` and its
+SDC), and ``flow/common/eco_run.sh`` reads the cell from the error line,
+then runs ``flow/common/eco_route.tcl`` on that database with the wires of
+the cell and of its neighbours within 1 um destroyed. The nets are routed
+again from the guides that the database holds; the script stops if a net
+with two pins or more has none. Each restart adds the new cell; a cell
+that stops the router twice, or a fourth restart, ends the run.
+
+Routed databases hold their guides: 58,226 of 58,242 signal nets of the
+slice's base layout and all 47,034 of the top's have them (the others
+have one pin). The restart was tried on the flow's small ``gcd`` design
+in a scratch folder, with a stand-in make command that wrote a DRT-1231
+line for ``ctrl.state.out\[0\]$_DFF_P_`` and failed the first pass:
+
+.. code-block:: text
+
+   eco_run: restart 1 of the detailed route, with the wires of: ctrl.state.out\[0\]$_DFF_P_
+   eco: 109 nets to route again
+   [INFO DRT-0198] Complete detail routing.
+
+A first try stopped on a net without guides (a net with one pin), which
+led to the two-pin condition above. The whole pass with the restructured
+``eco.tcl`` (repair, legalization, reroute list, kept database, route)
+also ran on ``gcd`` with a relaxed clock to the end. A real DRT-1231 was
+not reproduced, so the restart has not yet met one.
+
+3.2 Second extraction
+---------------------
+
+``scripts/same_extraction.sh`` compares two sign-off extractions corner by
+corner, without the SPEF's date line. On T13g's two runs (parasitics only
+and the whole run) it passed with 47,314 nets at each corner; on T13f's
+extraction against T13g's it failed:
+
+.. code-block:: text
+
+   same_extraction: FAIL, SS differs between build/signoff/top_eco/parasitics/SS.spef and build/signoff/top_eco2_full/parasitics/SS.spef
+
+3.3 Tie split in the slice
+--------------------------
+
+The slice now runs ``flow/common/tie_split.tcl`` before global placement,
+as the top does. In S9h one TIELO drove eight loads and 16 tie cells
+drove none. In the clean run's placement the split removed 3,648
+synthesis buffers and inserted 264 TIEHI cells; every one of the 264 tie
+cells drives one load.
+
+3.4 Shift-mode constraints of both levels
+-----------------------------------------
+
+OpenSTA passes no rising edge through an ICG cell whose SE is held at 1.
+In the slice, ``scan_en`` drives the SE pins of the 7,218 scan flops and
+of the 43 clock gates and nothing else. With ``set_case_analysis 1`` on
+the port, a plain OpenSTA session on S9h gave 3,017 of its 7,230 registers
+a clock arrival (counted with the arrival procedures that the constraints
+source); with the constant on the scan flops' SE pins only, all 7,230. The
+gates' rising clock arc has no condition, so the gated registers see the
+same clock as through an open gate. This is why the slice's shift-mode
+hand-off SDC read back other figures than sign-off (hold +44.0 against
++36.3 ps at SS): the budgets' reference register moved with the mean
+arrival of the registers that kept a clock.
+
+The same held in flat timing of both levels in shift mode: the top's
+shift constraints hold its ``scan_en`` port at 1, which reaches each
+slice's clock gates. T13g's flat timing in shift mode, run again with the
+constant on the scan flops' SE pins, reads hold -2.7 ps at FF on the same
+five rx ports into slice registers as the functional mode (TNS -5.5 ps),
+where the earlier run with the port held read +0.9 ps: the earlier shift
+figures left the gated registers of all eight slices untimed.
+
+Both shift constraint files now hold the scan flops' SE pins at 1, and
+give ``scan_en`` the scan ports' budget as data towards the gates (slice
+0 to 450 ps, top 0 to 4,000 ps, with matching ``[[timing.port]]`` entries
+for the shift mode in the sign-off configurations). A first try without
+the budget failed sign-off's ``constrained`` item on S9h (``scan_en``
+without input delay, the 43 gates' SE pins unconstrained), and one
+without the configuration entry its ``sdc`` item; with both, S9h passes
+``constrained``, ``sdc``, ``slack``, ``clocks`` and ``exceptions``. Its
+shift setup at SS is now +8,752.0 ps (the path from ``scan_en`` to a
+gate) and its shift hold unchanged at +36.3 ps. The slice's shift
+hand-off SDC of S9h then equals its source constraints at every corner
+(9,759 constraints) and reads back sign-off's figures:
+
+======  ===========================  ===========================
+Corner  Setup, sign-off / read-back  Hold, sign-off / read-back
+======  ===========================  ===========================
+SS      +8,752.015 / +8,752.015 ps   +36.331 / +36.331 ps
+TT      +8,958.786 / +8,958.786 ps   +18.533 / +18.534 ps
+FF      +9,052.189 / +9,052.189 ps   +10.418 / +10.418 ps
+======  ===========================  ===========================

@@ -20,9 +20,9 @@ placement, and two post-route repair passes, each on sign-off's
 extraction of the layout before it (runs/top_t13g.rst). Its run passes
 every item, drc and LVS included, with setup +2.6 ps and hold +4.0 ps.
 The block is not yet released: the project's flat timing misses hold by
-2.7 ps at FF on five rx ports into slice registers, the slice's shift-mode
-hand-off SDC does not read back to sign-off's figures, and `make signoff`
-has not been run end to end from a clean checkout (see Closed and open).
+2.7 ps at FF on five rx ports into slice registers, and `make signoff`
+has not yet completed end to end from a clean checkout (see Closed and
+open).
 The RTL is frozen at commit `0d8706f`; later commits change the testbench,
 the flow and the documents only.
 
@@ -41,7 +41,7 @@ flush, own checks and hand-off ran on `409ab6e`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C, setup | slack >= 0 | slice +8.8 ps; top +2.6 ps (FIFO to arbiter three columns apart); flat +2.6 ps | S9h sign-off; T13g sign-off; flat timing of T13g |
-| Hold at FF | slack >= 0 | slice +10.4 ps; top +4.0 ps; flat -2.7 ps on five rx ports into slice registers (shift mode +0.9 ps) | S9h sign-off; T13g sign-off; flat timing of T13g |
+| Hold at FF | slack >= 0 | slice +10.4 ps; top +4.0 ps; flat -2.7 ps on five rx ports into slice registers, in both modes | S9h sign-off; T13g sign-off; flat timing of T13g (shift mode run again with the constraints of `72bcdb8`) |
 | Paths between spine and slice registers | slack >= 0 | setup +30.5 ps (SS), hold +9.8 ps (FF) | flat timing of T13g |
 | Port throughput, 65-byte frames | >= 882 Mbeat/s | 992.3 Mbeat/s | bench test=workload |
 | Verdict latency | <= 15 cycles | 14 cycles | bench test=latency |
@@ -58,7 +58,7 @@ flush, own checks and hand-off ran on `409ab6e`.
 | Slice size | planned 27,000 cells | 52,315 cells after synthesis (corrected plan) | runs/hdr_bytes.rst |
 | Coverage | 90% lines and branches | top 100% / 99.7%; slice 100% / 99.6% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20; slice 27 of 30, 20 of 20 | signoff mutants |
-| Hand-off read-back | sign-off's slacks | top func and shift, slice func: equal at every corner; slice shift: differs | make handoff-check on T13g and S9h |
+| Hand-off read-back | sign-off's slacks | both levels, both modes, every corner: equal within 1 ps (shift mode with the constant on the scan flops' SE pins) | make handoff-check on T13g and S9h, against sign-off runs of their timing and constraint items with the shift constraints of `72bcdb8` (runs/signoff_run.rst) |
 
 The top is timed against the slice's Liberty views, and flat timing against
 the slice netlist and extraction of layout S9h under each of the eight
@@ -89,7 +89,20 @@ Closed:
 - Hand-off: `make top-views` writes the top's LEF and Liberty at SS, TT and
   FF, `make handoff` collects database, GDS, LEF, Liberty, netlist, SPEF
   and a stand-alone SDC for each mode and corner of both levels, and
-  `make handoff-check` reads them back.
+  `make handoff-check` reads them back. On S9h and T13g every hand-off SDC
+  equals its source constraints and every read-back equals sign-off's
+  slacks within 1 ps, in both modes at every corner. The shift
+  constraints of both levels now hold the scan flops' SE pins rather than
+  the scan_en port, since OpenSTA passes no rising edge through a clock
+  gate whose SE is held at 1 and a plain session then left 4,213 of each
+  slice's registers without a clock (runs/signoff_run.rst).
+- `make signoff` runs its stages side by side where memory allows
+  (scripts/signoff_all.sh, stage times in build/signoff_run), restarts a
+  repair route that stops on DRT-1231 from the kept database with the
+  named cell's wires rerouted (flow/common/eco_run.sh), and checks that
+  the top's two extractions agree (scripts/same_extraction.sh).
+- The slice's flow gives each tie load its own tie cell before placement
+  (264 ties, one load each, in the clean run's placement).
 
 Open (each miss of a check stands in signoff/pending):
 - Flat timing of T13g misses hold at FF by 2.7 ps (TNS -5.5 ps) on five
@@ -101,21 +114,19 @@ Open (each miss of a check stands in signoff/pending):
   eco2 recipe) meets flat timing in both modes at both corners (hold +5.5
   ps, setup +5.1 ps) and passes every sign-off item it ran, but it has no
   drc run and no make target, so T13g stays the layout of record.
-- The slice's shift-mode hand-off SDC does not read back to sign-off's
-  figures (hold +44.0 against +36.3 ps at SS): a plain OpenSTA session
-  with scan_en at 1 disables the clock arc of the ICGx cells, so 4,213 of
-  the slice's registers lose their clock and the budgets' reference
-  register moves. Not resolved; the top's files and the slice's
-  functional files agree with sign-off to 0.1 ps.
-- `make signoff` has not been run end to end from a clean checkout. With
-  two top repair passes and the top's drc the stage times of this round
-  add up to about ten hours sequentially, over the six-hour aim. The
-  slice's post-route repair script changed after S9h (no pin swaps, slew
-  sizing), so a clean run would give a slice other than S9h.
-- The slice flow does not yet split tie loads before placement: one tie
-  cell drives eight loads in S9h (repaired from S9's routed database),
-  which passes its slew limit. The split (flow/common/tie_split.tcl) waits
-  for the next slice layout from placement.
+- `make signoff` has not yet completed from a clean checkout. A run was
+  started from a clean clone of `d4151e6`, with the shift constraints of
+  `b0b0bfa` and then `72bcdb8` pulled into its checkout before its sign-off
+  stages (no earlier stage reads them); its result is not recorded here. Its stages, laid side by side, add up to about six and a
+  half hours by the stage times of S9h and T13g. It gives a slice other
+  than S9h (tie split, repair without pin swaps, slew sizing) and a top
+  other than T13g.
+- S9h and T13g were signed off with the earlier shift constraints (scan_en
+  held at the port). Their timing and constraint items pass with the new
+  ones, but no whole sign-off run of them was made with these.
+- S9h keeps one tie cell driving eight loads (repaired from S9's routed
+  database), which passes its slew limit; the split before placement is
+  in the flow for the next slice.
 - Long spine wires reach slice input pins at up to 576 ps at SS after the
   repair's driver sizing (692 ps before). No check sees it, because the
   slice's timing view gives its inputs no slew limit; a limit there would
@@ -124,8 +135,9 @@ Open (each miss of a check stands in signoff/pending):
   placement estimates, which are light for long runs in the band (T13f:
   +10.0 ps in the repair, -69.4 ps extracted), so a second pass is needed.
 - The post-route repair's detailed route can stop on a scan flop's pin
-  that lost its access point (DRT-1231); each such flop is named in the
-  Makefile's reroute list, found one run at a time.
+  that lost its access point (DRT-1231). The repair now restarts its route
+  with that flop's wires destroyed, but the restart was tried only on a
+  small design with a simulated stop, not on a real one.
 - A frame longer than 16,383 bytes is outside the interface, and the rx side
   does not cut it; its egress branch is the one branch no run reaches.
 - Three slice mutants survive: two that change no output (a reset constant of
@@ -155,7 +167,7 @@ Python 3.11 and, for `make model`, rumur.
 | `make top-place`, `make top-route`, `make top-final`, `make top-eco`, `make top-eco2` | The top's stages and its two post-route repair passes |
 | `make slice-signoff`, `make top-signoff` | Each level's whole sign-off run (`TOP_LAYOUT=eco` or `base` for the first pass or the unrepaired top) |
 | `make scan-flush`, `make flat-sta` | Scan shift simulation and flat timing of both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, both sign-off runs and the own checks (hours) |
+| `make signoff` | Both levels from a clean checkout to GDS, both sign-off runs (recorded into runs/signoff.csv), the own checks and the hand-off, side by side where memory allows (about six and a half hours) |
 | `make top-views`, `make memory-map` | The top's LEF and Liberty views; the memory map's macro table from the final slice |
 | `make handoff`, `make handoff-check`, `make handoff-sdc-bad` | Database, GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff; their read-back; the read-back's failing case |
 
