@@ -25,7 +25,7 @@ SLICE_RUN     := make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONF
 .PHONY: all check check-model check-unit check-function check-slice-place check-top-floorplan \
         check-early check-scripts model slice-place slice-route slice-eco slice-signoff \
         slice-views slice-budget-views check-slice-final top-synth \
-        top-floorplan top-place top-cts top-route top-final top-eco top-eco2 top-gds-image top-bumps top-signoff \
+        top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2 top-gds-image top-bumps top-signoff \
         check-top-final top-image clean
 
 all: slice-place top-place
@@ -154,13 +154,19 @@ $(SLICE_GP):
 	flow/run.sh ddp_slice $(SLICE_GP) NUM_CORES=$(THREADS)
 
 top-place: $(if $(wildcard $(SLICE_VIEWS)/ddp_slice_fast.lib),,slice-budget-views)
-	flow/run.sh ddp_top place NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS)
+	flow/run.sh ddp_top place NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_FLOW_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Top layout and sign-off
 # ----------------------------------------------------------------------------
 # The top takes the slice's own views once they exist, else its budget views.
 TOP_VIEWS = $(if $(wildcard $(SLICE_VIEWS)/ddp_slice_fast.lib),$(SLICE_VIEWS),$(SLICE_BUDGET))
+# The top's flow to GDS may take other views of the routed slice, such as
+# those of its layout before repair (make signoff places the top on them
+# while the slice's repair runs). The repair passes and sign-off take
+# TOP_VIEWS. The views must stay the same through the flow's stages, since
+# the flow remakes every stage from synthesis when a library is newer.
+TOP_FLOW_VIEWS ?= $(TOP_VIEWS)
 TOP_FLOW  = flow/run.sh ddp_top
 TOP_LAYOUT ?= eco2
 TOP_LAYDIR = $(ROOT)/build/ddp_top/results/asap7/ddp_top/$(TOP_LAYOUT)
@@ -169,14 +175,17 @@ TOP_OUT   = build/signoff/$(if $(filter base,$(TOP_LAYOUT)),top_full,top_$(TOP_L
 TOP_SPEF  = $(TOP_OUT)/parasitics
 
 top-cts:
-	$(TOP_FLOW) cts NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS)
+	$(TOP_FLOW) cts NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_FLOW_VIEWS)
+
+top-grt:
+	$(TOP_FLOW) grt NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_FLOW_VIEWS)
 
 top-route:
-	$(TOP_FLOW) route NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS)
+	$(TOP_FLOW) route NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_FLOW_VIEWS)
 
 # The GDS merge takes the routed slice of the chosen layout.
 top-final:
-	$(TOP_FLOW) finish NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
+	$(TOP_FLOW) finish NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_FLOW_VIEWS) SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
 
 # Post-route repair of the top against sign-off's extraction of the layout
 # before it: the clock trimmed on extracted wires, slew, setup and hold,

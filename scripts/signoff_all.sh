@@ -9,23 +9,29 @@
 # and 48 GB allow, and keeps each stage's log and times in build/signoff_run
 # (stages.csv: stage, start, end, seconds, status). A detailed route peaks
 # at 17 to 26 GB, so no two of them run at once:
-#   1. slice to GDS, its repair and its views, alone (14 threads);
-#   2. the top to GDS (10 threads) beside the slice's whole sign-off run
-#      (-j 4) and its own checks;
-#   3. the top's two repair passes, alone (14 threads);
-#   4. the top's whole sign-off run (-j 8) beside an extraction of the same
+#   1. the slice to GDS, alone, on eight threads as S9 was made (the flow
+#      is deterministic at a given thread count, and S9's route converged);
+#   2. the slice's post-route repair beside the top's flow to global route,
+#      which takes the views of the slice's layout before repair;
+#   3. the slice's views, whose LEF must equal that of the layout before
+#      repair, then the top to GDS beside the slice's whole sign-off run
+#      (-j 4), its own checks and the memory map;
+#   4. the top's two repair passes, alone, on the slice's final views;
+#   5. the top's whole sign-off run (-j 10) beside an extraction of the same
 #      layout in a folder of its own, from which the top's views, clock
 #      checks, scan flush and flat timing are made;
-#   5. hand-off, its read-back and the check of the two extractions.
+#   6. hand-off, its read-back and the check of the two extractions.
 # Sign-off runs take --record, so runs/signoff.csv is renewed from this run.
-# The script stops at the first stage that fails among those the next
-# phase needs, and fails at the end if any stage or verdict failed.
+# The script stops at the first stage that fails among those a later phase
+# needs, and fails at the end if any stage or verdict failed.
 
 set -u
 cd "$(dirname "$0")/.."
 
+SLICE_THREADS=${SIGNOFF_SLICE_THREADS:-8}
 ALONE=${SIGNOFF_ALONE_THREADS:-14}
 BESIDE=${SIGNOFF_BESIDE_THREADS:-10}
+BASE_VIEWS=$PWD/build/ddp_slice/views_base
 TOP_RC=build/signoff/top_eco2_rc
 out=build/signoff_run
 mkdir -p "$out"
@@ -57,12 +63,19 @@ halt() {
 start=$(date +%s)
 
 # 1 Slice
-stage slice-route make slice-route THREADS="$ALONE" || halt slice-route
-stage slice-eco make slice-eco THREADS="$ALONE" || halt slice-eco
-stage slice-views make slice-views || halt slice-views
+stage slice-route make slice-route THREADS="$SLICE_THREADS" || halt slice-route
+stage slice-views-base make slice-views SLICE_LAYOUT=base SLICE_VIEWS="$BASE_VIEWS" || halt slice-views-base
 
-# 2 Top to GDS beside the slice's sign-off
-stage top-final make top-final THREADS="$BESIDE" &
+# 2 Slice repair beside the top to global route
+stage top-grt make top-grt THREADS=6 TOP_FLOW_VIEWS="$BASE_VIEWS" &
+top_job=$!
+stage slice-eco make slice-eco THREADS="$SLICE_THREADS" || halt slice-eco
+wait $top_job || halt top-grt
+
+# 3 Slice views, then the top to GDS beside the slice's sign-off
+stage slice-views make slice-views || halt slice-views
+stage same-slice-lef cmp "$BASE_VIEWS/ddp_slice.lef" build/ddp_slice/views/ddp_slice.lef || halt same-slice-lef
+stage top-final make top-final THREADS="$BESIDE" TOP_FLOW_VIEWS="$BASE_VIEWS" &
 top_job=$!
 (
   rc=0
@@ -75,12 +88,12 @@ slice_job=$!
 wait $top_job || halt top-final
 wait $slice_job || failed=1
 
-# 3 Top repair, two passes
+# 4 Top repair, two passes
 stage top-eco make top-eco THREADS="$ALONE" || halt top-eco
 stage top-eco2 make top-eco2 THREADS="$ALONE" || halt top-eco2
 
-# 4 Top sign-off beside the checks on a second extraction of the layout
-stage top-signoff make top-signoff SIGNOFF_FLAGS="-j 8 --record" &
+# 5 Top sign-off beside the checks on a second extraction of the layout
+stage top-signoff make top-signoff SIGNOFF_FLAGS="-j 10 --record" &
 signoff_job=$!
 (
   stage top-rc signoff run signoff/ddp_top.toml -D layout=eco2 --only parasitics --out "$TOP_RC" || exit 1
@@ -95,7 +108,7 @@ checks_job=$!
 wait $signoff_job || failed=1
 wait $checks_job || failed=1
 
-# 5 Hand-off
+# 6 Hand-off
 stage same-extraction scripts/same_extraction.sh "$TOP_RC/parasitics" build/signoff/top_eco2/parasitics || failed=1
 stage handoff make handoff || failed=1
 stage handoff-check make handoff-check || failed=1
