@@ -44,27 +44,36 @@ nothing in the project reads; the slice already skipped them.
 ==================
 
 ``make signoff`` calls ``scripts/signoff_all.sh``, which runs make's
-stages in five phases and writes each stage's log and its start, end,
+stages in six phases and writes each stage's log and its start, end,
 duration and status to ``build/signoff_run/stages.csv``:
 
-1. The slice to GDS, its post-route repair and its views (one session a
-   corner), alone on 14 threads.
-2. The top to GDS on ten threads, beside the slice's whole sign-off run
-   (``-j 4 --record``), the slice's own checks and the memory map. The
-   slice's run ends before the top reaches its detailed route.
-3. The top's two repair passes, alone on 14 threads.
-4. The top's whole sign-off run (``-j 8 --record``), beside a second
+1. The slice to GDS, alone, on eight threads, the count S9 was made with:
+   the flow reproduces S9's databases bit for bit (section 3.3), and
+   detailed routing depends on the thread count. Then the views of this
+   layout before repair, one session a corner.
+2. The slice's post-route repair (eight threads) beside the top's flow to
+   global route (six threads), which takes those views.
+3. The slice's final views, whose LEF must equal the one before repair
+   (it did for S9 and S9h: the abstract blocks each used layer whole).
+   Then the top to GDS on ten threads, on the same views as before, since
+   the flow remakes every stage from synthesis when a library is newer,
+   beside the slice's whole sign-off run (``-j 4 --record``), the slice's
+   own checks and the memory map.
+4. The top's two repair passes, alone on 14 threads, on the slice's final
+   views.
+5. The top's whole sign-off run (``-j 10 --record``), beside a second
    extraction of the same layout into ``build/signoff/top_eco2_rc``, from
    which the top's views, its clock checks, the scan flush of both levels
    and flat timing in both modes at both corners are made.
-5. ``scripts/same_extraction.sh`` compares the two extractions of the top,
+6. ``scripts/same_extraction.sh`` compares the two extractions of the top,
    then the hand-off, its read-back and its failing case run, and both
    verdicts are read from the sign-off reports.
 
 No two detailed routes run at once. The script stops at the first failed
 stage that a later phase needs, and fails at the end if any stage or
 verdict failed. The top's flow now skips the metric reports
-(``SKIP_REPORT_METRICS = 1``).
+(``SKIP_REPORT_METRICS = 1``). By the stage times above, the run takes
+about six hours.
 
 3 Pieces tried on their own
 ===========================
@@ -114,14 +123,42 @@ extraction against T13g's it failed:
 
    same_extraction: FAIL, SS differs between build/signoff/top_eco/parasitics/SS.spef and build/signoff/top_eco2_full/parasitics/SS.spef
 
-3.3 Tie split in the slice
---------------------------
+3.3 Tie split in the slice, and the first clean start
+-----------------------------------------------------
 
-The slice now runs ``flow/common/tie_split.tcl`` before global placement,
-as the top does. In S9h one TIELO drove eight loads and 16 tie cells
-drove none. In the clean run's placement the split removed 3,648
-synthesis buffers and inserted 264 TIEHI cells; every one of the 264 tie
-cells drives one load.
+A first clean run (commit ``d4151e6``, slice on 14 threads) gave the slice
+the top's tie split before global placement: the split removed 3,648
+synthesis buffers and inserted 264 TIEHI cells, each driving one load (S9h
+has one TIELO driving eight loads and 16 tie cells driving none). Its
+placement then differed from S9's, and its detailed route stalled:
+
+==========  ===============  ===============
+Iteration   S9 (8 threads)   split (14)
+==========  ===============  ===============
+0           24,792           29,709
+1           6,661            11,029
+2           5,685            10,719
+3           706              5,295
+5           173              4,383
+7           79               4,099
+==========  ===============  ===============
+
+The router's report after the fifth iteration placed every one of its
+4,383 markers within x 20 to 60 um, y 0 to 20 um, the slice's south-west
+corner at the rx inputs. There, 4,113 cells (1,472 named ``hold*``) stood
+in 800 um2 against S9's 3,745 (1,117): the global route's hold repair had
+inserted 641 buffers against S9's 376. The run was stopped after 84
+minutes of detailed routing.
+
+The flow is deterministic: the clean run's databases carried the same
+checksums as S9's from synthesis to I/O placement (``1_synth``
+``ad08d28``, ``3_2_place_iop`` ``5294f9d``), and a continuous-integration
+run on eight threads gave the same as the one on 14. The slice therefore
+goes back to S9's flow, and the whole slice stage runs on eight threads,
+so that the clean run rebuilds S9's routed layout. The split stays in the
+top's flow; in the slice it waits for relief at the rx corner, such as
+the kit's hold delay cells (HB1xp67 to HB4xp67, barred with the other
+``*xp*`` cells), which would need fewer cells for the same hold.
 
 3.4 Shift-mode constraints of both levels
 -----------------------------------------

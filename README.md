@@ -97,12 +97,12 @@ Closed:
   gate whose SE is held at 1 and a plain session then left 4,213 of each
   slice's registers without a clock (runs/signoff_run.rst).
 - `make signoff` runs its stages side by side where memory allows
-  (scripts/signoff_all.sh, stage times in build/signoff_run), restarts a
-  repair route that stops on DRT-1231 from the kept database with the
-  named cell's wires rerouted (flow/common/eco_run.sh), and checks that
-  the top's two extractions agree (scripts/same_extraction.sh).
-- The slice's flow gives each tie load its own tie cell before placement
-  (264 ties, one load each, in the clean run's placement).
+  (scripts/signoff_all.sh, stage times in build/signoff_run): the top is
+  placed on the views of the slice before repair while that repair runs,
+  and the slice is built on eight threads, which rebuilds S9's layout. It
+  restarts a repair route that stops on DRT-1231 from the kept database
+  with the named cell's wires rerouted (flow/common/eco_run.sh), and checks
+  that the top's two extractions agree (scripts/same_extraction.sh).
 
 Open (each miss of a check stands in signoff/pending):
 - Flat timing of T13g misses hold at FF by 2.7 ps (TNS -5.5 ps) on five
@@ -114,19 +114,21 @@ Open (each miss of a check stands in signoff/pending):
   eco2 recipe) meets flat timing in both modes at both corners (hold +5.5
   ps, setup +5.1 ps) and passes every sign-off item it ran, but it has no
   drc run and no make target, so T13g stays the layout of record.
-- `make signoff` has not yet completed from a clean checkout. A run was
-  started from a clean clone of `d4151e6`, with the shift constraints of
-  `b0b0bfa` and then `72bcdb8` pulled into its checkout before its sign-off
-  stages (no earlier stage reads them); its result is not recorded here. Its stages, laid side by side, add up to about six and a
-  half hours by the stage times of S9h and T13g. It gives a slice other
-  than S9h (tie split, repair without pin swaps, slew sizing) and a top
-  other than T13g.
+- `make signoff` has not yet completed from a clean checkout. A first
+  run (`d4151e6`) was stopped when the slice's detailed route stalled at
+  4,099 markers in the rx corner after the tie split had changed its
+  placement (runs/signoff_run.rst). A second run, from a clean clone of
+  `7b1f722`, was started; its result is not recorded here. By the stage
+  times of S9h and T13g it takes about six hours. Its repair passes differ
+  from S9h's and T13g's (no pin swaps, slew sizing, the slice margins at
+  the top), so its layouts are new.
 - S9h and T13g were signed off with the earlier shift constraints (scan_en
   held at the port). Their timing and constraint items pass with the new
   ones, but no whole sign-off run of them was made with these.
-- S9h keeps one tie cell driving eight loads (repaired from S9's routed
-  database), which passes its slew limit; the split before placement is
-  in the flow for the next slice.
+- The slice does not split tie loads before placement: with the split,
+  its placement crowded 1,472 hold buffers into the rx corner and the
+  route stalled, so it keeps S9's flow, and S9h's one tie cell driving
+  eight loads (which passes its slew limit). The top splits them.
 - Long spine wires reach slice input pins at up to 576 ps at SS after the
   repair's driver sizing (692 ps before). No check sees it, because the
   slice's timing view gives its inputs no slew limit; a limit there would
@@ -167,7 +169,7 @@ Python 3.11 and, for `make model`, rumur.
 | `make top-place`, `make top-route`, `make top-final`, `make top-eco`, `make top-eco2` | The top's stages and its two post-route repair passes |
 | `make slice-signoff`, `make top-signoff` | Each level's whole sign-off run (`TOP_LAYOUT=eco` or `base` for the first pass or the unrepaired top) |
 | `make scan-flush`, `make flat-sta` | Scan shift simulation and flat timing of both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, both sign-off runs (recorded into runs/signoff.csv), the own checks and the hand-off, side by side where memory allows (about six and a half hours) |
+| `make signoff` | Both levels from a clean checkout to GDS, both sign-off runs (recorded into runs/signoff.csv), the own checks and the hand-off, side by side where memory allows (about six hours by earlier stage times) |
 | `make top-views`, `make memory-map` | The top's LEF and Liberty views; the memory map's macro table from the final slice |
 | `make handoff`, `make handoff-check`, `make handoff-sdc-bad` | Database, GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff; their read-back; the read-back's failing case |
 
