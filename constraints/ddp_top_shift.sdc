@@ -16,9 +16,15 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 # the port also drives each slice's scan_en, and in flat timing a constant
 # 1 there reaches the SE pins of the slices' clock gates, through which
 # OpenSTA then passes no rising edge (4,213 registers a slice lost their
-# clock on S9h). The spine has no clock gate.
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
-                       -filter "lib_pin_name == SE"]
+# clock on S9h). The spine has no clock gate. The synthesized netlist,
+# which the early sign-off run reads, has no scan flops yet, and there the
+# port is held.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Interfaces
