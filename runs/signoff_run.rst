@@ -183,7 +183,10 @@ five rx ports into slice registers as the functional mode (TNS -5.5 ps),
 where the earlier run with the port held read +0.9 ps: the earlier shift
 figures left the gated registers of all eight slices untimed.
 
-Both shift constraint files now hold the scan flops' SE pins at 1, and
+Both shift constraint files now hold the scan flops' SE pins at 1 (the
+top's holds the port where its netlist has no scan flop yet: the early
+sign-off run reads the synthesized netlist, and there a case analysis on
+no pin failed its ``exceptions`` item in a continuous-integration run), and
 give ``scan_en`` the scan ports' budget as data towards the gates (slice
 0 to 450 ps, top 0 to 4,000 ps, with matching ``[[timing.port]]`` entries
 for the shift mode in the sign-off configurations). A first try without

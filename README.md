@@ -118,7 +118,10 @@ Open (each miss of a check stands in signoff/pending):
   run (`d4151e6`) was stopped when the slice's detailed route stalled at
   4,099 markers in the rx corner after the tie split had changed its
   placement (runs/signoff_run.rst). A second run, from a clean clone of
-  `7b1f722`, was started; its result is not recorded here. By the stage
+  `7b1f722`, was started, and its checkout was moved to `16c4375` during
+  the slice's global route (those commits change the top's shift
+  constraints, a table script and documents, which no stage before the
+  sign-off runs reads); its result is not recorded here. By the stage
   times of S9h and T13g it takes about six hours. Its repair passes differ
   from S9h's and T13g's (no pin swaps, slew sizing, the slice margins at
   the top), so its layouts are new.
