@@ -67,9 +67,11 @@ so each hand-off file names the register that sign-off chose at its corner and b
 corner's extraction. Its times are in ps and its loads in fF.
 
 ``make handoff-check`` reads the files of each level back in a plain OpenSTA session and compares
-the slacks with those of sign-off. The top's files and the slice's func files give sign-off's
-figures. The slice's shift files do not, because with ``scan_en`` at 1 such a session disables the
-clock arc of the ICGx clock gates and 4,213 of the slice's registers lose their clock (section 9).
+the slacks with those of sign-off. Every file of both levels, in both modes at every corner, gives
+sign-off's figures within 1 ps on S9h and T13g (runs/handoff.rst, section 3). The shift files hold
+the scan flops' SE pins at 1, not the ``scan_en`` port: OpenSTA passes no rising edge through an
+ICGx clock gate whose SE is held at 1, and with the port held a plain session left 4,213 of each
+slice's registers without a clock (section 6).
 
 The GDS of both levels refers to ``fakeram_256x64`` and ``fakeregfile_64x64`` by name and holds no
 layout for them, because the kit has none (section 8). The chip's GDS merge must supply cells of
@@ -191,7 +193,8 @@ output delay has a minimum of 0.
 ==================================  ============================================  ============================
 Item                                func                                          shift
 ==================================  ============================================  ============================
-``scan_en``                         held at 0                                     held at 1
+``scan_en``                         held at 0                                     scan flops' SE pins held at 1;
+                                                                                  port 0 to 4,000 ps, as data
 ``clk``                             1.000 ns                                      10.0 ns
 ``ring_clk``                        10.0 ns                                       10.0 ns
 Uncertainty, both clocks            30 ps setup, 10 ps hold                       same
@@ -271,7 +274,10 @@ replication pipe has no reset and keeps its two-cycle latency through both reset
 
 The chains are stitched by the flow after placement, and the RTL ties ``scan_out`` to 0. In shift
 mode ``scan_en`` selects the scan input of each scan flop and opens each clock gate through its SE
-pin, and both clocks run at 10 ns. The reset synchronizers and the clock-crossing synchronizers (10
+pin, and both clocks run at 10 ns. The shift constraints hold the scan flops' SE pins at 1 and leave
+the gates' SE pins to ``scan_en`` as data (slice budget 0 to 450 ps, top 0 to 4,000 ps): with the
+port held, OpenSTA passes no rising edge through the gates, and flat timing and the slice's
+hand-off read-back then left the gated registers untimed. The reset synchronizers and the clock-crossing synchronizers (10
 flops of the spine) are kept off the chains. Slice k (0 to 7) holds chains 16k to 16k+15 on
 ``scan_in`` and ``scan_out`` [16k+15:16k]. The chain lengths traced by ``scripts/scan_flush.sh`` on
 T13g with eight S9h slices are given in the following table.
@@ -419,12 +425,10 @@ Item                        State                                               
 Flat timing, hold, FF       -2.7 ps in func mode on five ``rx`` ports into slice        flat timing of T13g
                             ``rx_if`` registers (``rx6_data[56]`` worst, TNS -5.5 ps).
                             The repair passes did not keep the flow's margins at the
-                            slice ``clk`` pins (section 1). Setup is +2.6 ps at SS,
-                            and shift mode is met (hold +0.9 ps at FF).
-Slice shift hand-off SDC    does not read back to sign-off's figures in a plain         hand-off read-back
-                            OpenSTA session, which disables the ICGx clock arc with     of S9h
-                            ``scan_en`` at 1, so 4,213 slice registers lose their
-                            clock (section 1)
-Clean run                   ``make signoff`` has not been run end to end from a clean
-                            checkout
+                            slice ``clk`` pins (section 1). Setup is +2.6 ps at SS.
+                            Shift mode misses on the same ports (-2.7 ps) once its
+                            constraints leave the slices' gated registers timed
+                            (+0.9 ps with ``scan_en`` held at the port).
+Clean run                   ``make signoff`` has not completed from a clean checkout
+                            (runs/signoff_run.rst)
 ==========================  ==========================================================  ===================

@@ -156,9 +156,16 @@ checksums as S9's from synthesis to I/O placement (``1_synth``
 run on eight threads gave the same as the one on 14. The slice therefore
 goes back to S9's flow, and the whole slice stage runs on eight threads,
 so that the clean run rebuilds S9's routed layout. The split stays in the
-top's flow; in the slice it waits for relief at the rx corner, such as
-the kit's hold delay cells (HB1xp67 to HB4xp67, barred with the other
-``*xp*`` cells), which would need fewer cells for the same hold.
+top's flow; in the slice it waits for relief at the rx corner.
+
+One such relief was tried to global route only, in a scratch build with
+the split: the kit's hold delay cells (HB1xp67 to HB4xp67, barred with the
+other ``*xp*`` cells) freed in the slice's don't-use list. The rx corner
+then held 2,775 cells (326 named ``hold*``, 791 HB3 and HB4 cells) against
+3,745 in S9, but the flow also took HB3 cells as its input and output port
+buffers (431 and 265), and the tree's hold repair left checks unrepaired
+within its margin (RSZ-0064). The cells would have to be freed for hold
+repair alone; that was not tried.
 
 3.4 Shift-mode constraints of both levels
 -----------------------------------------
