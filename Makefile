@@ -252,6 +252,7 @@ top-signoff: $(TOP_FINAL)
 
 # The project's own checks of the routed top, on sign-off's parasitics
 check-top-final:
+	scripts/check_slvt.tcl $(TOP_FINAL)
 	scripts/check_channels.sh $(TOP_FINAL)
 	scripts/check_floorplan_top.sh $(TOP_FINAL)
 	for corner in slow fast; do \

@@ -63,8 +63,11 @@ duration and status to ``build/signoff_run/stages.csv``:
    views.
 5. The top's whole sign-off run (``-j 10 --record``), beside a second
    extraction of the same layout into ``build/signoff/top_eco2_rc``, from
-   which the top's views, its clock checks, the scan flush of both levels
-   and flat timing in both modes at both corners are made.
+   which the top's views, its SLVT share, channels, floorplan and clock
+   checks, the scan flush of both levels and flat timing in both modes at
+   both corners are made, and the four-state run. (The second clean run
+   was started before the top's SLVT share and the four-state run were
+   added.)
 6. ``scripts/same_extraction.sh`` compares the two extractions of the top,
    then the hand-off, its read-back and its failing case run, and both
    verdicts are read from the sign-off reports.

@@ -18,8 +18,9 @@
 #      (-j 4), its own checks and the memory map;
 #   4. the top's two repair passes, alone, on the slice's final views;
 #   5. the top's whole sign-off run (-j 10) beside an extraction of the same
-#      layout in a folder of its own, from which the top's views, clock
-#      checks, scan flush and flat timing are made;
+#      layout in a folder of its own, from which the top's views, SLVT
+#      share, channels, floorplan and clock checks, scan flush and flat
+#      timing are made, and the four-state run;
 #   6. hand-off, its read-back and the check of the two extractions.
 # Sign-off runs take --record, so runs/signoff.csv is renewed from this run.
 # The script stops at the first stage that fails among those a later phase
@@ -101,6 +102,7 @@ signoff_job=$!
   stage top-views make top-views TOP_OUT="$TOP_RC" || rc=1
   stage check-top-final make check-top-final TOP_OUT="$TOP_RC" || rc=1
   stage scan-flush make scan-flush || rc=1
+  stage xcheck scripts/xcheck.sh || rc=1
   stage flat-sta make flat-sta TOP_OUT="$TOP_RC" || rc=1
   exit $rc
 ) &
