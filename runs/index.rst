@@ -62,10 +62,11 @@ after the clock tree. The DRC column counts the router's markers.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 of each level, written by ``signoff run ... --record``. It holds the slice's
-run on layout S9h (SIGNOFF PASS, 28 checks) and the top's on layout T13g
-(SIGNOFF PASS, 29 checks; records in `slice_route.rst`_ and
-`top_t13g.rst`_). Both were made with the earlier shift constraints, which
-held ``scan_en`` at the port (`signoff_run.rst`_).
+run from the slice half of a clean ``make signoff`` run, which rebuilt
+S9h's netlist exactly (SIGNOFF PASS, 27 items, with the shift constraints
+that hold the scan flops' SE pins; `signoff_run.rst`_), and the top's on
+layout T13g (SIGNOFF PASS, 29 items, with the earlier shift constraints,
+which held ``scan_en`` at the port; `top_t13g.rst`_).
 
 3 Other runs
 ============

@@ -12,7 +12,7 @@ ddp_slice,period_ns,1
 ddp_slice,power_mw,88.9136
 ddp_slice,setup_slack_ns,0.008764
 ddp_slice,synth_cells,50000
-ddp_slice,timed_endpoints,31552
+ddp_slice,timed_endpoints,31595
 ddp_slice,wire_length_um,442303
 ddp_top,bench_port_mbeat_s,992.3
 ddp_top,bench_rate_end_ns,5709

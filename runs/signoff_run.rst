@@ -216,3 +216,51 @@ SS      +8,752.015 / +8,752.015 ps   +36.331 / +36.331 ps
 TT      +8,958.786 / +8,958.786 ps   +18.533 / +18.534 ps
 FF      +9,052.189 / +9,052.189 ps   +10.418 / +10.418 ps
 ======  ===========================  ===========================
+
+4 The second clean run, slice half
+==================================
+
+The second run started at 11:39 UTC from a clean clone of ``7b1f722``
+with ``build/`` linked to an empty folder; its checkout was moved to
+``16c4375`` at 11:54 UTC, during the slice's global route (those commits
+change the top's shift constraints, ``scripts/stage_table.py`` and
+documents, none of which a stage before the sign-off runs reads). The
+stages it had finished when this record was written, from
+``scripts/stage_table.py`` on its ``stages.csv``:
+
+=================  ========  ========  =======  ======
+Stage              Start     End       Minutes  Status
+=================  ========  ========  =======  ======
+slice-route        11:39:44  13:28:36    108.9       0
+slice-views-base   13:28:36  13:30:34      2.0       0
+top-grt            13:30:34  13:54:41     24.1       0
+slice-eco          13:30:34  14:15:05     44.5       0
+slice-views        14:15:05  14:16:37      1.5       0
+same-slice-lef     14:16:37  14:16:37      0.0       0
+slice-signoff      14:16:37  14:51:08     34.5       0
+check-slice-final  14:51:08  14:52:58      1.8       0
+memory-map         14:52:58  14:52:59      0.0       0
+=================  ========  ========  =======  ======
+
+The slice's databases carried S9's checksums at every stage from
+synthesis to detailed routing and fill (``5_2_route`` ``3d9552e``; the
+global route's file differs, its log does not), and its detailed route
+passed through S9's marker counts to 0 after 32 iterations. The repair,
+with the current ``eco.tcl`` (43 new or resized cells, 2,014 nets routed
+again, repair view +11.44 ps setup and +12.13 ps hold), gave a final
+netlist identical to S9h's (same MD5), and ``memory-map`` left
+``doc/memory_map_layout.rst`` unchanged. The slice's whole sign-off run,
+with the shift constraints of ``72bcdb8``, gave SIGNOFF PASS with 27
+items passed: setup +8.764 ps, hold +10.418 ps, 88.91 mW, 31,595 timed
+endpoints (31,552 with the port held, the difference being the paths
+from ``scan_en`` to the clock gates). ``runs/signoff.csv`` takes its
+slice figures from this run. The slice's own checks passed: SLVT 0.33%,
+utilization 52.29%, floorplan, and the clock tree at both corners
+(registers 161.5 to 218.9 ps at FF).
+
+The top's global route on the views of S9 before repair read -22.7 ps
+against its 30 ps setup margin after repair with 565 hold buffers (T13's:
+-23.4 ps, 828), a placement other than T13's, which had been made from
+T12's placement with older scripts. The top's detailed route was running
+when this record was written; its result, the top's repair passes and its
+sign-off are not recorded here.

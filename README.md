@@ -36,7 +36,9 @@ scripts of `5cce7b8` from T12's placement (scripts of `d4ed9bd`), its
 first repair pass T13f with those of `82fad24` and its second pass T13g
 with those of `9c4f183`. T13g's whole sign-off run (bench, coverage and
 mutants included), recorded in runs/signoff.csv, its flat timing, scan
-flush, own checks and hand-off ran on `409ab6e`.
+flush, own checks and hand-off ran on `409ab6e`. S9h's figures in
+runs/signoff.csv come from the slice half of a clean `make signoff` run
+of `16c4375`, which rebuilt S9h's netlist exactly and gave the same slacks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -118,16 +120,19 @@ Open (each miss of a check stands in signoff/pending):
   run (`d4151e6`) was stopped when the slice's detailed route stalled at
   4,099 markers in the rx corner after the tie split had changed its
   placement (runs/signoff_run.rst). A second run, from a clean clone of
-  `7b1f722`, was started, and its checkout was moved to `16c4375` during
-  the slice's global route (those commits change the top's shift
-  constraints, a table script and documents, which no stage before the
-  sign-off runs reads); its result is not recorded here. By the stage
-  times of S9h and T13g it takes about six hours. Its repair passes differ
-  from S9h's and T13g's (no pin swaps, slew sizing, the slice margins at
-  the top), so its layouts are new.
-- S9h and T13g were signed off with the earlier shift constraints (scan_en
-  held at the port). Their timing and constraint items pass with the new
-  ones, but no whole sign-off run of them was made with these.
+  `7b1f722` whose checkout was moved to `16c4375` during the slice's
+  global route (those commits change the top's shift constraints, a
+  table script and documents, which no stage before the sign-off runs
+  reads), finished its slice half in 3.2 hours: it rebuilt S9's routed
+  layout bit for bit and a final netlist identical to S9h's, whose whole
+  sign-off run with the new shift constraints gave SIGNOFF PASS (27
+  items; runs/signoff.csv takes its slice figures). Its top was in
+  detailed routing when these figures were taken; its top half is not
+  recorded here. The top's SLVT share and the four-state run were added
+  to `make signoff` after it started.
+- T13g was signed off with the earlier shift constraints (scan_en held at
+  the port). Its timing and constraint items pass with the new ones, but
+  no whole sign-off run of it was made with these.
 - The slice does not split tie loads before placement: with the split,
   its placement crowded 1,472 hold buffers into the rx corner and the
   route stalled, so it keeps S9's flow, and S9h's one tie cell driving
