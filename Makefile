@@ -310,6 +310,8 @@ flat-sta:
 	  done; \
 	done
 	cat build/flat_sta/{func,shift}_{slow,fast}/summary.txt > build/flat_sta/summary.txt
+	test "$$(grep -c '^verdict pass$$' build/flat_sta/summary.txt)" = 4 \
+	  || { grep '^verdict' build/flat_sta/summary.txt; exit 1; }
 
 # Passes only when flat timing stops on a slice SPEF that lost most nets.
 flat-sta-bad:

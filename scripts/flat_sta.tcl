@@ -5,9 +5,11 @@
 # Usage: FLAT_STA_MODE=func|shift FLAT_STA_CORNER=slow|fast \
 #          sta -no_splash -threads 3 -exit scripts/flat_sta.tcl
 # The FLAT_STA_* variables below override the final netlists and SPEFs of
-# both levels. Timing misses are reported, not failed. The session fails on
-# a missing file, a failed link, a scope whose SPEF leaves more than 5% of
-# its drivers unannotated, or an empty report section.
+# both levels. The summary ends in a verdict line: miss on negative setup
+# or hold slack or on any pin over its slew or capacitance limit, else
+# pass. The session fails on a missing file, a failed link, a scope whose
+# SPEF leaves more than 5% of its drivers unannotated, an empty report
+# section or a violator line that it cannot read.
 
 set root    [file normalize [file join [file dirname [info script]] ..]]
 set started [clock seconds]
@@ -346,7 +348,66 @@ foreach {side label} {max setup min hold} {
     lappend summary {*}[path_summary $text]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+# Sign-off on the slice's views sees neither the slice's wire behind a
+# boundary pin nor the top's wire in front of it, so both limits are
+# judged here on the whole net.
+proc violators {check count_command} {
+  upvar report report
+  set count [sta::$count_command]
+  set text [captured report_check_types -$check -violators -digits 1]
+  puts $report "\n# [string map {_ " "} $check] violators\n"
+  puts $report $text
+  set rows {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+      stop "unread $check line: $line"
+    }
+    lappend rows [list $pin $limit $value $slack]
+  }
+  if {[llength $rows] != $count} {
+    stop "$check: [llength $rows] violator lines against $count violations"
+  }
+  return $rows
+}
+
+set electrical_misses 0
+foreach {check count_command unit} {
+    max_slew        max_slew_violation_count        ps
+    max_capacitance max_capacitance_violation_count fF} {
+  note "section $check"
+  set rows [violators $check $count_command]
+  incr electrical_misses [llength $rows]
+  lappend summary [format "%-16s %6d pins over" [string map {max_ "Max "} $check] [llength $rows]]
+  foreach row [lrange $rows 0 9] {
+    lassign $row pin limit value slack
+    lappend summary [format "    %9.1f  %s (%.1f %s, limit %.1f)" $slack $pin $value $unit $limit]
+  }
+}
 close $report
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+set misses {}
+if {[sta::worst_slack_cmd max] < 0} {
+  lappend misses setup
+}
+if {[sta::worst_slack_cmd min] < 0} {
+  lappend misses hold
+}
+if {$electrical_misses} {
+  lappend misses "$electrical_misses slew or capacitance"
+}
+if {[llength $misses]} {
+  lappend summary "verdict miss: [join $misses {, }]"
+} else {
+  lappend summary "verdict pass"
+}
 
 set handle [open $summary_file w]
 puts $handle [join $summary "\n"]
