@@ -31,5 +31,14 @@ set_timing_derate -late  -cell_delay 1.048 $sram_cells
 # ----------------------------------------------------------------------------
 # Drive and load
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The views give every input pin but clk this transition limit, which the
+# top must keep. The slow view times the inputs at the limit and the others
+# behind a buffer's sharp edge, so that setup and hold at the pins each
+# take their worse case.
+set ::slice_input_slew_limit 150
+if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "slow"} {
+  set_input_transition $::slice_input_slew_limit [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 10 [all_outputs]

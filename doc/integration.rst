@@ -57,6 +57,14 @@ chip must allow for the missing variation on the block's arcs. Note that the pos
 passes of T13g did not apply these margins, and flat timing of T13g misses hold on paths from the
 ``rx`` ports into the slices because of it (section 9).
 
+``write_timing_model`` gives the pins no transition limit and times each input with a scalar setup
+and hold value, whatever the slew at the pin. The slice's views therefore get a ``max_transition``
+of 150 ps on every input pin except ``clk``, and its slow view is written with that transition at
+the inputs, so that its setup values hold up to the limit, while the other views keep a buffer's
+sharp edge for hold. Each slice port's buffer stands on its pin, so the views leave out no wire
+behind a pin. Layouts up to T13g were built before both, and flat timing reads slews of up to
+613 ps on the top's nets into their slices (``runs/slice_boundary.rst``).
+
 Sign-off extracts every corner with one set of RC rules, so the three SPEF files of a level carry
 identical parasitics and the corners differ in their cell libraries only. The top's SPEF covers its
 own nets, and each slice is timed through its Liberty view.

@@ -894,6 +894,11 @@ Clock uncertainty             30 ps setup, 10 ps hold                       sign
 ``ring_in_``, ``ring_out_``   4.5 ns input and output delay                 sign-off timing
 Slice spine-side ports        35% of the cycle (350 ps) in the slice, 65%   sign-off timing at
                               (650 ps) at the top                           both levels
+Slice input transition        at most 150 ps at every slice input pin but   sign-off slew at the
+                              ``clk``, carried in the slice views, which    top, flat timing
+                              time setup at that transition
+Slice port buffers            the one buffer on each slice port's net       flat timing
+                              stands on the pin
 Clock crossings               ``set_max_delay`` of at most 1.0 ns on every  sign-off timing
                               ``clk`` and ``ring_clk`` crossing and from
                               each asynchronous reset input

@@ -45,3 +45,43 @@ if {[llength $::sram_clock_pins] != 16} {
   error "pre_cts: [llength $::sram_clock_pins] SRAM clock pins on clk, expected 16"
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off [$clock_net getName]"
+
+# ----------------------------------------------------------------------------
+# Port buffers at their pins
+# ----------------------------------------------------------------------------
+# Global placement leaves a port's buffer anywhere along its net, and a
+# scan_out buffer stood 145 um from its pin. The top's timing on the slice
+# views sees neither that wire's delay nor its slew, so each buffer that is
+# alone on a port's net is moved onto the pin before the tree is built.
+set core [$block getCoreArea]
+set moved 0
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net eq $clock_net} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set inst [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : "NULL"}]
+  if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+    lappend unbuffered [$bterm getName]
+    continue
+  }
+  set pin  [$bterm getBBox]
+  set cell [$inst getMaster]
+  set x [expr {([$pin xMin] + [$pin xMax] - [$cell getWidth]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax] - [$cell getHeight]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$cell getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$cell getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+if {[llength $unbuffered]} {
+  error "pre_cts: ports without a single buffer on their net: [join $unbuffered { }]"
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+puts "pre_cts: $moved port buffers moved onto their pins"
