@@ -137,10 +137,16 @@ Open (each miss of a check stands in signoff/pending):
   its placement crowded 1,472 hold buffers into the rx corner and the
   route stalled, so it keeps S9's flow, and S9h's one tie cell driving
   eight loads (which passes its slew limit). The top splits them.
-- Long spine wires reach slice input pins at up to 576 ps at SS after the
-  repair's driver sizing (692 ps before). No check sees it, because the
-  slice's timing view gives its inputs no slew limit; a limit there would
-  let the placement repair buffer these nets.
+- Flat timing now also judges slew and capacitance on the whole nets
+  (`make flat-sta` fails on any miss). On T13g it reads 81 pins over
+  their slew limit at SS and 51 at FF, at the slice boundaries: spine
+  nets into slice inputs up to 613 ps, and slice outputs whose port
+  buffer stood up to 145 um from its pin. The slice views gave their pins
+  no limit, so neither the top's repair nor its sign-off saw them. The
+  slice flow now moves each port's buffer onto its pin and its views give
+  every input a 150 ps limit (runs/slice_boundary.rst). Both were tried
+  to global route only (S10, T15: every slice input under 150 ps); no
+  routed layout has them yet.
 - The first repair pass reads the wires of the cells it adds on
   placement estimates, which are light for long runs in the band (T13f:
   +10.0 ps in the repair, -69.4 ps extracted), so a second pass is needed.
