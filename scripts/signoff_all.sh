@@ -9,8 +9,8 @@
 # and 48 GB allow, and keeps each stage's log and times in build/signoff_run
 # (stages.csv: stage, start, end, seconds, status). A detailed route peaks
 # at 17 to 26 GB, so no two of them run at once:
-#   1. the slice to GDS, alone, on eight threads as S9 was made (the flow
-#      is deterministic at a given thread count, and S9's route converged);
+#   1. the slice to GDS, alone, on 14 threads (the flow is deterministic
+#      at a given thread count);
 #   2. the slice's post-route repair beside the top's flow to global route,
 #      which takes the views of the slice's layout before repair;
 #   3. the slice's views, whose LEF must equal that of the layout before
@@ -64,7 +64,7 @@ halt() {
 start=$(date +%s)
 
 # 1 Slice
-stage slice-route make slice-route THREADS="$SLICE_THREADS" || halt slice-route
+stage slice-route make slice-route THREADS="$ALONE" || halt slice-route
 stage slice-views-base make slice-views SLICE_LAYOUT=base SLICE_VIEWS="$BASE_VIEWS" || halt slice-views-base
 
 # 2 Slice repair beside the top to global route
