@@ -48,6 +48,7 @@ T13f  ddp_top    GDS           -69.4     -0.70     not read   0         0    aft
 T13g  ddp_top    GDS           +2.6      0         +4.0       0         0    second repair         `top_t13g.rst`_
 T13h  ddp_top    GDS           +5.1      0         +5.5       0         0    third pass, margins   `top_t13g.rst`_
 S10   ddp_slice  global route  +1.5      0         +15.0      0         n/a  ports on pins         `slice_boundary.rst`_
+S13   ddp_slice  global route  +3.4      0         +15.0      0         n/a  one tie a load        `slice_boundary.rst`_
 T15   ddp_top    global route  -24.7     -0.154    +10.0      0         n/a  slew-limited views    `slice_boundary.rst`_
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
@@ -55,7 +56,7 @@ T15   ddp_top    global route  -24.7     -0.154    +10.0      0         n/a  sle
 before the next run replaced it. The S9, S9e, S9g, S9h, T10b, T12, T12e, T13, T13e, T13g and T13h timing figures
 are sign-off's, after extraction, with the hold figure at the fast corner; T13f's are
 OpenSTA's on sign-off's extraction, with sign-off's libraries and constraints.
-T10e gives the resizer's figures before its detailed route, and S10 and T15 the
+T10e gives the resizer's figures before its detailed route, and S10, S13 and T15 the
 resizer's after its repair at global route, with its margins (15 ps of hold in the slice,
 30 ps of setup and 10 ps of hold at the top). S6 shows its hold slack
 before the repair at global routing, where it was stopped, and S8 its hold
@@ -89,8 +90,8 @@ Two runs outside the layout flow decided the RTL:
   clean checkout, the pieces tried for it on their own, and the shift
   constraints of both levels, which now hold the scan flops' SE pins.
 * `slice_boundary.rst`_ records the slews at the slice boundary that flat
-  timing found on T13g, and the slice port buffers and view limits that fix
-  them (S10, T15).
+  timing found on T13g, the slice port buffers and view limits that fix
+  them (S10, T15), and the slice's own tie cell for each load (S13).
 * `handoff.rst`_ records the hand-off views and their read-back.
 * `handoff.rst`_ records the hand-off views of S9h and T13g and their
   read-back into OpenROAD and OpenSTA.

@@ -129,3 +129,57 @@ Global route overflow         0                   0
 T15 was not routed. Its slice views are S9h's, so its figures show the
 top's side of the fix only; the clean run that follows rebuilds both
 levels with it.
+
+6 Tie cells in the slice (S11, S12)
+===================================
+
+S9's global placement removed the buffer behind one ``TIEHIx1`` cell,
+which then drove eight loads to the end (S9h). The flow's placement stages
+show it:
+
+=========================  =================================================
+Database                   Tie cells
+=========================  =================================================
+``3_1_place_gp_skip_io``   257 TIEHI with one load each, 16 TIELO with one
+``3_3_place_gp``           256 TIEHI with one load, one with eight, 16 TIELO
+                           with none
+=========================  =================================================
+
+The 16 TIELO cells had driven the RTL's ``scan_out`` ties. The chain
+stitch disconnected them and was meant to remove a tie left without loads,
+but counted its supply pins as a use, so they stayed in every layout as
+cells that serve nothing.
+
+Three ways of giving each load its own tie were taken to global route,
+each with the port buffers of S10, on three or four threads in scratch
+builds:
+
+* S11: the top's split, every buffer removed before global placement and
+  ``repair_tie_fanout`` for all ties.
+* S12: ``repair_tie_fanout`` for all ties after global placement, with the
+  stitch removing the dead TIELO cells before it.
+* S13: after global placement, the dead ties removed
+  (``flow/common/dead_ties.tcl``) and each further load of a tie net given
+  a new tie cell at its pin (``flow/ddp_slice/post_global_place.tcl``), so
+  that global placement sees exactly S9's cells.
+
+=============================  ======  ======  ======  ======  ======
+Figure                         S9      S10     S11     S12     S13
+=============================  ======  ======  ======  ======  ======
+Hold buffers at clock tree     4,171   2,571   5,799   4,815   3,871
+Hold buffers at global route   376     462     627     897     729
+Setup after that repair (ps)   +0.6    +1.5    +1.4    +0.5    +3.4
+Global route overflow          0       0       0       0       0
+Cells in the rx corner         3,745   3,688   4,054   3,343   3,701
+of them named ``hold*``        1,117   1,030   1,386   694     1,060
+Tie cells with one load        256     256     264     264     264
+=============================  ======  ======  ======  ======  ======
+
+S11 repeats the crowding under which the first clean run's route stalled
+(4,113 cells, 1,472 of them hold buffers). S12 moved the whole placement
+(the stitch's change reaches global placement) and nearly doubled the hold
+buffers. S13 keeps S9's global placement, and its rx corner holds about
+what S9's did when it routed, so the slice flow takes S13's steps: every
+tie load has a tie cell of its own, and no tie cell is left without a
+load. The top removes its dead ties in the same way after its own split.
+S13 was not routed in detail.

@@ -81,20 +81,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # The RTL ties scan_out low: drop that driver and buffer the last stage.
+  # The tie cell stays until dead_ties.tcl removes it after global
+  # placement, so that the placer sees the cells it always saw.
   set out_net [net_of_port $block "scan_out\[$port_index\]"]
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set tie [$iterm getInst]
       $iterm disconnect
-      set still_used 0
-      foreach term [$tie getITerms] {
-        if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial]} {
-          set still_used 1
-        }
-      }
-      if {!$still_used} {
-        odb::dbInst_destroy $tie
-      }
     }
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port_index"]

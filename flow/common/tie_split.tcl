@@ -15,3 +15,8 @@ foreach {tie_cell tie_port} $::env(DDP_TIE_CELLS) {
   set tie_library [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
   repair_tie_fanout -separation $::env(DDP_TIE_SEPARATION) $tie_library/$tie_cell/$tie_port
 }
+
+# ----------------------------------------------------------------------------
+# Ties left without a load
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] dead_ties.tcl]

@@ -85,14 +85,10 @@ export MAX_ROUTING_LAYER   = M6
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY                 = 0.60
-# The top gives each tie load its own tie cell before placement; the slice
-# does not yet. With the split, its placement differed from S9's and its
-# detailed route stalled at 4,099 markers after eight iterations, all within
-# 40 x 20 um at the rx inputs, where 1,472 hold buffers stood against S9's
-# 1,117 (runs/signoff_run.rst). S9's placement routes, and the flow is
-# deterministic, so the slice keeps S9's flow.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(COMMON)/supply_connect.tcl
+# Tie loads get their own tie cells after global placement
+# (runs/slice_boundary.rst, section 6).
+export POST_GLOBAL_PLACE_TCL         = $(SLICE_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(COMMON)/supply_connect.tcl
 export SCAN_CHAINS                   = 16
 
