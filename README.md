@@ -133,10 +133,13 @@ Open (each miss of a check stands in signoff/pending):
 - T13g was signed off with the earlier shift constraints (scan_en held at
   the port). Its timing and constraint items pass with the new ones, but
   no whole sign-off run of it was made with these.
-- The slice does not split tie loads before placement: with the split,
-  its placement crowded 1,472 hold buffers into the rx corner and the
-  route stalled, so it keeps S9's flow, and S9h's one tie cell driving
-  eight loads (which passes its slew limit). The top splits them.
+- The slice's layouts up to S9h keep one tie cell driving eight loads
+  (which passes its slew limit) and 16 tie cells that drive nothing. The
+  slice flow now removes dead ties and gives each tie load its own cell
+  after global placement, keeping S9's placement (S13, to global route
+  only); the top's split before placement, tried on the slice again,
+  crowded the rx corner as in the stalled clean run
+  (runs/slice_boundary.rst, section 6).
 - Flat timing now also judges slew and capacitance on the whole nets
   (`make flat-sta` fails on any miss). On T13g it reads 81 pins over
   their slew limit at SS and 51 at FF, at the slice boundaries: spine
