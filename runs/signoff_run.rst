@@ -47,10 +47,12 @@ nothing in the project reads; the slice already skipped them.
 stages in six phases and writes each stage's log and its start, end,
 duration and status to ``build/signoff_run/stages.csv``:
 
-1. The slice to GDS, alone, on eight threads, the count S9 was made with:
-   the flow reproduces S9's databases bit for bit (section 3.3), and
-   detailed routing depends on the thread count. Then the views of this
-   layout before repair, one session a corner.
+1. The slice to GDS, alone. The second and third runs used eight
+   threads, the count S9 was made with, since the flow then reproduces
+   S9's databases bit for bit (section 3.3) and detailed routing depends
+   on the thread count. With the slice flow changed after them
+   (``runs/slice_boundary.rst``), the stage takes 14 threads. Then the
+   views of this layout before repair, one session a corner.
 2. The slice's post-route repair (eight threads) beside the top's flow to
    global route (six threads), which takes those views.
 3. The slice's final views, whose LEF must equal the one before repair
