@@ -173,20 +173,24 @@ On T13g the spine registers spread 41.9 ps at SS and 36.1 ps at FF, within the 5
 project's own clock check, and the registers of every slice lie within 35 ps of the spine registers'
 mean at both corners.
 
-These arrivals are the block's insertion delay. The top's Liberty views of T13g give the
-clock-tree-path values in the following table for ``clk``, and they do not match the arrivals above.
-At SS and FF the maximum values lie near the arrivals at the slice ``clk`` pins and far below those
-at the registers. The clock-tree-path values of the views must not be used as the block's insertion
-delay, and a chip that balances its clock against the block must take the measured arrivals
-instead.
+These arrivals are the block's insertion delay. ``write_timing_model`` takes each slice's ``clk``
+pin for a register, so the clock-tree-path values it writes for ``clk`` end at the slice pins (271
+to 320 ps at SS on T13g, far below the registers). ``flow/ddp_top/write_views.tcl`` therefore
+writes them again, from the spine registers' arrivals and each slice pin's arrival plus the slice
+view's own clock-tree paths, for an ideal edge at the ``clk`` pin, since the views give the clock
+no driving cell. Written so from T13g (not yet the views of a layout in ``build/handoff``), they
+read as given in the following table.
 
 =========================  ==========  ==========  ==========  ==========
 View                       Min rise    Min fall    Max rise    Max fall
 =========================  ==========  ==========  ==========  ==========
-``ddp_top_slow.lib``       271 ps      271 ps      313 ps      320 ps
-``ddp_top_typical.lib``    240 ps      238 ps      274 ps      275 ps
-``ddp_top_fast.lib``       224 ps      223 ps      260 ps      257 ps
+``ddp_top_slow.lib``       487 ps      491 ps      678 ps      707 ps
+``ddp_top_typical.lib``    405 ps      406 ps      569 ps      590 ps
+``ddp_top_fast.lib``       358 ps      360 ps      516 ps      533 ps
 =========================  ==========  ==========  ==========  ==========
+
+The minimum comes from the slices' earliest registers and the maximum from their latest, whose
+spread inside each slice (216.6 to 365.9 ps at SS) is wider than the spine's.
 
 No clock is divided, generated or gated at the block's boundary. ``clk`` and ``ring_clk`` are
 asynchronous, and each signal between them passes a two-flop synchronizer. The ring ports,
