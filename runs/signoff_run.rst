@@ -264,5 +264,40 @@ The top's global route on the views of S9 before repair read -22.7 ps
 against its 30 ps setup margin after repair with 565 hold buffers (T13's:
 -23.4 ps, 828), a placement other than T13's, which had been made from
 T12's placement with older scripts. The top's detailed route was running
-when this record was written; its result, the top's repair passes and its
-sign-off are not recorded here.
+when this record was written. The run ended with that session, during the
+top's detailed route, and its top half was not recorded.
+
+5 The third clean run
+=====================
+
+The third run started at 15:25:49 UTC from a clean clone of ``11fa08e``
+with ``build/`` linked to an empty folder under ``/var/cache``, alone on the
+machine but for runs of three to six threads in scratch builds (sections
+of ``runs/slice_boundary.rst``) and one continuous-integration run at the
+lowest priority. Its checkout was moved to ``48f3e7c`` at 19:56:55 UTC,
+half a minute into the top's second repair pass. The later commits change
+the slice's flow, views and tie cells (whose stages had run), flat
+timing's check, the top's views and documents, so its phases 5 and 6 ran
+with the slew check of flat timing and the rewritten clock tree paths of
+the top's views.
+
+The slice half repeated the second run's: S9 bit for bit and S9h's
+netlist, and SIGNOFF PASS with the same figures. The top was new (T14: its
+flow to GDS; T14e: the first repair pass; T14f: the second). The top's
+detailed route took 46 minutes and 19.6 GB and ended with no marker. The
+first repair pass inserted 1,380 hold buffers and sized 115 drivers for
+slew (repair view before it: setup -74.4 ps, hold -24.0 ps; after it:
+setup +10.1 ps), and its detailed route stopped on a pin without access
+point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_xbar/g_shard\[2\].u_arbiter/lk_data\[58\]$_DFF_P_/SI does not have access point
+   eco: detailed route stopped on a pin without access point (DRT-1231)
+   eco_run: restart 1 of the detailed route, with the wires of: u_xbar/g_shard\[2\].u_arbiter/lk_data\[58\]$_DFF_P_
+   eco: 17 nets to route again
+   [INFO DRT-0198] Complete detail routing.
+
+This was the restart's first real case (section 3.1), and the pass went on
+to its end without a marker.
+
