@@ -114,7 +114,7 @@ A first try stopped on a net without guides (a net with one pin), which
 led to the two-pin condition above. The whole pass with the restructured
 ``eco.tcl`` (repair, legalization, reroute list, kept database, route)
 also ran on ``gcd`` with a relaxed clock to the end. A real DRT-1231 was
-not reproduced, so the restart has not yet met one.
+not reproduced then; the third clean run met one (section 5).
 
 3.2 Second extraction
 ---------------------
