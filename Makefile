@@ -243,6 +243,7 @@ $(TOP_RESULTS)/6_final.odb:
 top-gds-image: $(TOP_FINAL)
 	mkdir -p build/ddp_top/images
 	$(PYTHON_EXE) flow/ddp_top/gds_image.py $(TOP_LAYDIR)/6_final.gds build/ddp_top/images/top_gds.png
+	$(PYTHON_EXE) flow/ddp_top/gds_image.py $(TOP_LAYDIR)/6_final.gds build/ddp_top/images/top_gds_small.png 840 431
 
 # IR source points of the bumps, from the floorplan's M9 straps
 top-bumps:

@@ -2,7 +2,7 @@
 # gds_image.py  Picture of a merged GDS, signal layers only
 # ============================================================================
 #
-# Usage: $PYTHON_EXE flow/ddp_top/gds_image.py LAYOUT.gds OUTPUT.png
+# Usage: $PYTHON_EXE flow/ddp_top/gds_image.py LAYOUT.gds OUTPUT.png [WIDTH HEIGHT]
 # M8 and M9 carry the power mesh over the whole die, so layers from 80 up
 # are hidden to show the slices and the spine beneath them.
 
@@ -12,9 +12,10 @@ import klayout.lay as klay
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: gds_image.py LAYOUT.gds OUTPUT.png")
-    source, image = sys.argv[1:]
+    if len(sys.argv) not in (3, 5):
+        sys.exit("usage: gds_image.py LAYOUT.gds OUTPUT.png [WIDTH HEIGHT]")
+    source, image = sys.argv[1:3]
+    width, height = (int(size) for size in sys.argv[3:5]) if len(sys.argv) == 5 else (1600, 820)
 
     view = klay.LayoutView()
     view.load_layout(source, True)
@@ -34,7 +35,7 @@ def main():
         layer.next()
 
     view.zoom_fit()
-    view.save_image(image, 1600, 820)
+    view.save_image(image, width, height)
     print(f"gds_image: {image}")
 
 
