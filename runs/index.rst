@@ -47,6 +47,9 @@ T13e  ddp_top    GDS           -65.0     -1.16     met        0         0    aft
 T13f  ddp_top    GDS           -69.4     -0.70     not read   0         0    after repair          `top_t13g.rst`_
 T13g  ddp_top    GDS           +2.6      0         +4.0       0         0    second repair         `top_t13g.rst`_
 T13h  ddp_top    GDS           +5.1      0         +5.5       0         0    third pass, margins   `top_t13g.rst`_
+T14   ddp_top    GDS           -74.4     not read  -24.0      0         0    43,283 cells (T14f)   `signoff_run.rst`_
+T14e  ddp_top    GDS           -36.5     not read  +0.8       0         0    first repair pass     `signoff_run.rst`_
+T14f  ddp_top    GDS           -9.2      -0.009    not read   0         0    second repair pass    `signoff_run.rst`_
 S10   ddp_slice  global route  +1.5      0         +15.0      0         n/a  ports on pins         `slice_boundary.rst`_
 S13   ddp_slice  global route  +3.4      0         +15.0      0         n/a  one tie a load        `slice_boundary.rst`_
 T15   ddp_top    global route  -24.7     -0.154    +10.0      0         n/a  slew-limited views    `slice_boundary.rst`_
@@ -56,6 +59,7 @@ T15   ddp_top    global route  -24.7     -0.154    +10.0      0         n/a  sle
 before the next run replaced it. The S9, S9e, S9g, S9h, T10b, T12, T12e, T13, T13e, T13g and T13h timing figures
 are sign-off's, after extraction, with the hold figure at the fast corner; T13f's are
 OpenSTA's on sign-off's extraction, with sign-off's libraries and constraints.
+T14 and T14e give the repair's figures on sign-off's extraction of each, T14f sign-off's.
 T10e gives the resizer's figures before its detailed route, and S10, S13 and T15 the
 resizer's after its repair at global route, with its margins (15 ps of hold in the slice,
 30 ps of setup and 10 ps of hold at the top). S6 shows its hold slack
@@ -71,7 +75,10 @@ run from the slice half of a clean ``make signoff`` run, which rebuilt
 S9h's netlist exactly (SIGNOFF PASS, 27 items, with the shift constraints
 that hold the scan flops' SE pins; `signoff_run.rst`_), and the top's on
 layout T13g (SIGNOFF PASS, 29 items, with the earlier shift constraints,
-which held ``scan_en`` at the port; `top_t13g.rst`_).
+which held ``scan_en`` at the port; `top_t13g.rst`_). The third clean run's
+top sign-off of T14f fails setup by 9.2 ps on one path and clock slew on
+four pins (`signoff_run.rst`_, section 5), so its figures were not copied
+into ``runs/signoff.csv``.
 
 3 Other runs
 ============

@@ -301,3 +301,75 @@ point:
 This was the restart's first real case (section 3.1), and the pass went on
 to its end without a marker.
 
+
+The stages finished when this record was written, from
+``scripts/stage_table.py`` on the run's ``stages.csv``:
+
+=================  ========  ========  =======  ======
+Stage              Start     End       Minutes  Status
+=================  ========  ========  =======  ======
+slice-route        15:25:49  17:05:39     99.8       0
+slice-views-base   17:05:39  17:07:17      1.6       0
+top-grt            17:07:17  17:31:18     24.0       0
+slice-eco          17:07:17  17:49:52     42.6       0
+slice-views        17:49:52  17:51:28      1.6       0
+same-slice-lef     17:51:28  17:51:28      0.0       0
+slice-signoff      17:51:28  18:30:00     38.5       0
+check-slice-final  18:30:00  18:31:33      1.6       0
+memory-map         18:31:33  18:31:35      0.0       0
+top-final          17:51:28  18:48:52     57.4       0
+top-eco            18:48:52  19:56:26     67.6       0
+top-eco2           19:56:26  20:31:58     35.5       0
+top-rc             20:31:58  20:33:40      1.7       0
+top-views          20:33:40  20:35:43      2.0       0
+check-top-final    20:35:43  20:37:05      1.4       0
+scan-flush         20:37:05  20:44:35      7.5       0
+xcheck             20:44:35  20:44:43      0.1       0
+=================  ========  ========  =======  ======
+
+Flat timing (started 20:44:43, with the slew check) and the top's whole
+sign-off run (started 20:31:58, in its ``drc`` item) were still
+running, and phase 6 had not begun. By these times the run will take
+about seven hours, one more than the target; its slice route on 14
+threads is meant to save about 25 minutes of it.
+
+The second repair pass T14f read -36.5 ps of setup and +0.8 ps of hold on
+T14e's extraction before it, and +10.3 ps and +2.1 ps after it (its repair
+view). Sign-off on its own extraction then read:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 396 s
+           fail setup/func/SS: -0.009155 ns (at least 0), u_xbar/g_source[0].u_fifo/read_select[1]$_SDFF_PP0_/QN to u_xbar/g_shard[2].u_arbiter/lk_data[43]$_DFF_P_/D; 1 of 13802 endpoints miss, by 0.009155 ns in all
+   FAIL  clocks       14 of 16 items passed, 1242 s
+           fail slew/func/TT: 81.081 ps (at most 60), u_xbar/g_shard[7].u_arbiter/grant_q[2]$_SDFF_PP0_/CLK; 4 of 5118 pins over
+
+Every other item that had ended passed: electrical, parasitics, corners,
+gatesim, grid, power, macros, lvs, ir, mutants, exceptions, constrained,
+sdc, routing and the function items. The setup miss is a spine path from
+a source FIFO's read select through three ``BUFx2`` and ``BUFx3`` wire
+buffers across the band to an arbiter, which the repair had timed with
+estimates on the wires of cells it added; the clock slew on four arbiter
+clock pins was not traced. T13g, which passes both items, stays the top's
+layout of record.
+
+The own checks on T14f passed: SLVT 11.14% of 43,283 cells, channels,
+floorplan, clock tree (spine registers 625.5 to 663.3 ps at SS, skew
+37.9 ps, and 426.9 to 462.0 ps at FF, skew 35.1 ps; the slices' registers
+-34.4 to -17.6 ps from the spine mean at SS and +17.2 to +33.2 ps at FF),
+the scan flush (16 slice chains after 1,160 shift cycles, 136 top chains
+after 1,632) and the four-state run. Flat timing had finished three of its
+four runs:
+
+=============  =========  ========  ==================================
+Mode, corner   Setup      Hold      Slew and capacitance
+=============  =========  ========  ==================================
+func, SS       -9.2 ps    +18.7 ps  78 pins over their slew limit
+func, FF       +208.6 ps  +2.8 ps   46 pins over their slew limit
+shift, SS      +686.4 ps  +18.7 ps  78 pins over their slew limit
+=============  =========  ========  ==================================
+
+The hold miss of T13g at the rx ports is gone, since the repair now keeps
+the slice margins; the slew misses are those of section 1 of
+``runs/slice_boundary.rst``, whose fix came after this run's slice, and
+the setup miss is sign-off's.

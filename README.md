@@ -19,10 +19,13 @@ inverter H-tree, one tie cell a load, the sized power grid, T12's
 placement, and two post-route repair passes, each on sign-off's
 extraction of the layout before it (runs/top_t13g.rst). Its run passes
 every item, drc and LVS included, with setup +2.6 ps and hold +4.0 ps.
-The block is not yet released: the project's flat timing misses hold by
-2.7 ps at FF on five rx ports into slice registers, and `make signoff`
-has not yet completed end to end from a clean checkout (see Closed and
-open).
+The block is not signed off: the project's flat timing of T13g misses
+hold by 2.7 ps at FF and finds 81 pins over their slew limit at the slice
+boundaries, and `make signoff` from a clean checkout (third run, commit
+`11fa08e`) rebuilt S9h with SIGNOFF PASS but gave a top, T14f, that fails
+setup by 9.2 ps on one path and clock slew on four pins (see Closed and
+open). The slice flow has since changed for the boundary slews and its
+tie cells, to global route only.
 The RTL is frozen at commit `0d8706f`; later commits change the testbench,
 the flow and the documents only.
 
@@ -38,7 +41,9 @@ with those of `9c4f183`. T13g's whole sign-off run (bench, coverage and
 mutants included), recorded in runs/signoff.csv, its flat timing, scan
 flush, own checks and hand-off ran on `409ab6e`. S9h's figures in
 runs/signoff.csv come from the slice half of a clean `make signoff` run
-of `16c4375`, which rebuilt S9h's netlist exactly and gave the same slacks.
+of `16c4375`, which rebuilt S9h's netlist exactly and gave the same slacks;
+the third clean run (`11fa08e`) gave them again. T13g's flat timing with
+the slew check ran on `2ba9a2a`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,7 +58,7 @@ of `16c4375`, which rebuilt S9h's netlist exactly and gave the same slacks.
 | Static IR drop, slice share | <= 0.75% | 0.42% (VDD), 0.40% (VSS) | S9h sign-off |
 | Outline | slice <= 28,900 um2, top <= 328,000 um2 | 28,814 um2; 327,218 um2 | S9h, T13g |
 | Static IR drop, top share | <= 2.25% | 1.44% (VDD), 1.10% (VSS) at 751.6 mW | T13g sign-off |
-| Slew | <= 0.32 ns | slice: none over; top: none over, worst 0.3199 ns at SS | S9h, T13g sign-off |
+| Slew | <= 0.32 ns | slice: none over; top: none over, worst 0.3199 ns at SS; flat: 81 pins over at SS, 51 at FF, up to 613 ps, at the slice boundaries | S9h, T13g sign-off; flat timing of T13g |
 | Clock skew and insertion, slice | measured | 279.3 to 349.2 ps insertion, 69.9 ps register skew at SS | S9h, make check-slice-final |
 | Clock skew, top | <= 50 ps (own check) | spine registers 629.8 to 671.7 ps at SS (skew 41.9 ps) and 429.4 to 465.5 ps at FF (36.1 ps); slices' registers -35 to -18 ps (SS) and +15 to +29 ps (FF) from the spine mean | T13g, scripts/check_clock_tree_top.tcl |
 | Scan | 16 chains per slice, 8 at the top | flushed: 16 slice chains on S9h; 136 top chains on T13g with eight S9h slices (1,632 shift cycles) | make scan-flush |
@@ -116,20 +121,21 @@ Open (each miss of a check stands in signoff/pending):
   eco2 recipe) meets flat timing in both modes at both corners (hold +5.5
   ps, setup +5.1 ps) and passes every sign-off item it ran, but it has no
   drc run and no make target, so T13g stays the layout of record.
-- `make signoff` has not yet completed from a clean checkout. A first
-  run (`d4151e6`) was stopped when the slice's detailed route stalled at
-  4,099 markers in the rx corner after the tie split had changed its
-  placement (runs/signoff_run.rst). A second run, from a clean clone of
-  `7b1f722` whose checkout was moved to `16c4375` during the slice's
-  global route (those commits change the top's shift constraints, a
-  table script and documents, which no stage before the sign-off runs
-  reads), finished its slice half in 3.2 hours: it rebuilt S9's routed
-  layout bit for bit and a final netlist identical to S9h's, whose whole
-  sign-off run with the new shift constraints gave SIGNOFF PASS (27
-  items; runs/signoff.csv takes its slice figures). Its top was in
-  detailed routing when these figures were taken; its top half is not
-  recorded here. The top's SLVT share and the four-state run were added
-  to `make signoff` after it started.
+- `make signoff` has not yet given SIGNOFF PASS at both levels. Its
+  third run (clean clone of `11fa08e`, checkout moved to `48f3e7c` during
+  the top's second repair pass, so that its checks ran with flat timing's
+  slew check) rebuilt S9h and gave SIGNOFF PASS for the slice again. Its
+  top T14f (new placement, two repair passes, the first of which met a
+  real DRT-1231 stop and restarted its route) fails sign-off setup by
+  9.2 ps on one FIFO-to-arbiter path across the band, which the repair
+  had timed on estimated wires, and clock slew at TT on four arbiter clock
+  pins (81.1 ps against 60, not traced). Its own checks, scan flush and
+  four-state run pass; flat timing meets hold at FF (+2.8 ps, the margins
+  work) and misses the same setup path and the boundary slews. The run
+  was still in the top's drc item at landing and by its stage times takes
+  about seven hours (runs/signoff_run.rst, section 5). Earlier runs: the
+  first stalled in the slice's route with the tie split, the second ended
+  with its session during the top's route.
 - T13g was signed off with the earlier shift constraints (scan_en held at
   the port). Its timing and constraint items pass with the new ones, but
   no whole sign-off run of it was made with these.
@@ -154,9 +160,9 @@ Open (each miss of a check stands in signoff/pending):
   placement estimates, which are light for long runs in the band (T13f:
   +10.0 ps in the repair, -69.4 ps extracted), so a second pass is needed.
 - The post-route repair's detailed route can stop on a scan flop's pin
-  that lost its access point (DRT-1231). The repair now restarts its route
-  with that flop's wires destroyed, but the restart was tried only on a
-  small design with a simulated stop, not on a real one.
+  that lost its access point (DRT-1231). The repair restarts its route
+  with that flop's wires destroyed; T14e's pass met one such stop and
+  ended without a marker after the restart.
 - A frame longer than 16,383 bytes is outside the interface, and the rx side
   does not cut it; its egress branch is the one branch no run reaches.
 - Three slice mutants survive: two that change no output (a reset constant of
@@ -168,9 +174,11 @@ Open (each miss of a check stands in signoff/pending):
 - The slice's timing views carry no derate, since `write_timing_model`
   leaves the SDC's derates out, so the top's flow repairs with 15 ps setup
   and 30 ps hold in hand at the slice clock pins.
-- The top's Liberty view gives clk clock-tree-path values (260 to 308 ps
-  at SS) that do not match the registers' arrivals (630 to 672 ps), cause
-  not traced; the integration notes give the measured arrivals instead.
+- The top's Liberty views gave clk the clock-tree-path values of the
+  slice pins, not of the registers; `flow/ddp_top/write_views.tcl` now
+  writes them from the registers (T13g: 487 to 678 ps at SS), which the
+  third clean run's views carry. The hand-off of record (T13g) was not
+  written again.
 
 ## Use
 
