@@ -373,3 +373,9 @@ The hold miss of T13g at the rx ports is gone, since the repair now keeps
 the slice margins; the slew misses are those of section 1 of
 ``runs/slice_boundary.rst``, whose fix came after this run's slice, and
 the setup miss is sign-off's.
+
+The following picture shows T14f's merged GDS, M1 to M7
+(``make top-gds-image``).
+
+.. image:: images/top_route_t14f.png
+   :width: 100%
