@@ -25,7 +25,7 @@ SLICE_RUN     := make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONF
 .PHONY: all check check-model check-unit check-function check-slice-place check-top-floorplan \
         check-early check-scripts model slice-place slice-route slice-eco slice-signoff \
         slice-views slice-budget-views check-slice-final top-synth \
-        top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2 top-gds-image top-bumps top-signoff \
+        top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2 top-eco3 top-gds-image top-bumps top-signoff \
         check-top-final top-image clean
 
 all: slice-place top-place
@@ -168,7 +168,7 @@ TOP_VIEWS = $(if $(wildcard $(SLICE_VIEWS)/ddp_slice_fast.lib),$(SLICE_VIEWS),$(
 # the flow remakes every stage from synthesis when a library is newer.
 TOP_FLOW_VIEWS ?= $(TOP_VIEWS)
 TOP_FLOW  = flow/run.sh ddp_top
-TOP_LAYOUT ?= eco2
+TOP_LAYOUT ?= eco3
 TOP_LAYDIR = $(ROOT)/build/ddp_top/results/asap7/ddp_top/$(TOP_LAYOUT)
 TOP_FINAL  = $(TOP_LAYDIR)/6_final.odb
 TOP_OUT   = build/signoff/$(if $(filter base,$(TOP_LAYOUT)),top_full,top_$(TOP_LAYOUT))
@@ -194,7 +194,9 @@ top-final:
 # base layout into the flow variant eco, the second repairs eco into eco2
 # against eco's own extraction, since the first pass times the wires it
 # adds on estimates (T13e: +10.2 ps in the repair, -65.0 ps at sign-off).
-# $(call top_eco_pass,variant,layout before,its extraction,reroute list)
+# The second pass does the same on a smaller scale (T14f: +10.3 ps, -9.2
+# ps), so a third pass sizes cells only, on eco2's extraction, into eco3.
+# $(call top_eco_pass,variant,layout before,its extraction,reroute list,settings)
 TOP_ECO_TNS  ?= 100
 TOP_DIR       = $(ROOT)/build/ddp_top/results/asap7/ddp_top
 define top_eco_pass
@@ -202,7 +204,7 @@ define top_eco_pass
 	  make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) FLOW_VARIANT=$(1) NUM_CORES=$(THREADS) \
 	  DDP_SLICE_VIEWS=$(TOP_VIEWS) ECO_DB=$(TOP_DIR)/$(2)/6_final.odb \
 	  ECO_SPEF_SLOW=$(3)/SS.spef ECO_SPEF_FAST=$(3)/FF.spef \
-	  ECO_TNS_PERCENT=$(TOP_ECO_TNS) ECO_REROUTE='$(4)' ECO_PRE_REPAIR_TCL=$(ROOT)/flow/ddp_top/slice_clock_trim.tcl \
+	  ECO_TNS_PERCENT=$(TOP_ECO_TNS) ECO_REROUTE='$(4)' $(5) \
 	  ECO_DRC=$(ROOT)/build/ddp_top/reports/asap7/ddp_top/$(2)/5_route_drc.rpt
 	$(TOP_FLOW) do-6_report do-gds FLOW_VARIANT=$(1) NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) \
 	  SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
@@ -212,15 +214,22 @@ endef
 # stop there.
 TOP_BASE_SPEF = $(ROOT)/build/signoff/top_full/parasitics
 TOP_ECO_SPEF  = $(ROOT)/build/signoff/top_eco/parasitics
+TOP_ECO2_SPEF = $(ROOT)/build/signoff/top_eco2/parasitics
 # As in the slice, the router stopped on these flops' pins (DRT-1231) in T13e.
 TOP_ECO_REROUTE  ?= u_rep_west/data_out\[115\]$$$$_DFF_P_ u_ring/u_agent/rdata_q\[54\]$$$$_DFF_P_
 TOP_ECO2_REROUTE ?=
+TOP_ECO3_REROUTE ?=
+
+TOP_CLOCK_TRIM = ECO_PRE_REPAIR_TCL=$(ROOT)/flow/ddp_top/slice_clock_trim.tcl
 
 top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_SPEF)/SS.spef
-	$(call top_eco_pass,eco,base,$(TOP_BASE_SPEF),$(TOP_ECO_REROUTE))
+	$(call top_eco_pass,eco,base,$(TOP_BASE_SPEF),$(TOP_ECO_REROUTE),$(TOP_CLOCK_TRIM))
 
 top-eco2: $(TOP_DIR)/eco/6_final.odb $(TOP_ECO_SPEF)/SS.spef
-	$(call top_eco_pass,eco2,eco,$(TOP_ECO_SPEF),$(TOP_ECO2_REROUTE))
+	$(call top_eco_pass,eco2,eco,$(TOP_ECO_SPEF),$(TOP_ECO2_REROUTE),$(TOP_CLOCK_TRIM))
+
+top-eco3: $(TOP_DIR)/eco2/6_final.odb $(TOP_ECO2_SPEF)/SS.spef
+	$(call top_eco_pass,eco3,eco2,$(TOP_ECO2_SPEF),$(TOP_ECO3_REROUTE),ECO_SIZE_ONLY=1)
 
 $(TOP_BASE_SPEF)/SS.spef: $(TOP_RESULTS)/6_final.odb
 	signoff run signoff/ddp_top.toml -D layout=base --only parasitics --out build/signoff/top_full
@@ -230,11 +239,18 @@ $(TOP_ECO_SPEF)/SS.spef: $(TOP_DIR)/eco/6_final.odb
 	signoff run signoff/ddp_top.toml -D layout=eco --only parasitics --out build/signoff/top_eco
 	test -s $@
 
+$(TOP_ECO2_SPEF)/SS.spef: $(TOP_DIR)/eco2/6_final.odb
+	signoff run signoff/ddp_top.toml -D layout=eco2 --only parasitics --out build/signoff/top_eco2
+	test -s $@
+
 $(TOP_DIR)/eco/6_final.odb: $(TOP_RESULTS)/6_final.odb
 	$(MAKE) top-eco
 
 $(TOP_DIR)/eco2/6_final.odb: $(TOP_DIR)/eco/6_final.odb
 	$(MAKE) top-eco2
+
+$(TOP_DIR)/eco3/6_final.odb: $(TOP_DIR)/eco2/6_final.odb
+	$(MAKE) top-eco3
 
 $(TOP_RESULTS)/6_final.odb:
 	$(MAKE) top-final

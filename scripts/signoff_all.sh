@@ -16,7 +16,8 @@
 #   3. the slice's views, whose LEF must equal that of the layout before
 #      repair, then the top to GDS beside the slice's whole sign-off run
 #      (-j 4), its own checks and the memory map;
-#   4. the top's two repair passes, alone, on the slice's final views;
+#   4. the top's three repair passes, alone, on the slice's final views
+#      (the third only sizes cells);
 #   5. the top's whole sign-off run (-j 10) beside an extraction of the same
 #      layout in a folder of its own, from which the top's views, SLVT
 #      share, channels, floorplan and clock checks, scan flush and flat
@@ -33,7 +34,7 @@ SLICE_THREADS=${SIGNOFF_SLICE_THREADS:-8}
 ALONE=${SIGNOFF_ALONE_THREADS:-14}
 BESIDE=${SIGNOFF_BESIDE_THREADS:-10}
 BASE_VIEWS=$PWD/build/ddp_slice/views_base
-TOP_RC=build/signoff/top_eco2_rc
+TOP_RC=build/signoff/top_eco3_rc
 out=build/signoff_run
 mkdir -p "$out"
 times=$out/stages.csv
@@ -89,15 +90,16 @@ slice_job=$!
 wait $top_job || halt top-final
 wait $slice_job || failed=1
 
-# 4 Top repair, two passes
+# 4 Top repair, three passes
 stage top-eco make top-eco THREADS="$ALONE" || halt top-eco
 stage top-eco2 make top-eco2 THREADS="$ALONE" || halt top-eco2
+stage top-eco3 make top-eco3 THREADS="$ALONE" || halt top-eco3
 
 # 5 Top sign-off beside the checks on a second extraction of the layout
 stage top-signoff make top-signoff SIGNOFF_FLAGS="-j 10 --record" &
 signoff_job=$!
 (
-  stage top-rc signoff run signoff/ddp_top.toml -D layout=eco2 --only parasitics --out "$TOP_RC" || exit 1
+  stage top-rc signoff run signoff/ddp_top.toml -D layout=eco3 --only parasitics --out "$TOP_RC" || exit 1
   rc=0
   stage top-views make top-views TOP_OUT="$TOP_RC" || rc=1
   stage check-top-final make check-top-final TOP_OUT="$TOP_RC" || rc=1
@@ -111,11 +113,11 @@ wait $signoff_job || failed=1
 wait $checks_job || failed=1
 
 # 6 Hand-off
-stage same-extraction scripts/same_extraction.sh "$TOP_RC/parasitics" build/signoff/top_eco2/parasitics || failed=1
+stage same-extraction scripts/same_extraction.sh "$TOP_RC/parasitics" build/signoff/top_eco3/parasitics || failed=1
 stage handoff make handoff || failed=1
 stage handoff-check make handoff-check || failed=1
 stage handoff-sdc-bad make handoff-sdc-bad || failed=1
-for run in build/signoff/slice_eco build/signoff/top_eco2; do
+for run in build/signoff/slice_eco build/signoff/top_eco3; do
   python3 -c "import json,sys; v=json.load(open('$run/report.json'))['verdict']; print('$run', v); sys.exit(v != 'PASS')" \
     || failed=1
 done

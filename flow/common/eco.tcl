@@ -7,7 +7,9 @@
 # ECO_SPEF_FAST the extracted parasitics of each corner. ECO_TIE_REPAIR=1
 # gives every tie load a tie cell of its own, ECO_DRC names the router's
 # violation report, whose signal nets are routed again, and ECO_TNS_PERCENT
-# limits setup repair to the worst endpoints. The repaired database is
+# limits setup repair to the worst endpoints. ECO_SIZE_ONLY=1 makes the
+# pass change only the masters of existing cells, so that every net keeps
+# its extracted wires. The repaired database is
 # written as the variant's 6_1_fill.odb, from which the flow's do-6_report
 # and do-gds make the final views.
 
@@ -94,6 +96,8 @@ proc footprint {master} {
   return $shapes
 }
 
+set size_only [expr {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY)}]
+
 remove_fillers
 global_route -start_incremental
 
@@ -118,7 +122,7 @@ if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""}
 # its driver, which then drives the routed wire.
 set slew_target 288.0
 set driver_buffers 0
-foreach inst [get_cells -filter "ref_name =~ SDF*"] {
+foreach inst [expr {$size_only ? {} : [get_cells -filter "ref_name =~ SDF*"]}] {
   set output [get_pins -of_objects $inst -filter "direction == output"]
   set net    [get_nets -quiet -of_objects $output]
   if {$net eq ""} {
@@ -140,8 +144,20 @@ foreach inst [get_cells -filter "ref_name =~ SDF*"] {
 }
 puts "eco: $driver_buffers scan flop outputs buffered"
 
-repair_design -slew_margin 10
-estimate_new_nets $before
+# A pass that adds cells times their wires on estimates, which read
+# shorter than the routed wires: T14f's second pass ended at +10.3 ps on a
+# path through its new wire buffers that sign-off read at -9.2 ps. The
+# last pass therefore only sizes, on wires that are all extracted, and
+# leaves hold, which needs new cells, to the passes before it. Its setup
+# repair comes first, since replace_cell needs the repair's set-up.
+set tns_percent [expr {[info exists ::env(ECO_TNS_PERCENT)] ? $::env(ECO_TNS_PERCENT) : 100}]
+if {$size_only} {
+  repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -setup_margin 10 -repair_tns $tns_percent
+} else {
+  repair_design -slew_margin 10
+  estimate_new_nets $before
+}
 
 # repair_design judges some routed nets by wire-load models (EST-0027) and
 # leaves them over the limit, T13's spine inverters to the slices' vr_
@@ -234,14 +250,18 @@ puts "eco: $sized drivers sized up for slew"
 # network does not reach, so repair reads no wire delay to it: T13e's
 # repair moved a 145 um net onto pin C2 of an AO222 and read 53 ps where
 # sign-off read 166 ps, and so ended at +10.2 ps against -65.0 ps.
-set tns_percent [expr {[info exists ::env(ECO_TNS_PERCENT)] ? $::env(ECO_TNS_PERCENT) : 100}]
-repair_timing -setup -skip_pin_swap -setup_margin 10 -repair_tns $tns_percent
-estimate_new_nets $before
-repair_timing -setup -skip_pin_swap -setup_margin 10 -repair_tns $tns_percent
-estimate_new_nets $before
+if {$size_only} {
+  report_worst_slack -max
+  report_worst_slack -min
+} else {
+  repair_timing -setup -skip_pin_swap -setup_margin 10 -repair_tns $tns_percent
+  estimate_new_nets $before
+  repair_timing -setup -skip_pin_swap -setup_margin 10 -repair_tns $tns_percent
+  estimate_new_nets $before
 
-repair_timing -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-estimate_new_nets $before
+  repair_timing -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+  estimate_new_nets $before
+}
 
 # Only new and resized cells move in legalization.
 set changed {}

@@ -8,6 +8,13 @@
 # than DDP_LEAF_GAP along the band is cut at its widest gap, and the side
 # with fewer sinks gets a copy of the leaf buffer, driven from the same net
 # and placed at their centroid.
+#
+# The gaps are taken between register sinks only. The tree builder's dummy
+# loads (clkload*) sit on the leaf buffer and hid a 63 um gap in T14, whose
+# leaf then reached a sink 95 um away at 81 ps (TT). A leaf buffer that is
+# left more than half the gap from the centroid of the sinks it keeps is
+# moved there: T14's leaf 231 kept three sinks 80 um from its buffer
+# (60.3 ps at TT).
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -30,18 +37,38 @@ foreach net [$block getNets] {
   }
 }
 
+proc centroid {entries} {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $entries {
+    lassign $entry x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
+}
+
+# Each new leaf goes back on the list, so a side that still has a wide gap
+# is cut again.
 set splits 0
-foreach net $leaves {
+set moves  0
+while {[llength $leaves] > 0} {
+  set net    [lindex $leaves 0]
+  set leaves [lrange $leaves 1 end]
   set driver ""
-  set sinks {}
+  set sinks  {}
+  set dummies {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
+    } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
     } else {
       lappend sinks [sink_x $iterm]
     }
   }
-  if {$driver eq "" || [llength $sinks] < 2} continue
+  if {$driver eq "" || [llength $sinks] < 1} continue
+  set master [$driver getMaster]
 
   set sinks [lsort -integer -index 0 $sinks]
   set widest 0
@@ -53,36 +80,45 @@ foreach net $leaves {
       set cut $index
     }
   }
-  if {$widest <= $gap_limit} continue
 
-  set west [lrange $sinks 0 [expr {$cut - 1}]]
-  set east [lrange $sinks $cut end]
-  set moved [expr {[llength $west] < [llength $east] ? $west : $east}]
+  if {$widest > $gap_limit} {
+    set west  [lrange $sinks 0 [expr {$cut - 1}]]
+    set east  [lrange $sinks $cut end]
+    set moved [expr {[llength $west] < [llength $east] ? $west : $east}]
+    set name   [$driver getName]_split
+    set output [odb::dbNet_create $block [$net getName]_split]
+    $output setSigType CLOCK
+    lassign [centroid $moved] centre_x centre_y
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    foreach entry $moved {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    utl::info FLW 871 [format "%s: %d of %d sinks across a %.1f um gap moved to %s" \
+      [$net getName] [llength $moved] [llength $sinks] [expr {$widest / double($dbu)}] $name]
+    incr splits
+    lappend leaves $net $output
+    continue
+  }
 
-  set master [$driver getMaster]
-  set name   [$driver getName]_split
-  set output [odb::dbNet_create $block [$net getName]_split]
-  $output setSigType CLOCK
-  set sum_x 0
-  set sum_y 0
-  foreach entry $moved {
-    lassign $entry x y iterm
-    incr sum_x $x
-    incr sum_y $y
+  # Dummy loads move with their buffer.
+  lassign [centroid $sinks] centre_x centre_y
+  set box [$driver getBBox]
+  set delta_x [expr {$centre_x - ([$box xMin] + [$box xMax]) / 2}]
+  set delta_y [expr {$centre_y - ([$box yMin] + [$box yMax]) / 2}]
+  if {abs($delta_x) + abs($delta_y) > $gap_limit / 2} {
+    foreach inst [concat [list $driver] $dummies] {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $delta_x}] [expr {$y + $delta_y}]
+    }
+    utl::info FLW 873 [format "%s moved %.1f um to the centroid of its %d sinks" \
+      [$driver getName] [expr {(abs($delta_x) + abs($delta_y)) / double($dbu)}] [llength $sinks]]
+    incr moves
   }
-  set count [llength $moved]
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $output
-  foreach entry $moved {
-    set iterm [lindex $entry 2]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  utl::info FLW 871 [format "%s: %d of %d sinks across a %.1f um gap moved to %s" \
-    [$net getName] $count [llength $sinks] [expr {$widest / double($dbu)}] $name]
-  incr splits
 }
-utl::info FLW 872 "$splits clock leaves split"
+utl::info FLW 872 "$splits clock leaves split, $moves leaf buffers moved"
