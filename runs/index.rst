@@ -53,6 +53,7 @@ T14f  ddp_top    GDS           -9.2      -0.009    not read   0         0    sec
 S10   ddp_slice  global route  +1.5      0         +15.0      0         n/a  ports on pins         `slice_boundary.rst`_
 S13   ddp_slice  global route  +3.4      0         +15.0      0         n/a  one tie a load        `slice_boundary.rst`_
 T15   ddp_top    global route  -24.7     -0.154    +10.0      0         n/a  slew-limited views    `slice_boundary.rst`_
+T14g  ddp_top    global route  +10.6     0         +2.3       not read  n/a  T14f, sizing only     `top_t14f.rst`_
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
@@ -64,7 +65,9 @@ T10e gives the resizer's figures before its detailed route, and S10, S13 and T15
 resizer's after its repair at global route, with its margins (15 ps of hold in the slice,
 30 ps of setup and 10 ps of hold at the top). S6 shows its hold slack
 before the repair at global routing, where it was stopped, and S8 its hold
-after the clock tree. The DRC column counts the router's markers.
+after the clock tree. T14g gives the third repair pass's figures on
+sign-off's extraction of T14f, before its detailed route. The DRC column
+counts the router's markers.
 
 2 Sign-off runs
 ===============
@@ -99,7 +102,9 @@ Two runs outside the layout flow decided the RTL:
 * `slice_boundary.rst`_ records the slews at the slice boundary that flat
   timing found on T13g, the slice port buffers and view limits that fix
   them (S10, T15), and the slice's own tie cell for each load (S13).
-* `handoff.rst`_ records the hand-off views and their read-back.
+* `top_t14f.rst`_ records the two misses of T14f's sign-off, clock slew at
+  two leaves and one setup path timed on estimates, and the third repair
+  pass that only sizes cells (T14g).
 * `handoff.rst`_ records the hand-off views of S9h and T13g and their
   read-back into OpenROAD and OpenSTA.
 
@@ -121,3 +126,4 @@ Two runs outside the layout flow decided the RTL:
 .. _slice_mutant20.rst: slice_mutant20.rst
 .. _signoff_run.rst: signoff_run.rst
 .. _slice_boundary.rst: slice_boundary.rst
+.. _top_t14f.rst: top_t14f.rst

@@ -328,8 +328,11 @@ xcheck             20:44:35  20:44:43      0.1       0
 =================  ========  ========  =======  ======
 
 Flat timing (started 20:44:43, with the slew check) and the top's whole
-sign-off run (started 20:31:58, in its ``drc`` item) were still
-running, and phase 6 had not begun. By these times the run will take
+sign-off run (started 20:31:58) were still running when the session
+ended and stopped them, so phase 6 never began. By then the sign-off run
+had also passed ``constrained`` (after 1,243 s), ``sdc`` (1,249 s) and
+``routing`` (1,743 s), and flat timing had finished three of its four
+runs (shift at FF was in its setup section). By these times the run takes
 about seven hours, one more than the target; its slice route on 14
 threads is meant to save about 25 minutes of it.
 
@@ -349,9 +352,11 @@ gatesim, grid, power, macros, lvs, ir, mutants, exceptions, constrained,
 sdc, routing and the function items. The setup miss is a spine path from
 a source FIFO's read select through three ``BUFx2`` and ``BUFx3`` wire
 buffers across the band to an arbiter, which the repair had timed with
-estimates on the wires of cells it added; the clock slew on four arbiter
-clock pins was not traced. T13g, which passes both items, stays the top's
-layout of record.
+estimates on the wires of cells it added. Both misses were traced after
+the run (``runs/top_t14f.rst``): the clock slew comes from two leaves of
+the register tree whose far sinks the leaf split missed, and the setup
+path is closed by a third repair pass that only sizes cells. T13g, which
+passes both items, stays the top's layout of record.
 
 The own checks on T14f passed: SLVT 11.14% of 43,283 cells, channels,
 floorplan, clock tree (spine registers 625.5 to 663.3 ps at SS, skew
