@@ -61,10 +61,12 @@ duration and status to ``build/signoff_run/stages.csv``:
    the flow remakes every stage from synthesis when a library is newer,
    beside the slice's whole sign-off run (``-j 4 --record``), the slice's
    own checks and the memory map.
-4. The top's two repair passes, alone on 14 threads, on the slice's final
-   views.
+4. The top's repair passes, alone on 14 threads, on the slice's final
+   views: two that add cells, then (from the fourth run on) a third that
+   only sizes cells, on the second's extraction (``runs/top_t14f.rst``).
 5. The top's whole sign-off run (``-j 10 --record``), beside a second
-   extraction of the same layout into ``build/signoff/top_eco2_rc``, from
+   extraction of the same layout into ``build/signoff/top_eco3_rc``
+   (``top_eco2_rc`` before the third pass), from
    which the top's views, its SLVT share, channels, floorplan and clock
    checks, the scan flush of both levels and flat timing in both modes at
    both corners are made, and the four-state run. (The second clean run
@@ -384,3 +386,73 @@ The following picture shows T14f's merged GDS, M1 to M7
 
 .. image:: images/top_route_t14f.png
    :width: 100%
+
+6 The fourth clean run
+======================
+
+The fourth run started at 21:44:57 UTC from a clean clone of ``2269dde``
+with ``build/`` linked to an empty folder under ``/var/cache``, alone on
+the machine but for short OpenSTA and OpenROAD reads of T14f's database
+in the first minutes. Its checkout was not moved. It is the first run
+with the slice flow of ``runs/slice_boundary.rst`` (port buffers on their
+pins, a 150 ps limit on the views' inputs, one tie cell a load), the
+clock leaf split and third repair pass of ``runs/top_t14f.rst``, and the
+slice route on 14 threads. The new layouts are S14 (the slice from its
+flow), S14e (after its repair), T16 (the top from its flow) and T16e,
+T16f and T16g (after the first, second and third repair passes).
+
+6.1 Slice
+---------
+
+S14 repeated S13 up to global route (3,871 hold buffers at the clock
+tree, 729 at global route). Its detailed route took 38 minutes on 14
+threads and 26.8 GB, from 24,724 violations after the first pass to none
+after the 13th. The repair (S14e) met the restart's second real case:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_egress/g_entry\[1\].data_q\[107\]$_DFF_P_/SE does not have access point
+   eco: detailed route stopped on a pin without access point (DRT-1231)
+   [INFO DRT-0199]   Number of violations = 0.
+
+The slice's whole sign-off run on S14e gave SIGNOFF PASS with 27 items
+passed:
+
+.. code-block:: text
+
+   figures: ... power_mw=88.934 period_ns=1 setup_slack_ns=0.011373 hold_slack_ns=0.011602 timed_endpoints=31595 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS ddp_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its own checks passed: SLVT 0.32% of 57,633 cells, utilization 52.34%,
+floorplan, and the clock tree (7,218 registers at 280.9 to 348.4 ps,
+skew 67.6 ps, and 16 SRAM clock pins).
+
+6.2 Top
+-------
+
+The clock leaf split cut eight leaves and moved three leaf buffers. The
+global route's repair ended at -19.6 ps against its 30 ps margin (worst
+at ``u_slice_7/tx_ready``) with 380 hold buffers and no overflow, and the
+detailed route went from 16,415 violations to none. The following table
+gives each repair pass's view of sign-off's extraction of the layout
+before it, and its own view after repair (with the flow's margins at the
+slice clock pins).
+
+======  ==============  =============  ==============  =============  =========  =========
+Pass    Setup before    Hold before    Setup after     Hold after     Cells      Nets
+                                                                      changed    rerouted
+======  ==============  =============  ==============  =============  =========  =========
+T16e    -106.3 ps       -41.3 ps       +10.0 ps        -12.7 ps       3,306      12,582
+T16f    -62.6 ps        -12.0 ps       +10.0 ps        -12.0 ps       331        3,841
+T16g    -14.3 ps        -13.1 ps       +10.1 ps        -13.1 ps       15         327
+======  ==============  =============  ==============  =============  =========  =========
+
+The first pass inserted 177 buffers for slew and 2,977 hold buffers, the
+second 23 and 247, and the third only resized 62 cells (16 up, 46 to a
+lower threshold voltage). The second pass's estimate error shows again
+(+10.0 ps in its view, -14.3 ps on its extraction), and the sizing pass
+closes it on extracted wires. The hold figure after repair stays at
+-12.0 to -13.1 ps at ``u_slice_6/tx_ready``, a port whose setup slack is
+also near its margin, so hold buffers there were refused. The repair's
+view takes 40 ps of hold uncertainty at the slice clk pins
+(``flow/ddp_top/slice_margins.tcl``), where sign-off takes 10 ps.
