@@ -24,8 +24,11 @@ hold by 2.7 ps at FF and finds 81 pins over their slew limit at the slice
 boundaries, and `make signoff` from a clean checkout (third run, commit
 `11fa08e`) rebuilt S9h with SIGNOFF PASS but gave a top, T14f, that fails
 setup by 9.2 ps on one path and clock slew on four pins (see Closed and
-open). The slice flow has since changed for the boundary slews and its
-tie cells, to global route only.
+open). A fourth run (commit `2269dde`, with the slice's boundary and tie
+cell fixes, the new clock leaf split and a third, sizing-only repair
+pass at the top) gave the slice SIGNOFF PASS again on its new layout
+S14e and was in the top's sign-off when this was written
+(runs/signoff_run.rst, section 6).
 The RTL is frozen at commit `0d8706f`; later commits change the testbench,
 the flow and the documents only.
 
@@ -122,20 +125,17 @@ Open (each miss of a check stands in signoff/pending):
   ps, setup +5.1 ps) and passes every sign-off item it ran, but it has no
   drc run and no make target, so T13g stays the layout of record.
 - `make signoff` has not yet given SIGNOFF PASS at both levels. Its
-  third run (clean clone of `11fa08e`, checkout moved to `48f3e7c` during
-  the top's second repair pass, so that its checks ran with flat timing's
-  slew check) rebuilt S9h and gave SIGNOFF PASS for the slice again. Its
-  top T14f (new placement, two repair passes, the first of which met a
-  real DRT-1231 stop and restarted its route) fails sign-off setup by
-  9.2 ps on one FIFO-to-arbiter path across the band, which the repair
-  had timed on estimated wires, and clock slew at TT on four arbiter clock
-  pins (81.1 ps against 60, not traced). Its own checks, scan flush and
-  four-state run pass; flat timing meets hold at FF (+2.8 ps, the margins
-  work) and misses the same setup path and the boundary slews. The run
-  was still in the top's drc item at landing and by its stage times takes
-  about seven hours (runs/signoff_run.rst, section 5). Earlier runs: the
-  first stalled in the slice's route with the tie split, the second ended
-  with its session during the top's route.
+  third run (clean clone of `11fa08e`) rebuilt S9h with SIGNOFF PASS, but
+  its top T14f failed sign-off setup by 9.2 ps on one FIFO-to-arbiter
+  path, which the second repair pass had timed on estimated wires, and
+  clock slew at TT on four clock pins (81.1 ps against 60) of two leaves
+  whose far sinks the leaf split missed (runs/top_t14f.rst). The leaf
+  split now ignores the tree builder's dummy loads and moves stranded leaf
+  buffers, and a third repair pass sizes cells only on the second pass's
+  extraction (on T14f: +10.55 ps before its route). The fourth run
+  (`2269dde`) has them; its top was in sign-off when this was written.
+  Earlier runs: the first stalled in the slice's route with the tie
+  split, the second ended with its session during the top's route.
 - T13g was signed off with the earlier shift constraints (scan_en held at
   the port). Its timing and constraint items pass with the new ones, but
   no whole sign-off run of it was made with these.
@@ -156,9 +156,11 @@ Open (each miss of a check stands in signoff/pending):
   every input a 150 ps limit (runs/slice_boundary.rst). Both were tried
   to global route only (S10, T15: every slice input under 150 ps); no
   routed layout has them yet.
-- The first repair pass reads the wires of the cells it adds on
-  placement estimates, which are light for long runs in the band (T13f:
-  +10.0 ps in the repair, -69.4 ps extracted), so a second pass is needed.
+- A repair pass that adds cells reads their wires on placement
+  estimates, which are light for long runs in the band (T13f: +10.0 ps
+  in the repair, -69.4 ps extracted; T16f: +10.0 ps, -14.3 ps), so the
+  top takes three passes, the last one sizing cells only on extracted
+  wires.
 - The post-route repair's detailed route can stop on a scan flop's pin
   that lost its access point (DRT-1231). The repair restarts its route
   with that flop's wires destroyed; T14e's pass met one such stop and
@@ -191,10 +193,10 @@ Python 3.11 and, for `make model`, rumur.
 | `make check` | The test command: model and unit tests, bench, coverage and mutants, four-state run, slice flow through placement with its checks, top floorplan, early sign-off runs, floorplan checks |
 | `make model` | Both Murphi models (outside CI) |
 | `make slice-route`, `make slice-eco`, `make slice-views` | Slice to GDS, its post-route repair, its views |
-| `make top-place`, `make top-route`, `make top-final`, `make top-eco`, `make top-eco2` | The top's stages and its two post-route repair passes |
-| `make slice-signoff`, `make top-signoff` | Each level's whole sign-off run (`TOP_LAYOUT=eco` or `base` for the first pass or the unrepaired top) |
+| `make top-place`, `make top-route`, `make top-final`, `make top-eco`, `make top-eco2`, `make top-eco3` | The top's stages and its three post-route repair passes (the third only sizes cells) |
+| `make slice-signoff`, `make top-signoff` | Each level's whole sign-off run (`TOP_LAYOUT=eco2`, `eco` or `base` for an earlier pass or the unrepaired top) |
 | `make scan-flush`, `make flat-sta` | Scan shift simulation and flat timing of both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, both sign-off runs (recorded into runs/signoff.csv), the own checks and the hand-off, side by side where memory allows (about six hours by earlier stage times) |
+| `make signoff` | Both levels from a clean checkout to GDS, both sign-off runs (recorded into runs/signoff.csv), the own checks and the hand-off, side by side where memory allows (the fourth run reached the top's sign-off after 4.5 hours) |
 | `make top-views`, `make memory-map` | The top's LEF and Liberty views; the memory map's macro table from the final slice |
 | `make handoff`, `make handoff-check`, `make handoff-sdc-bad` | Database, GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff; their read-back; the read-back's failing case |
 
