@@ -8,8 +8,8 @@
 # gives every tie load a tie cell of its own, ECO_DRC names the router's
 # violation report, whose signal nets are routed again, and ECO_TNS_PERCENT
 # limits setup repair to the worst endpoints. ECO_SIZE_ONLY=1 makes the
-# pass change only the masters of existing cells, so that every net keeps
-# its extracted wires. The repaired database is
+# pass only swap threshold voltages, so that every net keeps its
+# extracted wires. The repaired database is
 # written as the variant's 6_1_fill.odb, from which the flow's do-6_report
 # and do-gds make the final views.
 
@@ -116,11 +116,37 @@ if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""}
   source $::env(ECO_PRE_REPAIR_TCL)
 }
 
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Pins over their own slew limit, as sign-off reports them
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins [get_pins [escaped $name]]
+    } elseif {[regexp {VIOLATED} $line]} {
+      utl::error FLW 887 "eco: cannot read the slew report line '$line'"
+    }
+  }
+  return $pins
+}
+
 # Scan flops cannot be sized, since SDF* is dont_use, so repair_design leaves
 # a scan flop output whose routed wire is over the slew target (the Liberty
-# limit of 320 ps less the 10% margin below). Such a net gets a buffer at
-# its driver, which then drives the routed wire.
+# limit of 320 ps less the 10% margin below), or over a slice pin's own
+# limit of 150 ps (T16g: u_slice_7/cfg_wdata[1] at 163.6 ps through three
+# passes). Such a net gets a buffer at its driver, which then drives the
+# routed wire.
 set slew_target 288.0
+set violating {}
+foreach pin [expr {$size_only ? {} : [slew_violators]}] {
+  dict set violating [get_full_name [get_nets -of_objects $pin]] 1
+}
 set driver_buffers 0
 foreach inst [expr {$size_only ? {} : [get_cells -filter "ref_name =~ SDF*"]}] {
   set output [get_pins -of_objects $inst -filter "direction == output"]
@@ -132,7 +158,7 @@ foreach inst [expr {$size_only ? {} : [get_cells -filter "ref_name =~ SDF*"]}] {
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
     set worst [expr {max($worst, [get_property $load slew_max])}]
   }
-  if {$worst > $slew_target} {
+  if {$worst > $slew_target || [dict exists $violating [get_full_name $net]]} {
     set box [[sta::sta_to_db_inst $inst] getBBox]
     set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
     set y   [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
@@ -147,13 +173,15 @@ puts "eco: $driver_buffers scan flop outputs buffered"
 # A pass that adds cells times their wires on estimates, which read
 # shorter than the routed wires: T14f's second pass ended at +10.3 ps on a
 # path through its new wire buffers that sign-off read at -9.2 ps. The
-# last pass therefore only sizes, on wires that are all extracted, and
-# leaves hold, which needs new cells, to the passes before it. Its setup
-# repair comes first, since replace_cell needs the repair's set-up.
+# last pass therefore only swaps threshold voltages, so that no cell
+# moves and no wire is routed again: T16g's last pass also sized
+# 16 cells up, whose moves rerouted 327 nets, and sign-off read -1.1 ps
+# where the pass had ended at +10.1 ps. Hold, which needs new cells, is
+# left to the passes before it. The setup repair comes first, since
+# replace_cell needs the repair's set-up.
 set tns_percent [expr {[info exists ::env(ECO_TNS_PERCENT)] ? $::env(ECO_TNS_PERCENT) : 100}]
 if {$size_only} {
-  repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-    -setup_margin 10 -repair_tns $tns_percent
+  repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns $tns_percent
 } else {
   repair_design -slew_margin 10
   estimate_new_nets $before
@@ -163,12 +191,9 @@ if {$size_only} {
 # leaves them over the limit, T13's spine inverters to the slices' vr_
 # pins at 327 ps among them. Their drivers are sized up within their
 # threshold voltage until every pin of the net meets the target. Pins and
-# wires stay, so the extraction still holds for the net. A block's timing
-# view gives its inputs no slew limit, so block pins are held to the same
-# target: T13e's long spine wires reach slice pins at up to 692 ps.
-proc escaped {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
+# wires stay, so the extraction still holds for the net. A block pin
+# whose view gives it no slew limit is held to the Liberty limit: T13e's
+# long spine wires reach slice pins at up to 692 ps.
 
 proc net_slew {net} {
   set worst 0.0
@@ -178,17 +203,7 @@ proc net_slew {net} {
   return $worst
 }
 
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set report [sta::redirect_string_end]
-set loads {}
-foreach line [split $report "\n"] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
-    lappend loads [get_pins [escaped $name]]
-  } elseif {[regexp {VIOLATED} $line]} {
-    utl::error FLW 887 "eco: cannot read the slew report line '$line'"
-  }
-}
+set loads [slew_violators]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach pin [get_pins -of_objects [get_cells [escaped [$inst getName]]] -filter "direction == input"] {
@@ -211,6 +226,9 @@ foreach pin $loads {
 }
 
 set sized 0
+if {$size_only} {
+  set drivers {}
+}
 dict for {name net} $drivers {
   set inst    [get_cells -of_objects [get_pins [escaped $name]]]
   set current [get_lib_cells -of_objects $inst]
