@@ -54,13 +54,20 @@ S10   ddp_slice  global route  +1.5      0         +15.0      0         n/a  por
 S13   ddp_slice  global route  +3.4      0         +15.0      0         n/a  one tie a load        `slice_boundary.rst`_
 T15   ddp_top    global route  -24.7     -0.154    +10.0      0         n/a  slew-limited views    `slice_boundary.rst`_
 T14g  ddp_top    global route  +10.6     0         +2.3       not read  n/a  T14f, sizing only     `top_t14f.rst`_
+S14   ddp_slice  GDS           not read  not read  not read   0         0    HEAD's slice flow     `signoff_run.rst`_
+S14e  ddp_slice  GDS           +11.4     0         +11.6      0         0    52.34% util.          `signoff_run.rst`_
+T16   ddp_top    GDS           -106.3    not read  -41.3      0         0    fourth clean run      `signoff_run.rst`_
+T16e  ddp_top    GDS           -62.6     not read  -12.0      0         0    first repair pass     `signoff_run.rst`_
+T16f  ddp_top    GDS           -14.3     not read  -13.1      0         0    second repair pass    `signoff_run.rst`_
+T16g  ddp_top    GDS           -1.1      -0.002    not read   0         0    third pass, sizing    `signoff_run.rst`_
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
 before the next run replaced it. The S9, S9e, S9g, S9h, T10b, T12, T12e, T13, T13e, T13g and T13h timing figures
 are sign-off's, after extraction, with the hold figure at the fast corner; T13f's are
 OpenSTA's on sign-off's extraction, with sign-off's libraries and constraints.
-T14 and T14e give the repair's figures on sign-off's extraction of each, T14f sign-off's.
+T14 and T14e give the repair's figures on sign-off's extraction of each, T14f sign-off's;
+so do T16 to T16f (with the repair's margins) and T16g. S14e's are sign-off's.
 T10e gives the resizer's figures before its detailed route, and S10, S13 and T15 the
 resizer's after its repair at global route, with its margins (15 ps of hold in the slice,
 30 ps of setup and 10 ps of hold at the top). S6 shows its hold slack

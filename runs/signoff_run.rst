@@ -456,3 +456,83 @@ closes it on extracted wires. The hold figure after repair stays at
 also near its margin, so hold buffers there were refused. The repair's
 view takes 40 ps of hold uncertainty at the slice clk pins
 (``flow/ddp_top/slice_margins.tcl``), where sign-off takes 10 ps.
+
+6.3 Top sign-off and checks
+---------------------------
+
+The top's whole sign-off run of T16g started at 02:46:33 and was still
+running (in ``drc``, ``lvs`` and ``ir``) when this record was written. Of
+its items, ``clocks`` now passes (no clock pin over 60 ps at TT, after the
+new leaf split), as do size, structure, design, placement, equiv,
+crossings, parasitics, corners, bench, coverage, grid, power, macros,
+gatesim, rtl, exceptions, constrained, sdc and mutants. Two fail:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 200 s
+           fail slew/func/SS: 3 pins over; worst u_slice_7/cfg_wdata[1] 0.1636 ns (at most 0.15), u_slice_7/vr_data[38] 0.1563 ns (at most 0.15)
+   FAIL  slack        29 of 30 items passed, 202 s
+           fail setup/func/SS: -0.00109 ns (at least 0), u_resets/core_reset$_DFF_P_/QN to u_verdicts/g_shard[5].g_origin[3].valid_q$_SDFF_PP0_/D; 2 of 13802 endpoints miss, by 0.001516 ns in all
+
+The three slice pins over the views' new 150 ps input limit were listed as
+violators by every repair pass (the same 163.6, 156.3 and 151.9 ps in
+T16f's and T16g's views), but the driver sizing dropped them without a
+word: it looked each pin up with its brackets escaped, which finds a
+flop's name but not a slice's bus pin. With the lookup fixed (and an
+error where neither form is found), the pass on T16g's extraction finds
+their drivers, two ``BUFx24`` already at the largest size and one
+``BUFx16f`` (156 to 153 ps), so these long wires into the slices need a
+buffer near the pin, which no pass places yet. The setup miss is on the
+reset fan-out into a verdict lane; the third pass had ended at +10.1 ps,
+and its 16 upsized cells moved and rerouted 327 nets around them. Not
+traced further.
+
+The own checks gave:
+
+===========================  ======================================================
+Check                        Result
+===========================  ======================================================
+SLVT share                   13.82% of cells (pass)
+Channels, floorplan          pass (215 tie cells, one load each)
+Clock tree, SS               spine registers 629.5 to 666.2 ps (skew 36.7 ps), pass
+Clock tree, FF               spine 429.4 to 462.2 ps (32.8 ps); slices 2 and 6 at
+                             +62.5 and +62.0 ps from the spine mean (limit 50), miss
+Scan flush                   pass
+Four-state run               pass
+Flat timing, func SS         setup -1.1 ps (the same path), hold +21.8 ps, no pin
+                             over its slew limit
+Flat timing, func FF         setup +218.3 ps, hold -3.8 ps (``tx6_ready`` and
+                             ``tx2_ready`` into the egress), no pin over its limit
+===========================  ======================================================
+
+The boundary slews are gone in flat timing (T14f: 78 pins at SS, 46 at FF).
+The clock miss and the flat hold miss have one cause: the slice clock
+column that feeds slices 2 and 6 reached its slices at +5.3 ps from the
+registers' mean at SS in T16's first repair view, where the other columns
+were at -58.4 to -36.0 ps, and the post-route trim can only delay a
+column. Their registers are therefore late at FF, and the ``tx_ready``
+ports into them, whose setup is also near its margin, could not take
+hold buffers in any pass (-12.0 to -13.1 ps in the repair views with the
+40 ps hold uncertainty). Why column 2 is late was not traced.
+
+Two fixes followed, tried on this run's databases before their detailed
+route (``ff32f4e``):
+
+* The last pass swaps threshold voltages only (``repair_timing -sequence
+  vt_swap``), so no cell moves and no net is routed again. On T16f with
+  its extraction it ended at +5.3 ps with 64 swaps and no net to reroute
+  (the sizing pass: +10.1 ps in its view, -1.1 ps at sign-off).
+* The slew report's pins are looked up with and without escaped
+  brackets, and a pin found in neither form stops the pass. The passes
+  that add cells also buffer a scan flop output whose net has a pin over
+  its own limit (none in T16g).
+
+Not run: flat timing in shift mode had not ended, nor had phase 6 (the
+second extraction's comparison, hand-off and read-back) begun. The wall
+time to the top's sign-off was 5.0 hours.
+
+The following picture shows T16g's merged GDS, M1 to M7
+(``flow/ddp_top/gds_image.py``, as ``make top-gds-image`` runs it).
+
+.. image:: images/top_route_t16g.png
+   :width: 100%

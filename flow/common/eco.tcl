@@ -128,7 +128,15 @@ proc slew_violators {} {
   set pins {}
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
-      lappend pins [get_pins [escaped $name]]
+      # Brackets of an instance name are escaped, those of a bus pin not.
+      set pin [get_pins -quiet [escaped $name]]
+      if {$pin eq ""} {
+        set pin [get_pins -quiet $name]
+      }
+      if {$pin eq ""} {
+        utl::error FLW 888 "eco: no pin $name of the slew report"
+      }
+      lappend pins $pin
     } elseif {[regexp {VIOLATED} $line]} {
       utl::error FLW 887 "eco: cannot read the slew report line '$line'"
     }

@@ -24,11 +24,14 @@ hold by 2.7 ps at FF and finds 81 pins over their slew limit at the slice
 boundaries, and `make signoff` from a clean checkout (third run, commit
 `11fa08e`) rebuilt S9h with SIGNOFF PASS but gave a top, T14f, that fails
 setup by 9.2 ps on one path and clock slew on four pins (see Closed and
-open). A fourth run (commit `2269dde`, with the slice's boundary and tie
-cell fixes, the new clock leaf split and a third, sizing-only repair
-pass at the top) gave the slice SIGNOFF PASS again on its new layout
-S14e and was in the top's sign-off when this was written
-(runs/signoff_run.rst, section 6).
+open). A fourth run (commit `2269dde`, with the slice's boundary and tie cell
+fixes, the new clock leaf split and a third, sizing-only repair pass at
+the top) gave the slice SIGNOFF PASS on its new layout S14e (setup
++11.4 ps, hold +11.6 ps). Its top T16g passes the clock slew item and has
+no boundary slew left in flat timing, but fails sign-off setup by 1.1 ps
+on two endpoints and slew at three slice input pins (up to 163.6 ps
+against the views' 150 ps), and the slices of one clock column are 62 ps
+late at FF (runs/signoff_run.rst, section 6).
 The RTL is frozen at commit `0d8706f`; later commits change the testbench,
 the flow and the documents only.
 
@@ -125,17 +128,24 @@ Open (each miss of a check stands in signoff/pending):
   ps, setup +5.1 ps) and passes every sign-off item it ran, but it has no
   drc run and no make target, so T13g stays the layout of record.
 - `make signoff` has not yet given SIGNOFF PASS at both levels. Its
-  third run (clean clone of `11fa08e`) rebuilt S9h with SIGNOFF PASS, but
-  its top T14f failed sign-off setup by 9.2 ps on one FIFO-to-arbiter
-  path, which the second repair pass had timed on estimated wires, and
-  clock slew at TT on four clock pins (81.1 ps against 60) of two leaves
-  whose far sinks the leaf split missed (runs/top_t14f.rst). The leaf
-  split now ignores the tree builder's dummy loads and moves stranded leaf
-  buffers, and a third repair pass sizes cells only on the second pass's
-  extraction (on T14f: +10.55 ps before its route). The fourth run
-  (`2269dde`) has them; its top was in sign-off when this was written.
-  Earlier runs: the first stalled in the slice's route with the tie
-  split, the second ended with its session during the top's route.
+  third run (`11fa08e`) gave a top, T14f, that failed setup by 9.2 ps and
+  clock slew on four pins (runs/top_t14f.rst); the leaf split and a
+  third repair pass followed. Its fourth run (`2269dde`, started 21:44
+  UTC) gave the slice SIGNOFF PASS and reached the top's sign-off after
+  5.0 hours. The top T16g fails two items: setup -1.1 ps (func, SS) on
+  the reset fan-out into a verdict lane, after the third pass's upsized
+  cells rerouted 327 nets, and slew at three slice input pins over the
+  views' 150 ps limit (long wires from drivers already at the largest
+  size, which the driver sizing had dropped because it did not find bus
+  pins by name). Its own clock check misses at FF (slices 2 and 6 at +62
+  ps from the spine mean, one late clock column, not traced), which also
+  leaves flat hold at -3.8 ps on tx6_ready and tx2_ready. The last pass
+  now swaps threshold voltages only (on T16f: +5.3 ps, no net rerouted)
+  and the pin lookup is fixed (`ff32f4e` and later); a buffer near a
+  slice pin and the late column are not yet done. The top's sign-off of
+  T16g (drc, lvs, ir) and phase 6 had not ended at landing. Earlier runs:
+  the first stalled in the slice's route with the tie split, the second
+  ended with its session during the top's route.
 - T13g was signed off with the earlier shift constraints (scan_en held at
   the port). Its timing and constraint items pass with the new ones, but
   no whole sign-off run of it was made with these.
@@ -196,7 +206,7 @@ Python 3.11 and, for `make model`, rumur.
 | `make top-place`, `make top-route`, `make top-final`, `make top-eco`, `make top-eco2`, `make top-eco3` | The top's stages and its three post-route repair passes (the third only sizes cells) |
 | `make slice-signoff`, `make top-signoff` | Each level's whole sign-off run (`TOP_LAYOUT=eco2`, `eco` or `base` for an earlier pass or the unrepaired top) |
 | `make scan-flush`, `make flat-sta` | Scan shift simulation and flat timing of both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, both sign-off runs (recorded into runs/signoff.csv), the own checks and the hand-off, side by side where memory allows (the fourth run reached the top's sign-off after 4.5 hours) |
+| `make signoff` | Both levels from a clean checkout to GDS, both sign-off runs (recorded into runs/signoff.csv), the own checks and the hand-off, side by side where memory allows (the fourth run reached the top's sign-off after 5.0 hours) |
 | `make top-views`, `make memory-map` | The top's LEF and Liberty views; the memory map's macro table from the final slice |
 | `make handoff`, `make handoff-check`, `make handoff-sdc-bad` | Database, GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff; their read-back; the read-back's failing case |
 
