@@ -465,7 +465,8 @@ running (in ``drc``, ``lvs`` and ``ir``) when this record was written. Of
 its items, ``clocks`` now passes (no clock pin over 60 ps at TT, after the
 new leaf split), as do size, structure, design, placement, equiv,
 crossings, parasitics, corners, bench, coverage, grid, power, macros,
-gatesim, rtl, exceptions, constrained, sdc and mutants. Two fail:
+gatesim, rtl, exceptions, constrained, sdc, mutants and routing (after
+1,882 s). Two fail:
 
 .. code-block:: text
 
