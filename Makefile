@@ -196,6 +196,8 @@ top-final:
 # adds on estimates (T13e: +10.2 ps in the repair, -65.0 ps at sign-off).
 # The second pass does the same on a smaller scale (T14f: +10.3 ps, -9.2
 # ps), so a third pass sizes cells only, on eco2's extraction, into eco3.
+# The passes' final reports leave out the flow's IR analysis, since
+# sign-off judges the drop.
 # $(call top_eco_pass,variant,layout before,its extraction,reroute list,settings)
 TOP_ECO_TNS  ?= 100
 TOP_DIR       = $(ROOT)/build/ddp_top/results/asap7/ddp_top
@@ -207,7 +209,7 @@ define top_eco_pass
 	  ECO_TNS_PERCENT=$(TOP_ECO_TNS) ECO_REROUTE='$(4)' $(5) \
 	  ECO_DRC=$(ROOT)/build/ddp_top/reports/asap7/ddp_top/$(2)/5_route_drc.rpt
 	$(TOP_FLOW) do-6_report do-gds FLOW_VARIANT=$(1) NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_VIEWS) \
-	  SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
+	  SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 endef
 
 # Only the extraction of the layouts before a pass is used, so their runs

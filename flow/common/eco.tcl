@@ -9,7 +9,8 @@
 # violation report, whose signal nets are routed again, and ECO_TNS_PERCENT
 # limits setup repair to the worst endpoints. ECO_SIZE_ONLY=1 makes the
 # pass only swap threshold voltages, so that every net keeps its
-# extracted wires. The repaired database is
+# extracted wires, apart from buffers before block pins over their slew
+# limit. The repaired database is
 # written as the variant's 6_1_fill.odb, from which the flow's do-6_report
 # and do-gds make the final views.
 
@@ -177,6 +178,33 @@ foreach inst [expr {$size_only ? {} : [get_cells -filter "ref_name =~ SDF*"]}] {
   }
 }
 puts "eco: $driver_buffers scan flop outputs buffered"
+
+# A block input over its own slew limit gets a buffer beside the pin, so
+# that the long wire ends on a cell input with the Liberty limit and the
+# block pin sees a short wire. Sizing the driver cannot reach it: T16g's
+# slews at u_slice_7/cfg_wdata[1] (163.6 ps), vr_data[38] and
+# cfg_wdata[17], against the views' 150 ps, came from drivers already at
+# BUFx24 and BUFx16f. This runs in every pass, since the passes before
+# the last time their new wires on estimates.
+set pin_buffers 0
+foreach pin [slew_violators] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![[$inst getMaster] isBlock] || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y   [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set slew [get_property $pin slew_max]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
+    -buffer_name eco_pin_buffer_$pin_buffers -net_name eco_pin_net_$pin_buffers
+  puts [format "eco: buffer before %s, %.1f ps" [get_full_name $pin] $slew]
+  incr pin_buffers
+}
+puts "eco: $pin_buffers block pins buffered"
+if {$pin_buffers > 0} {
+  estimate_new_nets $before
+}
 
 # A pass that adds cells times their wires on estimates, which read
 # shorter than the routed wires: T14f's second pass ended at +10.3 ps on a
@@ -366,7 +394,15 @@ if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWA
 # stops on DRT-1231 can start again from here (eco_route.tcl).
 write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_grt.sdc
-eco_detailed_route
+
+# A pass that only swapped threshold voltages leaves every wire in place.
+# The router would still take two full passes over the die (20 minutes at
+# the top), so it runs only when a net lost its wires.
+if {[dict size $dirty] > 0} {
+  eco_detailed_route
+} else {
+  puts "eco: no net to route again, detailed route skipped"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
