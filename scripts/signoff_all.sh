@@ -15,10 +15,10 @@
 #      which takes the views of the slice's layout before repair;
 #   3. the slice's views, whose LEF must equal that of the layout before
 #      repair, then the top to GDS beside the slice's whole sign-off run
-#      (-j 4), its own checks and the memory map;
+#      (-j 3), its own checks and the memory map;
 #   4. the top's three repair passes, alone, on the slice's final views
 #      (the third only sizes cells);
-#   5. the top's whole sign-off run (-j 10) beside an extraction of the same
+#   5. the top's whole sign-off run (-j 12) beside an extraction of the same
 #      layout in a folder of its own, from which the top's views, SLVT
 #      share, channels, floorplan and clock checks, scan flush and flat
 #      timing are made, and the four-state run;
@@ -32,7 +32,7 @@ cd "$(dirname "$0")/.."
 
 SLICE_THREADS=${SIGNOFF_SLICE_THREADS:-8}
 ALONE=${SIGNOFF_ALONE_THREADS:-14}
-BESIDE=${SIGNOFF_BESIDE_THREADS:-10}
+BESIDE=${SIGNOFF_BESIDE_THREADS:-12}
 BASE_VIEWS=$PWD/build/ddp_slice/views_base
 TOP_RC=build/signoff/top_eco3_rc
 out=build/signoff_run
@@ -81,7 +81,7 @@ stage top-final make top-final THREADS="$BESIDE" TOP_FLOW_VIEWS="$BASE_VIEWS" &
 top_job=$!
 (
   rc=0
-  stage slice-signoff make slice-signoff SIGNOFF_FLAGS="-j 4 --record" || rc=1
+  stage slice-signoff make slice-signoff SIGNOFF_FLAGS="-j 3 --record" || rc=1
   stage check-slice-final make check-slice-final || rc=1
   stage memory-map make memory-map || rc=1
   exit $rc
@@ -96,7 +96,7 @@ stage top-eco2 make top-eco2 THREADS="$ALONE" || halt top-eco2
 stage top-eco3 make top-eco3 THREADS="$ALONE" || halt top-eco3
 
 # 5 Top sign-off beside the checks on a second extraction of the layout
-stage top-signoff make top-signoff SIGNOFF_FLAGS="-j 10 --record" &
+stage top-signoff make top-signoff SIGNOFF_FLAGS="-j 12 --record" &
 signoff_job=$!
 (
   stage top-rc signoff run signoff/ddp_top.toml -D layout=eco3 --only parasitics --out "$TOP_RC" || exit 1

@@ -16,14 +16,16 @@ set tree_cell   [[ord::get_db] findMaster $::env(DDP_CLOCK_BUFFER)]
 set port_net    [[$block findBTerm clk] getNet]
 set ::segment   [expr {$::env(DDP_TREE_SEGMENT) * $dbu}]
 
-# Tree wires at double width and spacing. With default wires T16's
-# extraction coupled the branches east of the root and column 2's run
-# across the band to the signal wires beside them: 34.4 fF on
-# slice_clock_east_2_net against 22.1 fF west, 8.8 fF on column 2 against
-# 0.2 fF on column 0, so slices 2 and 6 were clocked 40 ps after the
-# others at FF.
+# Tree wires at double spacing. With default wires T16's extraction
+# coupled the branches east of the root and column 2's run across the band
+# to the signal wires beside them: 34.4 fF on slice_clock_east_2_net
+# against 22.1 fF west, 8.8 fF on column 2 against 0.2 fF on column 0, so
+# slices 2 and 6 were clocked 40 ps after the others at FF. The width
+# stays, since the balancing below estimates default wires: at double
+# width the global route read the slices so early that 3,500 endpoints
+# missed hold.
 if {[$block findNonDefaultRule slice_clock_ndr] eq "NULL"} {
-  create_ndr -name slice_clock_ndr -spacing {*2} -width {M3:M7 *2}
+  create_ndr -name slice_clock_ndr -spacing {*2} -width {*1}
 }
 
 # Nets take their driver's name with a suffix, since a Verilog netlist
