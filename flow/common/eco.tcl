@@ -261,10 +261,10 @@ foreach pin $loads {
   }
 }
 
+# The size-only pass sizes these drivers too: T17's second pass left two
+# placement buffers' inputs at up to 367.7 ps, which its third pass,
+# skipping them, passed on to sign-off.
 set sized 0
-if {$size_only} {
-  set drivers {}
-}
 dict for {name net} $drivers {
   set inst    [get_cells -of_objects [get_pins [escaped $name]]]
   set current [get_lib_cells -of_objects $inst]
@@ -299,6 +299,35 @@ dict for {name net} $drivers {
   incr sized
 }
 puts "eco: $sized drivers sized up for slew"
+
+# A two-pin net still over the target at its driver's largest size gets
+# a buffer halfway along, which halves the wire that each end drives:
+# on T17f's extraction u_rep_west/_1011_ read 333 ps at INVx13.
+set split_buffers 0
+dict for {name net} $drivers {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 1 || [net_slew $net] <= $slew_target} {
+    continue
+  }
+  set ends {}
+  foreach pin [list [get_pins [escaped $name]] $loads] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box  [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    lappend ends [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  lassign $ends x0 y0 x1 y1
+  set units [$block getDbUnitsPerMicron]
+  set slew  [net_slew $net]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net \
+    -location [list [expr {($x0 + $x1) / 2 / $units}] [expr {($y0 + $y1) / 2 / $units}]] \
+    -buffer_name eco_split_buffer_$split_buffers -net_name eco_split_net_$split_buffers
+  puts [format "eco: buffer halfway along %s, %.0f ps" [get_full_name $net] $slew]
+  incr split_buffers
+}
+puts "eco: $split_buffers long nets split"
+if {$split_buffers > 0} {
+  estimate_new_nets $before
+}
 
 # Pin swaps stay off. A swapped load sits on a pin that the extracted
 # network does not reach, so repair reads no wire delay to it: T13e's

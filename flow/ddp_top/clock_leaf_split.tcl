@@ -68,6 +68,10 @@ while {[llength $leaves] > 0} {
     }
   }
   if {$driver eq "" || [llength $sinks] < 1} continue
+
+  # Only buffer-driven leaves are cut or moved. A leaf behind a clock gate
+  # would need the gate copied with its enable.
+  if {[$driver findITerm A] eq "NULL" || [$driver findITerm Y] eq "NULL"} continue
   set master [$driver getMaster]
 
   set sinks [lsort -integer -index 0 $sinks]
@@ -85,8 +89,14 @@ while {[llength $leaves] > 0} {
     set west  [lrange $sinks 0 [expr {$cut - 1}]]
     set east  [lrange $sinks $cut end]
     set moved [expr {[llength $west] < [llength $east] ? $west : $east}]
-    set name   [$driver getName]_split
-    set output [odb::dbNet_create $block [$net getName]_split]
+    # A leaf cut twice needs new names for its second buffer and net.
+    set suffix ""
+    while {[$block findInst [$driver getName]_split$suffix] ne "NULL" ||
+           [$block findNet [$net getName]_split$suffix] ne "NULL"} {
+      set suffix [expr {$suffix eq "" ? 1 : $suffix + 1}]
+    }
+    set name   [$driver getName]_split$suffix
+    set output [odb::dbNet_create $block [$net getName]_split$suffix]
     $output setSigType CLOCK
     lassign [centroid $moved] centre_x centre_y
     set buffer [odb::dbInst_create $block $master $name]

@@ -1,8 +1,9 @@
 # ============================================================================
-# pre_resize.tcl  Scan chains and scan_en ahead of repair
+# pre_resize.tcl  Scan chains, buffer detours and scan_en ahead of repair
 # ============================================================================
 
 source [file join $::env(DDP_FLOW) scan_chains.tcl]
+source [file join $::env(DDP_FLOW) chain_detours.tcl]
 
 # Both modes hold scan_en by case analysis, so repair would leave its 5,000
 # loads on the port. The hold is lifted for this stage only (the next stage
