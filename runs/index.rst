@@ -60,6 +60,11 @@ T16   ddp_top    GDS           -106.3    not read  -41.3      0         0    fou
 T16e  ddp_top    GDS           -62.6     not read  -12.0      0         0    first repair pass     `signoff_run.rst`_
 T16f  ddp_top    GDS           -14.3     not read  -13.1      0         0    second repair pass    `signoff_run.rst`_
 T16g  ddp_top    GDS           -1.1      -0.002    not read   0         0    third pass, sizing    `signoff_run.rst`_
+T17   ddp_top    GDS           -132.1    not read  -11.2      0         0    spaced H-tree, S14e   `top_t17.rst`_
+T17e  ddp_top    GDS           -75.5     not read  -4.1       0         0    first repair pass     `top_t17.rst`_
+T17f  ddp_top    GDS           -46.9     not read  +2.2       0         0    second repair pass    `top_t17.rst`_
+T17g  ddp_top    GDS           -17.7     -0.020    +2.2       0         0    third pass, Vt only   `top_t17.rst`_
+T18   ddp_top    global route  -14.6     -0.069    +10.0      0         n/a  detours removed       `top_t17.rst`_
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
@@ -67,7 +72,8 @@ before the next run replaced it. The S9, S9e, S9g, S9h, T10b, T12, T12e, T13, T1
 are sign-off's, after extraction, with the hold figure at the fast corner; T13f's are
 OpenSTA's on sign-off's extraction, with sign-off's libraries and constraints.
 T14 and T14e give the repair's figures on sign-off's extraction of each, T14f sign-off's;
-so do T16 to T16f (with the repair's margins) and T16g. S14e's are sign-off's.
+so do T16 to T16f (with the repair's margins) and T16g, and T17 to T17f and T17g.
+S14e's are sign-off's. T18 gives the resizer's figures after its repair at global route.
 T10e gives the resizer's figures before its detailed route, and S10, S13 and T15 the
 resizer's after its repair at global route, with its margins (15 ps of hold in the slice,
 30 ps of setup and 10 ps of hold at the top). S6 shows its hold slack
@@ -134,3 +140,4 @@ Two runs outside the layout flow decided the RTL:
 .. _signoff_run.rst: signoff_run.rst
 .. _slice_boundary.rst: slice_boundary.rst
 .. _top_t14f.rst: top_t14f.rst
+.. _top_t17.rst: top_t17.rst

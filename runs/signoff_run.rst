@@ -528,9 +528,15 @@ route (``ff32f4e``):
   that add cells also buffer a scan flop output whose net has a pin over
   its own limit (none in T16g).
 
-Not run: flat timing in shift mode had not ended, nor had phase 6 (the
-second extraction's comparison, hand-off and read-back) begun. The wall
-time to the top's sign-off was 5.0 hours.
+Not run: flat timing in shift mode had ended at SS only (setup and hold
+met, no pin over its limit) when the session ended, and phase 6 (the
+second extraction's comparison, hand-off and read-back) had not begun. The
+wall time to the top's sign-off was 5.0 hours. The sign-off run was ended
+in its ``drc`` item, after ``routing`` had passed. Its ``ir`` step had
+written its tool logs, which read 1.44% worst drop on VDD (10.1 mV) and
+1.20% on VSS (8.4 mV) against the top's 2.25% share, with 755 mW in all;
+the item's verdict was not written. The late column was traced
+afterwards to coupling on the slice H-tree (``runs/top_t17.rst``).
 
 The following picture shows T16g's merged GDS, M1 to M7
 (``flow/ddp_top/gds_image.py``, as ``make top-gds-image`` runs it).

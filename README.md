@@ -31,7 +31,14 @@ the top) gave the slice SIGNOFF PASS on its new layout S14e (setup
 no boundary slew left in flat timing, but fails sign-off setup by 1.1 ps
 on two endpoints and slew at three slice input pins (up to 163.6 ps
 against the views' 150 ps), and the slices of one clock column are 62 ps
-late at FF (runs/signoff_run.rst, section 6).
+late at FF (runs/signoff_run.rst, section 6). That column was traced to
+coupling on the slice clock tree. T17, the top rebuilt from its clock
+tree with that tree at double spacing on the fourth run's slice (scripts
+of `15c3bad`, not a clean run), passes the project's clock check at both
+corners, flat hold and every finished sign-off item but two (drc had not
+finished at landing): setup -17.7 ps on one
+replication bit, whose placement buffer chain doubles back 367 um, and
+slew at six cell inputs up to 367.7 ps (runs/top_t17.rst).
 The RTL is frozen at commit `0d8706f`; later commits change the testbench,
 the flow and the documents only.
 
@@ -139,11 +146,15 @@ Open (each miss of a check stands in signoff/pending):
   size, which the driver sizing had dropped because it did not find bus
   pins by name). Its own clock check misses at FF (slices 2 and 6 at +62
   ps from the spine mean, one late clock column, not traced), which also
-  leaves flat hold at -3.8 ps on tx6_ready and tx2_ready. The last pass
-  now swaps threshold voltages only (on T16f: +5.3 ps, no net rerouted)
-  and the pin lookup is fixed (`ff32f4e` and later); a buffer near a
-  slice pin and the late column are not yet done. The top's sign-off of
-  T16g (drc, lvs, ir) and phase 6 had not ended at landing. Earlier runs:
+  leaves flat hold at -3.8 ps on tx6_ready and tx2_ready. Since then the
+  last pass swaps threshold voltages only, buffers a block pin over its
+  limit and sizes or splits nets over the slew target; the slice clock
+  tree has double spacing (T17: clock check and flat hold pass, slice
+  pins under their limit); and chains of placement buffers that double
+  back are removed before the repair after placement (T18, to global
+  route only). T17g still fails setup by 17.7 ps on the replication hop
+  and slew at six pins. No clean run has been made with these; it takes
+  about six hours. Earlier runs:
   the first stalled in the slice's route with the tie split, the second
   ended with its session during the top's route.
 - T13g was signed off with the earlier shift constraints (scan_en held at
