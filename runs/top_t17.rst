@@ -181,8 +181,11 @@ Clock tree, FF               spine 427.1 to 467.4 ps (skew 40.3 ps); slices +26.
 The clock check, which T16g missed at FF by 12.5 ps, now passes with the
 slices within 8.7 ps of each other at both corners.
 
-The whole sign-off run of T17g (``make top-signoff``, ten jobs) failed
-two items:
+The whole sign-off run of T17g (``make top-signoff``, ten jobs, 71
+minutes) passed 26 items, drc (58 minutes), LVS and IR among them (VDD
+1.44%, VSS 1.21% against the top's 2.25%, 754.1 mW at TT), and failed
+three. ``record`` compares with the recorded layout T13g (cell area and
+setup), as expected of another layout. The two others are:
 
 .. code-block:: text
 
@@ -302,8 +305,6 @@ at -16.9 ps (the replication hop). The pass now routes these nets, about
 7 Not run
 =========
 
-T17's sign-off run had not finished its ``drc`` item when this record was
-written; every other item passed apart from ``slack`` and
-``electrical``. Its ``ir`` item passed. No hand-off or scan flush was
-made of T17g, and the untangled placement and the new size-only steps
-have not been routed.
+T17g's scan flush passed (136 chains). No hand-off was made of T17g, and
+the untangled placement and the new size-only steps have not been
+routed.

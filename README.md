@@ -35,10 +35,11 @@ late at FF (runs/signoff_run.rst, section 6). That column was traced to
 coupling on the slice clock tree. T17, the top rebuilt from its clock
 tree with that tree at double spacing on the fourth run's slice (scripts
 of `15c3bad`, not a clean run), passes the project's clock check at both
-corners, flat hold and every finished sign-off item but two (drc had not
-finished at landing): setup -17.7 ps on one
-replication bit, whose placement buffer chain doubles back 367 um, and
-slew at six cell inputs up to 367.7 ps (runs/top_t17.rst).
+corners, flat hold, the scan flush and every sign-off item (drc, LVS and
+IR included) apart from the record item, which compares with T13g, and
+two misses: setup -17.7 ps on one replication bit, whose placement
+buffer chain doubles back 367 um, and slew at six cell inputs up to
+367.7 ps (runs/top_t17.rst).
 The RTL is frozen at commit `0d8706f`; later commits change the testbench,
 the flow and the documents only.
 
