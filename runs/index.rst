@@ -64,6 +64,7 @@ T17   ddp_top    GDS           -132.1    not read  -11.2      0         0    spa
 T17e  ddp_top    GDS           -75.5     not read  -4.1       0         0    first repair pass     `top_t17.rst`_
 T17f  ddp_top    GDS           -46.9     not read  +2.2       0         0    second repair pass    `top_t17.rst`_
 T17g  ddp_top    GDS           -17.7     -0.020    +2.2       0         0    third pass, Vt only   `top_t17.rst`_
+T17h  ddp_top    GDS           -17.5     -0.020    not read   0         0    T17f, new size-only   `top_t17.rst`_
 T18   ddp_top    global route  -14.6     -0.069    +10.0      0         n/a  detours removed       `top_t17.rst`_
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
@@ -72,7 +73,7 @@ before the next run replaced it. The S9, S9e, S9g, S9h, T10b, T12, T12e, T13, T1
 are sign-off's, after extraction, with the hold figure at the fast corner; T13f's are
 OpenSTA's on sign-off's extraction, with sign-off's libraries and constraints.
 T14 and T14e give the repair's figures on sign-off's extraction of each, T14f sign-off's;
-so do T16 to T16f (with the repair's margins) and T16g, and T17 to T17f and T17g.
+so do T16 to T16f (with the repair's margins) and T16g, and T17 to T17f, T17g and T17h.
 S14e's are sign-off's. T18 gives the resizer's figures after its repair at global route.
 T10e gives the resizer's figures before its detailed route, and S10, S13 and T15 the
 resizer's after its repair at global route, with its margins (15 ps of hold in the slice,

@@ -299,12 +299,25 @@ extraction up to the global route:
    eco: 158 nets to route again
 
 No pin was then over its limit in the pass's view, and its setup stayed
-at -16.9 ps (the replication hop). The pass now routes these nets, about
-20 minutes at the top.
+at -16.9 ps (the replication hop). The whole pass was then run on T17f
+(``make top-eco3``, ten threads, T17h): the detailed route of its 158
+nets took 35 minutes and ended without a violation. Sign-off's
+parasitics, slack and electrical items on T17h:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 112 s
+           fail slew/func/SS: 4 pins over; worst clone43090/A 0.3221 ns (at most 0.32), clone43091/A 0.3217 ns (at most 0.32)
+           fail slew/func/FF: 5 pins over; worst clone43090/A 0.3289 ns (at most 0.32), clone43091/A 0.3284 ns (at most 0.32)
+   FAIL  slack        29 of 30 items passed, 112 s
+           fail setup/func/SS: -0.017536 ns (at least 0), u_rep_west/data_out[427]$_DFF_P_/QN to u_rep_east/data_out[427]$_DFF_P_/D; 2 of 13802 endpoints miss, by 0.02004 ns in all
+
+The worst slew fell from 367.7 to 322.1 ps at SS. The pins left are the
+inputs of two cloned gates, which the pass's slew report on T17f's
+extraction did not list; why was not traced.
 
 7 Not run
 =========
 
-T17g's scan flush passed (136 chains). No hand-off was made of T17g, and
-the untangled placement and the new size-only steps have not been
-routed.
+T17g's scan flush passed (136 chains). No hand-off was made of T17g or
+T17h, and the untangled placement has not been routed.

@@ -149,7 +149,8 @@ Open (each miss of a check stands in signoff/pending):
   ps from the spine mean, one late clock column, not traced), which also
   leaves flat hold at -3.8 ps on tx6_ready and tx2_ready. Since then the
   last pass swaps threshold voltages only, buffers a block pin over its
-  limit and sizes or splits nets over the slew target; the slice clock
+  limit and sizes or splits nets over the slew target (T17h, that pass
+run on T17f: worst slew 322.1 ps, from 367.7); the slice clock
   tree has double spacing (T17: clock check and flat hold pass, slice
   pins under their limit); and chains of placement buffers that double
   back are removed before the repair after placement (T18, to global
