@@ -543,3 +543,106 @@ The following picture shows T16g's merged GDS, M1 to M7
 
 .. image:: images/top_route_t16g.png
    :width: 100%
+
+7 The fifth clean run
+=====================
+
+The fifth run started at 09:56:04 UTC from a clean clone of ``6c07ef2``
+with ``build/`` linked to an empty folder under ``/var/cache``, alone on
+the machine but for single-thread OpenSTA reads of its own databases
+(section 7.3). It is the first clean run with the spaced slice H-tree,
+the buffers beside block pins over their slew limit, the size-only third
+pass with its slew steps, and the removal of doubled-back placement
+buffer chains (``runs/top_t17.rst``). The new layouts are T19 (the top
+from its flow), T19e, T19f and T19g (after the three repair passes).
+The slice scripts are those of the fourth run.
+
+7.1 Slice
+---------
+
+The slice was rebuilt as S14 and S14e again: 24,724 violations after the
+first routing pass as before, the repair's restart on the same scan flop
+pin (DRT-1231), and the same sign-off figures.
+
+.. code-block:: text
+
+   figures: ... power_mw=88.934 period_ns=1 setup_slack_ns=0.011373 hold_slack_ns=0.011602 timed_endpoints=31595 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS ddp_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its own checks passed as in the fourth run (SLVT 0.32%, utilization
+52.34%, floorplan, clock tree at 280.9 to 348.4 ps at SS).
+
+7.2 Top to the route
+--------------------
+
+The detour removal took out 347 buffers of the placement's chains
+(``FLW-0892``, 1,382 chains read), the leaf split cut six leaves, and the
+global route's repair started at -18.5 ps on 114 endpoints and ended at
+-14.6 ps (``u_slice_7/tx_ready``) with 283 hold buffers and no overflow,
+as T18 had. The detailed route went from 16,419 violations to 2 after
+the 17th iteration and kept those two until the 32nd, which cleared
+them. This took about 25 minutes of the top's final stage (80 minutes
+in all, beside the slice's sign-off).
+
+7.3 Repair passes
+-----------------
+
+The following table gives each pass's view of sign-off's extraction of
+the layout before it, and its own view after repair.
+
+======  ==============  =============  ==============  =============  =========  =========
+Pass    Setup before    Hold before    Setup after     Hold after     Cells      Nets
+                                                                      changed    rerouted
+======  ==============  =============  ==============  =============  =========  =========
+T19e    -121.8 ps       -3.5 ps        +10.0 ps        +5.0 ps        1,037      9,131
+T19f    -116.1 ps       -1.4 ps        +10.3 ps        +5.0 ps        404        4,253
+T19g    -42.6 ps        +5.1 ps        +0.7 ps         +5.1 ps        41         32
+======  ==============  =============  ==============  =============  =========  =========
+
+In T19 the worst paths were the replication hop again (bit 486 at
+-121.8 ps, bits 241 and 506 at -110.5 and -109.4 ps), where the global
+route's repair had ended at -14.6 ps in its own view. The first pass
+closed them (none among T19e's five worst paths). Read on T19, bit 486
+is launched at 696.1 ps at the west register's clock pin and captured at
+567.0 ps at the east one (604.8 ps with the common path's pessimism
+taken back), so 91 ps of clock skew act against the hop, and the
+inverter after the launching flop drives 39.8 fF through 99.4 ps of wire
+(325.7 ps of slew) to a group of three ``BUFx6f`` stacked side by side.
+The first pass's clock trim delayed 54 early leaves and its repair
+resized cells on the hop; which of the two closed it was not read. It
+left the second
+pass a worse start than T17's (-116.1 ps against -75.5 ps) on the
+crossbar. That endpoint, ``u_xbar/g_shard[6].u_arbiter/lk_data[43]``, was
+read with OpenSTA on T19 and T19e with sign-off's extraction of each
+(``report_checks`` at SS, with the flow's margins). The following table
+gives its arrival times.
+
+==============================================  ==========  ==========
+Point on the path                               T19         T19e
+==============================================  ==========  ==========
+FIFO select flop output (QN)                    762.5 ps    798.2 ps
+FIFO read mux inverter output                   986.0 ps    1006.2 ps
+Last crossbar buffer output (``BUFx3``)         1400.7 ps   1434.5 ps
+Arbiter ``AO222`` input                         1485.2 ps   1565.2 ps
+Endpoint                                        1601.1 ps   1681.1 ps
+Slack                                           -37.2 ps    -116.1 ps
+==============================================  ==========  ==========
+
+The pass cloned the select flop's fan-out buffer (a ``BUFx10`` with 63
+loads) into a ``BUFx4`` and moved loads onto the flop's output (7.8 fF
+against 2.6 fF, 38 ps more clock-to-output), and it put a ``BUFx2`` slew
+buffer after the last crossbar buffer, in series with the same 84 ps of
+wire into the arbiter (39 ps more). Both new nets carry placement
+estimates in the pass's own view, which read the path at +10 ps. The
+same estimate error made T17f and T16f start 60 to 75 ps below the pass
+before them. Not fixed in this run.
+
+The third pass, the size-only one, read -42.6 ps on T19f's extraction
+and ended at +0.7 ps in its view with 39 threshold voltage swaps and two
+drivers sized up for slew. T19f's extraction has 25 pins over the
+320 ps slew limit, 23 of them inputs of the shard 2 arbiter at up to
+386.5 ps. Their driver, ``wire42469`` (a ``BUFx16f`` added by one of the
+first two passes), went to a ``BUFx24`` for 2 ps (384 to 382 ps in the
+pass's estimate). The pass splits only two-pin nets, and this net has
+more pins, so these slews stay. They were not in T19e's slew report, so
+the second pass made them; how was not traced.

@@ -40,6 +40,10 @@ IR included) apart from the record item, which compares with T13g, and
 two misses: setup -17.7 ps on one replication bit, whose placement
 buffer chain doubles back 367 um, and slew at six cell inputs up to
 367.7 ps (runs/top_t17.rst).
+The fifth clean run (`6c07ef2`) rebuilt S14e with SIGNOFF PASS; its top
+T19 ended the third repair pass at +0.7 ps in the pass's own view with
+25 pins over the slew limit on its extraction before that pass
+(runs/signoff_run.rst, section 7).
 The RTL is frozen at commit `0d8706f`; later commits change the testbench,
 the flow and the documents only.
 
@@ -155,8 +159,14 @@ run on T17f: worst slew 322.1 ps, from 367.7); the slice clock
   pins under their limit); and chains of placement buffers that double
   back are removed before the repair after placement (T18, to global
   route only). T17g still fails setup by 17.7 ps on the replication hop
-  and slew at six pins. No clean run has been made with these; it takes
-  about six hours. Earlier runs:
+  and slew at six pins. A fifth clean run with these (`6c07ef2`,
+  runs/signoff_run.rst, section 7) rebuilt S14e with SIGNOFF PASS, and
+  its top T19 reached the third pass's end after 5.4 hours; the passes'
+  estimates of the nets on their new cells read 53 to 126 ps better than
+  their extraction (T19e: +10.0 ps in the first pass's own view, -116.1
+  ps on its extraction), and
+  T19f has 25 pins over the slew limit, which the size-only pass cannot
+  split. Earlier runs:
   the first stalled in the slice's route with the tie split, the second
   ended with its session during the top's route.
 - T13g was signed off with the earlier shift constraints (scan_en held at
