@@ -646,3 +646,43 @@ first two passes), went to a ``BUFx24`` for 2 ps (384 to 382 ps in the
 pass's estimate). The pass splits only two-pin nets, and this net has
 more pins, so these slews stay. They were not in T19e's slew report, so
 the second pass made them; how was not traced.
+
+7.4 Top sign-off and checks
+---------------------------
+
+The top's whole sign-off run of T19g started at 15:18:24, 5.4 hours
+into the run. When this record was written its first items had ended:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 199 s
+   FAIL  electrical   7 of 13 items passed, 200 s
+           fail slew/func/SS: 17 pins over; worst u_xbar/g_shard[2].u_arbiter/_0753_/B1 0.355 ns (at most 0.32), u_xbar/g_shard[2].u_arbiter/place25440/A 0.3548 ns (at most 0.32)
+           fail slew/func/FF: 24 pins over; worst u_xbar/g_shard[2].u_arbiter/_0753_/B1 0.3918 ns (at most 0.32), u_xbar/g_shard[2].u_arbiter/place25440/A 0.3915 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed, 201 s
+
+Setup and hold pass in both modes at every corner, for the first time
+in a clean run; the replication hop, which failed in T17g, passes. Size, structure, placement,
+design, equiv, bench, crossings, coverage, corners, gatesim, grid, rtl,
+power and macros passed as well; the others (routing, drc, LVS, IR,
+mutants and the rest) had not ended. Electrical fails on the arbiter net
+of section 7.3 in both modes.
+
+The project's own checks on T19g had given, by then:
+
+===========================  ======================================================
+Check                        Result
+===========================  ======================================================
+SLVT share                   13.82% of 43,314 cells (pass)
+Channels, floorplan          pass
+Clock tree, SS               spine registers 635.0 to 697.4 ps (skew 62.4 ps
+                             against 50), miss; slices -31.3 to -17.5 ps from the
+                             spine mean (pass)
+===========================  ======================================================
+
+The clock trim of the repair passes only delays early leaves (to about
+635 ps), so the late end of the spine stays where the tree put it. The
+latest register is ``u_xbar/g_shard[3].u_arbiter/lk_data[11]`` at
+697.4 ps, close to the 696.1 ps of the replication launch register in
+T19. The check stops at its first corner, so FF was not read. The scan flush, the four-state run, flat timing, the second
+extraction's comparison and the hand-off had not run.

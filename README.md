@@ -40,10 +40,13 @@ IR included) apart from the record item, which compares with T13g, and
 two misses: setup -17.7 ps on one replication bit, whose placement
 buffer chain doubles back 367 um, and slew at six cell inputs up to
 367.7 ps (runs/top_t17.rst).
-The fifth clean run (`6c07ef2`) rebuilt S14e with SIGNOFF PASS; its top
-T19 ended the third repair pass at +0.7 ps in the pass's own view with
-25 pins over the slew limit on its extraction before that pass
-(runs/signoff_run.rst, section 7).
+The fifth clean run (`6c07ef2`) rebuilt S14e with SIGNOFF PASS. Its top
+T19g passes sign-off's setup and hold in both modes at every corner, the
+first clean run to do so, but fails slew at up to 24 pins of one
+crossbar arbiter net (391.8 ps at FF), which the second repair pass made,
+and the project's clock check (spine skew 62.4 ps at SS); the rest of its
+sign-off had not ended when this was written (runs/signoff_run.rst,
+section 7).
 The RTL is frozen at commit `0d8706f`; later commits change the testbench,
 the flow and the documents only.
 
