@@ -664,8 +664,9 @@ into the run. When this record was written its first items had ended:
 Setup and hold pass in both modes at every corner, for the first time
 in a clean run; the replication hop, which failed in T17g, passes. Size, structure, placement,
 design, equiv, bench, crossings, coverage, corners, gatesim, grid, rtl,
-power and macros passed as well; the others (routing, drc, LVS, IR,
-mutants and the rest) had not ended. Electrical fails on the arbiter net
+power and macros passed as well, and by 15:44 mutants, lvs, ir (tool
+logs: 1.44% on VDD, 1.09% on VSS against the 2.25% share), exceptions,
+clocks, constrained and sdc; routing and drc had not ended. Electrical fails on the arbiter net
 of section 7.3 in both modes.
 
 The project's own checks on T19g had given, by then:
@@ -684,5 +685,7 @@ The clock trim of the repair passes only delays early leaves (to about
 635 ps), so the late end of the spine stays where the tree put it. The
 latest register is ``u_xbar/g_shard[3].u_arbiter/lk_data[11]`` at
 697.4 ps, close to the 696.1 ps of the replication launch register in
-T19. The check stops at its first corner, so FF was not read. The scan flush, the four-state run, flat timing, the second
-extraction's comparison and the hand-off had not run.
+T19. The check stops at its first corner, so FF was not read. The scan
+flush and the four-state run passed (``make scan-flush``,
+``scripts/xcheck.sh``); flat timing, the second extraction's comparison
+and the hand-off had not ended.
