@@ -132,3 +132,110 @@ while {[llength $leaves] > 0} {
   }
 }
 utl::info FLW 872 "$splits clock leaves split, $moves leaf buffers moved"
+
+# ----------------------------------------------------------------------------
+# Leaf buffers far from their parent
+# ----------------------------------------------------------------------------
+# The tree builder can hang a leaf buffer on a parent buffer far away while
+# a parent of the same level stands beside it. In T19 leaves 9 and 10 sat in
+# the west replication fence on a parent 117 um east, and their registers
+# arrived at 685 to 689 ps at SS where leaves 8 and 11 beside them, on a
+# parent 23 um away, reached 641 to 648 ps. The split buffers above hang on
+# the leaf's own parent, which left leaf 203's copy 120 um from it at 697 ps.
+# Such a leaf buffer moves to the nearest parent that has the same number of
+# buffers up to the same clock gate or port, so its insertion stays
+# balanced.
+
+# First cell above a clock pin that is not a buffer, and the buffers on
+# the way to it
+proc clock_source {inst} {
+  set depth 0
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$inst findITerm Y] eq "NULL"} {
+      return [list [$inst getName] $depth]
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return [list none $depth]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list port $depth]
+    }
+    set inst $driver
+    incr depth
+  }
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  lassign $a xa ya
+  lassign $b xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+set leaf_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[$driver findITerm A] ne "NULL" && [$driver findITerm Y] ne "NULL"} {
+        lappend leaf_drivers $driver
+      }
+    }
+  }
+}
+
+# Parents of leaf buffers, by clock source and depth
+set parents [dict create]
+foreach leaf $leaf_drivers {
+  set net [[$leaf findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+      dict set parents [clock_source $parent] [$parent getName] $parent
+    }
+  }
+}
+
+set reparented 0
+foreach leaf $leaf_drivers {
+  set input  [$leaf findITerm A]
+  set parent ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+    }
+  }
+  if {$parent eq ""} continue
+  set here    [inst_centre $leaf]
+  set current [distance $here [inst_centre $parent]]
+  if {$current <= $gap_limit} continue
+  set best ""
+  set best_distance $current
+  dict for {name candidate} [dict get $parents [clock_source $parent]] {
+    set length [distance $here [inst_centre $candidate]]
+    if {$length < $best_distance} {
+      set best $candidate
+      set best_distance $length
+    }
+  }
+  if {$best eq "" || $best_distance > $current / 2} continue
+  $input disconnect
+  $input connect [[$best findITerm Y] getNet]
+  utl::info FLW 874 [format "%s moved from %s (%.1f um) to %s (%.1f um)" [$leaf getName] \
+    [$parent getName] [expr {$current / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
+  incr reparented
+}
+utl::info FLW 875 "$reparented leaf buffers moved to a nearer parent"
