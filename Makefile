@@ -196,6 +196,8 @@ top-final:
 # adds on estimates (T13e: +10.2 ps in the repair, -65.0 ps at sign-off).
 # The second pass does the same on a smaller scale (T14f: +10.3 ps, -9.2
 # ps), so a third pass sizes cells only, on eco2's extraction, into eco3.
+# The second pass sizes cells only as well when eco's extraction is near
+# closure.
 # The passes' final reports leave out the flow's IR analysis, since
 # sign-off judges the drop.
 # $(call top_eco_pass,variant,layout before,its extraction,reroute list,settings)
@@ -228,7 +230,7 @@ top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_SPEF)/SS.spef
 	$(call top_eco_pass,eco,base,$(TOP_BASE_SPEF),$(TOP_ECO_REROUTE),$(TOP_CLOCK_TRIM))
 
 top-eco2: $(TOP_DIR)/eco/6_final.odb $(TOP_ECO_SPEF)/SS.spef
-	$(call top_eco_pass,eco2,eco,$(TOP_ECO_SPEF),$(TOP_ECO2_REROUTE),$(TOP_CLOCK_TRIM))
+	$(call top_eco_pass,eco2,eco,$(TOP_ECO_SPEF),$(TOP_ECO2_REROUTE),$(TOP_CLOCK_TRIM) ECO_SIZE_ONLY=auto)
 
 top-eco3: $(TOP_DIR)/eco2/6_final.odb $(TOP_ECO2_SPEF)/SS.spef
 	$(call top_eco_pass,eco3,eco2,$(TOP_ECO2_SPEF),$(TOP_ECO3_REROUTE),ECO_SIZE_ONLY=1)

@@ -8,9 +8,9 @@
 # gives every tie load a tie cell of its own, ECO_DRC names the router's
 # violation report, whose signal nets are routed again, and ECO_TNS_PERCENT
 # limits setup repair to the worst endpoints. ECO_SIZE_ONLY=1 makes the
-# pass only swap threshold voltages, so that every net keeps its
-# extracted wires, apart from buffers before block pins over their slew
-# limit. The repaired database is
+# pass swap threshold voltages and mend slew only, so that nearly every
+# net keeps its extracted wires, and ECO_SIZE_ONLY=auto lets the
+# extraction's slack decide. The repaired database is
 # written as the variant's 6_1_fill.odb, from which the flow's do-6_report
 # and do-gds make the final views.
 
@@ -62,32 +62,15 @@ foreach inst [$block getInsts] {
 
 # Size and pin shapes of a master. A swap of threshold voltage keeps them,
 # so its cell neither moves nor needs new wires.
-# Nets on the cells that repair adds have no extraction, and repair read
-# them as bare pins (EST-0027): T12e's repair ended at +10.0 ps where
-# sign-off read -99.0 ps. They get placement estimates after each step.
-# Estimates for the whole design cannot be mixed with the extraction
-# (EST-0104), nor kept up during repair beside the incremental global
-# route (GRT-0703).
-proc estimate_new_nets {before} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] 1
-      }
-    }
-  }
-  foreach name [dict keys $nets] {
-    est::estimate_parasitic_net [get_nets $name]
-  }
-  puts "eco: [dict size $nets] nets on new cells estimated"
-  report_worst_slack -max
-}
-
+# Nets on the cells that repair adds have no extraction, and repair reads
+# them as bare pins (EST-0027). est::estimate_parasitic_net leaves them so
+# while the extraction is the only source, and with placement estimates
+# set as the source the repair stops beside the incremental global route
+# (EST-0104). Placement estimates would not serve in the band anyway: on
+# T19e they put the worst path's arrival at 1,464.8 ps where the
+# extraction read 1,681.1 ps, since its new nets were routed around the
+# crowded tracks. Each pass is therefore judged on the next one's
+# extraction.
 proc footprint {master} {
   set shapes [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {
@@ -97,7 +80,18 @@ proc footprint {master} {
   return $shapes
 }
 
-set size_only [expr {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY)}]
+# ECO_SIZE_ONLY=auto makes a pass size cells only when the extraction
+# leaves no hold miss and setup within 40 ps, which Vt swaps and sizing
+# closed on T19f (-42.6 ps). The pass after the first then costs one
+# detailed route or none, rather than two.
+set size_only [expr {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY) eq "1"}]
+if {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY) eq "auto"} {
+  set setup_start [worst_slack -max]
+  set hold_start  [worst_slack -min]
+  set size_only [expr {$setup_start >= -40.0 && $hold_start >= 0.0}]
+  puts [format "eco: setup %.1f ps, hold %.1f ps on the extraction, so %s" $setup_start $hold_start \
+    [expr {$size_only ? "cells are only sized" : "every repair runs"}]]
+}
 
 remove_fillers
 global_route -start_incremental
@@ -185,7 +179,7 @@ puts "eco: $driver_buffers scan flop outputs buffered"
 # slews at u_slice_7/cfg_wdata[1] (163.6 ps), vr_data[38] and
 # cfg_wdata[17], against the views' 150 ps, came from drivers already at
 # BUFx24 and BUFx16f. This runs in every pass, since the passes before
-# the last time their new wires on estimates.
+# the last read their new wires without parasitics.
 set pin_buffers 0
 foreach pin [slew_violators] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -202,11 +196,8 @@ foreach pin [slew_violators] {
   incr pin_buffers
 }
 puts "eco: $pin_buffers block pins buffered"
-if {$pin_buffers > 0} {
-  estimate_new_nets $before
-}
 
-# A pass that adds cells times their wires on estimates, which read
+# A pass that adds cells times their wires without parasitics, which read
 # shorter than the routed wires: T14f's second pass ended at +10.3 ps on a
 # path through its new wire buffers that sign-off read at -9.2 ps. The
 # last pass therefore only swaps threshold voltages, so that no cell
@@ -216,11 +207,19 @@ if {$pin_buffers > 0} {
 # left to the passes before it. The setup repair comes first, since
 # replace_cell needs the repair's set-up.
 set tns_percent [expr {[info exists ::env(ECO_TNS_PERCENT)] ? $::env(ECO_TNS_PERCENT) : 100}]
+# Weak buffers and gate clones stay out of the repair before hold. The
+# router takes the new nets around the crowded band, and the repair reads
+# them without wires: on T19e's worst path a BUFx2 slew buffer drove a
+# wire that sign-off read at 148 ps, and a BUFx4 clone of a BUFx10 loaded
+# a FIFO register's output with 7.8 fF, so that sign-off read -116.1 ps
+# where the repair had ended at +10.0 ps.
+set weak_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
 if {$size_only} {
   repair_timing -setup -sequence vt_swap -setup_margin 10 -repair_tns $tns_percent
 } else {
+  set_dont_use $weak_buffers
   repair_design -slew_margin 10
-  estimate_new_nets $before
+  report_worst_slack -max
 }
 
 # repair_design judges some routed nets by wire-load models (EST-0027) and
@@ -300,34 +299,54 @@ dict for {name net} $drivers {
 }
 puts "eco: $sized drivers sized up for slew"
 
-# A two-pin net still over the target at its driver's largest size gets
-# a buffer halfway along, which halves the wire that each end drives:
-# on T17f's extraction u_rep_west/_1011_ read 333 ps at INVx13.
+# A net still over the target at its driver's largest size gets a buffer
+# halfway between the driver and the loads over the target, and that
+# buffer drives them, so that each side drives about half the wire: on
+# T17f's extraction u_rep_west/_1011_ read 333 ps at INVx13, and on T19g's
+# a BUFx24 left 17 pins of a shard 2 arbiter net at up to 355 ps.
 set split_buffers 0
 dict for {name net} $drivers {
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  if {[llength $loads] != 1 || [net_slew $net] <= $slew_target} {
+  if {[net_slew $net] <= $slew_target} {
     continue
   }
-  set ends {}
-  foreach pin [list [get_pins [escaped $name]] $loads] {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set far {}
+  foreach load $loads {
+    if {[get_property $load slew_max] > $slew_target} {
+      lappend far $load
+    }
+  }
+  if {[llength $far] == 0} {
+    set far $loads
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $far {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set box  [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-    lappend ends [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
-  lassign $ends x0 y0 x1 y1
+  set x1 [expr {$sum_x / [llength $far]}]
+  set y1 [expr {$sum_y / [llength $far]}]
+  set pin  [get_pins [escaped $name]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box  [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set units [$block getDbUnitsPerMicron]
   set slew  [net_slew $net]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $far \
     -location [list [expr {($x0 + $x1) / 2 / $units}] [expr {($y0 + $y1) / 2 / $units}]] \
     -buffer_name eco_split_buffer_$split_buffers -net_name eco_split_net_$split_buffers
-  puts [format "eco: buffer halfway along %s, %.0f ps" [get_full_name $net] $slew]
+  puts [format "eco: buffer halfway along %s to %d of %d loads, %.0f ps" [get_full_name $net] \
+    [llength $far] [llength $loads] $slew]
   incr split_buffers
 }
 puts "eco: $split_buffers long nets split"
-if {$split_buffers > 0} {
-  estimate_new_nets $before
-}
 
 # Pin swaps stay off. A swapped load sits on a pin that the extracted
 # network does not reach, so repair reads no wire delay to it: T13e's
@@ -337,13 +356,12 @@ if {$size_only} {
   report_worst_slack -max
   report_worst_slack -min
 } else {
-  repair_timing -setup -skip_pin_swap -setup_margin 10 -repair_tns $tns_percent
-  estimate_new_nets $before
-  repair_timing -setup -skip_pin_swap -setup_margin 10 -repair_tns $tns_percent
-  estimate_new_nets $before
-
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin 10 -repair_tns $tns_percent
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin 10 -repair_tns $tns_percent
+  unset_dont_use $weak_buffers
   repair_timing -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-  estimate_new_nets $before
+  report_worst_slack -max
+  report_worst_slack -min
 }
 
 # Only new and resized cells move in legalization.

@@ -1,5 +1,5 @@
 # ============================================================================
-# slice_margins.tcl  Repair margins at the slice clock pins
+# slice_margins.tcl  Repair margins at the slice boundary
 # ============================================================================
 
 # write_timing_model leaves the SDC's derates out of the slice's views, so
@@ -10,3 +10,12 @@
 # and 10 ps hold uncertainty. Sign-off reads its own SDC without it.
 set_clock_uncertainty -setup 45 [get_pins u_slice_*/clk]
 set_clock_uncertainty -hold  40 [get_pins u_slice_*/clk]
+
+# Flat timing read hold from slice outputs into spine registers worse than
+# the views did: on T19g it read -3.1 ps at FF from slice 2's lq_data into
+# the source 2 FIFO, where sign-off on the views passed every hold path
+# (worst +4.8 ps). The slices' arcs are taken 5% earlier than the SDC's
+# derate for hold, about 12 ps of the 250 ps clock-to-output arc of
+# lq_data at FF. A 12 ps hold margin on the whole top instead would have
+# found 892 endpoints to repair in T19f's band.
+set_timing_derate -early -cell_delay 0.90 [get_cells u_slice_*]
