@@ -183,9 +183,13 @@ top-grt:
 top-route:
 	$(TOP_FLOW) route NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_FLOW_VIEWS)
 
-# The GDS merge takes the routed slice of the chosen layout.
+# The GDS merge takes the routed slice of the chosen layout. The base
+# layout's final report leaves out the flow's IR analysis (most of its 11
+# minutes on the run's critical path), since sign-off judges the drop on the
+# layout after repair.
 top-final:
-	$(TOP_FLOW) finish NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_FLOW_VIEWS) SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds
+	$(TOP_FLOW) finish NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_FLOW_VIEWS) SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds \
+	  PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 
 # Post-route repair of the top against sign-off's extraction of the layout
 # before it: the clock trimmed on extracted wires, slew, setup and hold,

@@ -159,6 +159,14 @@ export TNS_END_PERCENT        = 20
 export SETUP_SLACK_MARGIN     = 30
 
 # ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# T19's route held two markers from iteration 17 to 32, 25 minutes on the
+# clean run's critical path. The first repair pass routes the nets of any
+# marker left again (ECO_DRC), so the route stops after 16 iterations.
+export DETAILED_ROUTE_END_ITERATION = 16
+
+# ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(DDP_FLOW)/netlist_names.tcl
