@@ -184,9 +184,9 @@ top-route:
 	$(TOP_FLOW) route NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_FLOW_VIEWS)
 
 # The GDS merge takes the routed slice of the chosen layout. The base
-# layout's final report leaves out the flow's IR analysis (most of its 11
-# minutes on the run's critical path), since sign-off judges the drop on the
-# layout after repair.
+# layout's final report leaves out the flow's IR analysis (10.7 minutes
+# with it, 1.1 without, on the run's critical path), since sign-off judges
+# the drop on the layout after repair.
 top-final:
 	$(TOP_FLOW) finish NUM_CORES=$(THREADS) DDP_SLICE_VIEWS=$(TOP_FLOW_VIEWS) SLICE_GDS=$(SLICE_LAYDIR)/6_final.gds \
 	  PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=

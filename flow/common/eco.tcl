@@ -201,11 +201,10 @@ puts "eco: $pin_buffers block pins buffered"
 # shorter than the routed wires: T14f's second pass ended at +10.3 ps on a
 # path through its new wire buffers that sign-off read at -9.2 ps. The
 # last pass therefore only swaps threshold voltages, so that no cell
-# moves and no wire is routed again: T16g's last pass also sized
-# 16 cells up, whose moves rerouted 327 nets, and sign-off read -1.1 ps
-# where the pass had ended at +10.1 ps. Hold, which needs new cells, is
-# left to the passes before it. The setup repair comes first, since
-# replace_cell needs the repair's set-up.
+# moves: T16g's last pass also sized 16 cells up, whose moves rerouted
+# 327 nets, and sign-off read -1.1 ps where the pass had ended at +10.1
+# ps. Hold, which needs new cells, is left to the passes before it. The
+# setup repair comes first, since replace_cell needs the repair's set-up.
 set tns_percent [expr {[info exists ::env(ECO_TNS_PERCENT)] ? $::env(ECO_TNS_PERCENT) : 100}]
 # Weak buffers and gate clones stay out of the repair before hold. The
 # router takes the new nets around the crowded band, and the repair reads
@@ -442,10 +441,23 @@ if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWA
 write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_grt.sdc
 
-# A pass that only swapped threshold voltages leaves every wire in place.
-# The router would still take two full passes over the die (20 minutes at
-# the top), so it runs only when a net lost its wires.
-if {[dict size $dirty] > 0} {
+# The router takes two full passes over the die (20 minutes at the top),
+# so it runs only when a net has lost its wires. The incremental global
+# route takes them from every net on a cell whose master changed, a
+# threshold voltage swap too: T20g's pass swapped 18 cells, skipped the
+# route, and left 39 nets open. A swap ahead of the incremental route
+# crashes in its callback (GlobalRouter::addDirtyNet).
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted signal nets without wires"
+if {[dict size $dirty] > 0 || $unrouted > 0} {
   eco_detailed_route
 } else {
   puts "eco: no net to route again, detailed route skipped"

@@ -11,11 +11,12 @@
 set_clock_uncertainty -setup 45 [get_pins u_slice_*/clk]
 set_clock_uncertainty -hold  40 [get_pins u_slice_*/clk]
 
-# Flat timing read hold from slice outputs into spine registers worse than
-# the views did: on T19g it read -3.1 ps at FF from slice 2's lq_data into
-# the source 2 FIFO, where sign-off on the views passed every hold path
-# (worst +4.8 ps). The slices' arcs are taken 5% earlier than the SDC's
-# derate for hold, about 12 ps of the 250 ps clock-to-output arc of
-# lq_data at FF. A 12 ps hold margin on the whole top instead would have
-# found 892 endpoints to repair in T19f's band.
-set_timing_derate -early -cell_delay 0.90 [get_cells u_slice_*]
+# Flat timing reads hold from slice outputs into spine registers worse
+# than the views do: on T19g it read -3.1 ps at FF from slice 2's lq_data
+# into the source 2 FIFO, where the views read +13.9 ps. The slices' arcs
+# are taken 10% earlier than the SDC's derate for hold, about 25 ps of the
+# 250 ps clock-to-output arc of lq_data at FF, so that repair to its
+# 5 ps margin leaves that path about 13 ps in flat timing. A 12 ps hold
+# margin on the whole top instead found 892 endpoints to repair in T19f's
+# band.
+set_timing_derate -early -cell_delay 0.85 [get_cells u_slice_*]
