@@ -689,3 +689,30 @@ T19. The check stops at its first corner, so FF was not read. The scan
 flush and the four-state run passed (``make scan-flush``,
 ``scripts/xcheck.sh``); flat timing, the second extraction's comparison
 and the hand-off had not ended.
+
+7.5 What the run left
+---------------------
+
+The run was stopped at 15:45, 5.8 hours in, with routing and drc still
+running in the top's sign-off and flat timing in its second mode. The
+check of the two extractions had passed (49,079 nets, TT and FF the same)
+and the hand-off had not started, so the run has no verdict. Sign-off's
+timing reports of T19g, read from its folder, give setup +0.8 ps (func,
+SS, a source 5 FIFO's read select into a shard 6 arbiter) and hold
++4.8 ps (FF) in both modes.
+
+Flat timing of T19g was run again on the kept build (``make flat-sta
+TOP_OUT=build/signoff/top_eco3_rc``, scripts of ``6c07ef2``):
+
+==========  ===========  =====================================  ==================
+Mode        Setup (SS)   Hold (FF)                              Slew or cap. pins
+==========  ===========  =====================================  ==================
+func        +0.8 ps      -3.1 ps, 10 endpoints, TNS -12.3 ps    17 (SS), 24 (FF)
+shift       +735.0 ps    -3.1 ps, 10 endpoints                  17 (SS), 24 (FF)
+==========  ===========  =====================================  ==================
+
+The hold misses run from slice 2's ``lq_data`` registers into the spine
+FIFO of source 2 (``u_slice_2/lq_data[48]`` to
+``u_xbar/g_source[2].u_fifo/payload[0][48]``, -3.1 ps), which the repair
+passes had left at their 5 ps hold margin on the slice's views. The slew
+pins are those of the arbiter net in sign-off's electrical item.

@@ -33,6 +33,8 @@ repair (EST-0104), and setting the source to placement beside the
 incremental global route stops it too (GRT-0703). ``flow/common/eco.tcl``
 now estimates the nets of each new cell from placement after every repair
 step (``est::estimate_parasitic_net``), and reports the slack after each.
+That call was later found to have no effect while the extraction is the
+only parasitics source (``runs/top_t20.rst``, section 2).
 
 1.2 Long crossbar runs on M2
 ----------------------------
