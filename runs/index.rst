@@ -69,7 +69,11 @@ T18   ddp_top    global route  -14.6     -0.069    +10.0      0         n/a  det
 T19   ddp_top    GDS           -121.8    not read  -3.5       0         0    fifth clean run       `signoff_run.rst`_
 T19e  ddp_top    GDS           -116.1    not read  -1.4       0         0    first repair pass     `signoff_run.rst`_
 T19f  ddp_top    GDS           -42.6     not read  +5.1       0         0    second repair pass    `signoff_run.rst`_
-T19g  ddp_top    GDS           met       0         met        0         0    third pass, Vt only   `signoff_run.rst`_
+T19g  ddp_top    GDS           +0.8      0         +4.8       0         0    third pass, Vt only   `signoff_run.rst`_
+T20   ddp_top    GDS           -95.7     not read  -7.9       0         0    leaves re-parented    `top_t20.rst`_
+T20e  ddp_top    GDS           -48.9     -0.685    +3.3       0         0    first repair pass     `top_t20.rst`_
+T20f  ddp_top    GDS           +0.7      0         +5.4       0         0    second repair pass    `top_t20.rst`_
+T20g  ddp_top    GDS           invalid   invalid   invalid    0         n/a  39 nets open          `top_t20.rst`_
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
@@ -78,7 +82,8 @@ are sign-off's, after extraction, with the hold figure at the fast corner; T13f'
 OpenSTA's on sign-off's extraction, with sign-off's libraries and constraints.
 T14 and T14e give the repair's figures on sign-off's extraction of each, T14f sign-off's;
 so do T16 to T16f (with the repair's margins) and T16g, T17 to T17f, T17g and T17h, and T19 to T19f;
-T19g's setup and hold are sign-off's verdicts, whose figures had not been written when it was recorded.
+T19g's are from sign-off's timing reports, read after its run was stopped. T20 to T20f's are
+sign-off's slack items on their own extraction; T20g has 39 nets without wires, so its figures are invalid.
 S14e's are sign-off's. T18 gives the resizer's figures after its repair at global route.
 T10e gives the resizer's figures before its detailed route, and S10, S13 and T15 the
 resizer's after its repair at global route, with its margins (15 ps of hold in the slice,
@@ -147,3 +152,4 @@ Two runs outside the layout flow decided the RTL:
 .. _slice_boundary.rst: slice_boundary.rst
 .. _top_t14f.rst: top_t14f.rst
 .. _top_t17.rst: top_t17.rst
+.. _top_t20.rst: top_t20.rst

@@ -204,9 +204,10 @@ T20f, the second pass, passes sign-off's slack and electrical items
 capacitance limit) and the project's clock check at both corners, with
 every slice between -37.5 and -14.4 ps (SS) and +16.9 and +33.2 ps (FF)
 from the spine mean. Flat timing of T20f (``make flat-sta``) passes in
-functional mode at both corners: setup +0.7 ps at SS, hold +5.4 ps at
-FF, no slew or capacitance miss, and the slice outputs into spine
-registers at +7.6 ps of hold at FF where T19g read -3.1 ps.
+both modes at both corners: setup +0.7 ps at SS, hold +5.4 ps at FF, no
+slew or capacitance miss, and the slice outputs into spine registers at
++7.6 ps of hold at FF where T19g read -3.1 ps. Its SLVT share is 12.92%
+of 44,285 cells, and the channel and floorplan checks pass.
 
 T20g, the third pass, swapped 18 cells to a faster threshold voltage on
 T20f's extraction and found no net to route again, so it skipped the
@@ -220,3 +221,8 @@ the swaps ahead of the incremental route was tried in a probe and
 crashes in the global router's callback (``GlobalRouter::addDirtyNet``).
 Every pass that swaps a cell therefore costs a detailed route of about
 30 minutes, and the third bullet of section 5 saves less than planned.
+
+T20f's merged GDS, drawn by ``make top-gds-image TOP_LAYOUT=clke2``:
+
+.. image:: images/top_route_t20f.png
+   :width: 100%

@@ -12,41 +12,40 @@ in ASAP7 at 1.0 GHz on OpenROAD-flow-scripts.
 
 <img src="runs/images/top_small_t13g.png" width="560" alt="Routed top T13g with its eight slices, merged GDS, M1 to M7 (make top-gds-image)">
 
-Both levels give SIGNOFF PASS in a whole sign-off run of both modes. The
-slice's layout of record is S9h, its post-route repair with 12 ps of hold
-in hand. The top's is T13g: the clock pin on the south edge with an
-inverter H-tree, one tie cell a load, the sized power grid, T12's
-placement, and two post-route repair passes, each on sign-off's
-extraction of the layout before it (runs/top_t13g.rst). Its run passes
-every item, drc and LVS included, with setup +2.6 ps and hold +4.0 ps.
-The block is not signed off: the project's flat timing of T13g misses
-hold by 2.7 ps at FF and finds 81 pins over their slew limit at the slice
-boundaries, and `make signoff` from a clean checkout (third run, commit
-`11fa08e`) rebuilt S9h with SIGNOFF PASS but gave a top, T14f, that fails
-setup by 9.2 ps on one path and clock slew on four pins (see Closed and
-open). A fourth run (commit `2269dde`, with the slice's boundary and tie cell
-fixes, the new clock leaf split and a third, sizing-only repair pass at
-the top) gave the slice SIGNOFF PASS on its new layout S14e (setup
-+11.4 ps, hold +11.6 ps). Its top T16g passes the clock slew item and has
-no boundary slew left in flat timing, but fails sign-off setup by 1.1 ps
-on two endpoints and slew at three slice input pins (up to 163.6 ps
-against the views' 150 ps), and the slices of one clock column are 62 ps
-late at FF (runs/signoff_run.rst, section 6). That column was traced to
-coupling on the slice clock tree. T17, the top rebuilt from its clock
-tree with that tree at double spacing on the fourth run's slice (scripts
-of `15c3bad`, not a clean run), passes the project's clock check at both
-corners, flat hold, the scan flush and every sign-off item (drc, LVS and
-IR included) apart from the record item, which compares with T13g, and
-two misses: setup -17.7 ps on one replication bit, whose placement
-buffer chain doubles back 367 um, and slew at six cell inputs up to
-367.7 ps (runs/top_t17.rst).
-The fifth clean run (`6c07ef2`) rebuilt S14e with SIGNOFF PASS. Its top
-T19g passes sign-off's setup and hold in both modes at every corner, the
-first clean run to do so, but fails slew at up to 24 pins of one
-crossbar arbiter net (391.8 ps at FF), which the second repair pass made,
-and the project's clock check (spine skew 62.4 ps at SS); the rest of its
-sign-off had not ended when this was written (runs/signoff_run.rst,
-section 7).
+Both levels give SIGNOFF PASS in a whole sign-off run of both modes on
+their layouts of record: S9h for the slice and T13g for the top, whose
+run passes every item, drc and LVS included, with setup +2.6 ps and hold
++4.0 ps (runs/top_t13g.rst). The block is not signed off. The project's
+flat timing of T13g misses hold by 2.7 ps at FF and finds 81 pins over
+their slew limit at the slice boundaries, and no `make signoff` from a
+clean checkout has yet given SIGNOFF PASS at both levels with every own
+check passing. Five clean runs were made (runs/signoff_run.rst). From
+the third on, each rebuilt the slice with SIGNOFF PASS (S9h, then S14e).
+Their tops missed: T14f (third run, `11fa08e`) setup by 9.2 ps and
+clock slew on four pins; T16g (fourth, `2269dde`) setup by 1.1 ps, slew
+at three slice pins and the clock check at FF; T19g (fifth, `6c07ef2`)
+slew on one crossbar arbiter net (391.8 ps at FF), the spine clock skew
+check (62.4 ps at SS) and flat hold (-3.1 ps at FF), while it passes
+sign-off's setup and hold in both modes at every corner. The fifth run
+needs about 6.6 hours to the top's verdict, longer than it can run
+before its results are recorded, and it was stopped in the top's
+sign-off.
+
+T20 (runs/top_t20.rst, not a clean run) rebuilt T19's top from its clock
+tree on the fifth run's placement and slices, with the fixes of those
+misses: clock leaf buffers moved onto their nearest parent, slew nets
+split at their far loads, a hold margin on the slices' arcs, and repair
+passes without weak buffers or gate clones. Its second pass, T20f,
+passes sign-off's slack and electrical items (setup +0.7 ps, hold
++5.4 ps, no slew miss), the project's clock check at both corners
+(spine skew 34.0 ps at SS and 32.5 ps at FF) and flat timing in both
+modes at both corners (`make flat-sta`: setup +0.7 ps, hold +5.4 ps, no
+slew miss, slice outputs into the spine at +7.6 ps of hold). Its third pass showed that threshold-voltage swaps inside
+the incremental global route leave nets open when the detailed route is
+skipped, which the repair now checks for. T20 was made with the scripts
+of `6683b7e`, its second and third passes with the 10% margin of
+`cf05b52`, and its base route without the iteration limit of `843c082`.
+
 The RTL is frozen at commit `0d8706f`; later commits change the testbench,
 the flow and the documents only.
 
@@ -142,36 +141,16 @@ Open (each miss of a check stands in signoff/pending):
   eco2 recipe) meets flat timing in both modes at both corners (hold +5.5
   ps, setup +5.1 ps) and passes every sign-off item it ran, but it has no
   drc run and no make target, so T13g stays the layout of record.
-- `make signoff` has not yet given SIGNOFF PASS at both levels. Its
-  third run (`11fa08e`) gave a top, T14f, that failed setup by 9.2 ps and
-  clock slew on four pins (runs/top_t14f.rst); the leaf split and a
-  third repair pass followed. Its fourth run (`2269dde`, started 21:44
-  UTC) gave the slice SIGNOFF PASS and reached the top's sign-off after
-  5.0 hours. The top T16g fails two items: setup -1.1 ps (func, SS) on
-  the reset fan-out into a verdict lane, after the third pass's upsized
-  cells rerouted 327 nets, and slew at three slice input pins over the
-  views' 150 ps limit (long wires from drivers already at the largest
-  size, which the driver sizing had dropped because it did not find bus
-  pins by name). Its own clock check misses at FF (slices 2 and 6 at +62
-  ps from the spine mean, one late clock column, not traced), which also
-  leaves flat hold at -3.8 ps on tx6_ready and tx2_ready. Since then the
-  last pass swaps threshold voltages only, buffers a block pin over its
-  limit and sizes or splits nets over the slew target (T17h, that pass
-run on T17f: worst slew 322.1 ps, from 367.7); the slice clock
-  tree has double spacing (T17: clock check and flat hold pass, slice
-  pins under their limit); and chains of placement buffers that double
-  back are removed before the repair after placement (T18, to global
-  route only). T17g still fails setup by 17.7 ps on the replication hop
-  and slew at six pins. A fifth clean run with these (`6c07ef2`,
-  runs/signoff_run.rst, section 7) rebuilt S14e with SIGNOFF PASS, and
-  its top T19 reached the third pass's end after 5.4 hours; the passes'
-  estimates of the nets on their new cells read 53 to 126 ps better than
-  their extraction (T19e: +10.0 ps in the first pass's own view, -116.1
-  ps on its extraction), and
-  T19f has 25 pins over the slew limit, which the size-only pass cannot
-  split. Earlier runs:
-  the first stalled in the slice's route with the tie split, the second
-  ended with its session during the top's route.
+- `make signoff` has not yet given SIGNOFF PASS at both levels (five
+  clean runs, see the status above and runs/signoff_run.rst; the first
+  stalled in the slice's route with the tie split, the second ended
+  during the top's route). The changes since the fifth run (runs/top_t20.rst)
+  were shown on T20 from its clock tree on, not in a clean run: the
+  clock leaf rule, the repair settings and the slice-arc hold margin
+  (T20f passes slack, electrical, the clock check and flat timing), the routing of nets that the incremental global route leaves
+  without wires (seen in a probe to find T20g's 39 nets), and three cuts
+  to the run's critical path, which should bring it to about 5.7 to 5.9
+  hours. The sixth clean run is the next step.
 - T13g was signed off with the earlier shift constraints (scan_en held at
   the port). Its timing and constraint items pass with the new ones, but
   no whole sign-off run of it was made with these.
@@ -189,14 +168,15 @@ run on T17f: worst slew 322.1 ps, from 367.7); the slice clock
   buffer stood up to 145 um from its pin. The slice views gave their pins
   no limit, so neither the top's repair nor its sign-off saw them. The
   slice flow now moves each port's buffer onto its pin and its views give
-  every input a 150 ps limit (runs/slice_boundary.rst). Both were tried
-  to global route only (S10, T15: every slice input under 150 ps); no
-  routed layout has them yet.
-- A repair pass that adds cells reads their wires on placement
-  estimates, which are light for long runs in the band (T13f: +10.0 ps
-  in the repair, -69.4 ps extracted; T16f: +10.0 ps, -14.3 ps), so the
-  top takes three passes, the last one sizing cells only on extracted
-  wires.
+  every input a 150 ps limit (runs/slice_boundary.rst). Both are in
+  S14e, and flat timing of T16g, T19g and T20f finds no pin over its
+  limit at the slice boundaries.
+- A repair pass that adds cells times their nets without parasitics
+  (the placement estimates that it called for had no effect, EST-0027),
+  and routed in the band they come out longer than any estimate (T19e:
+  +10.0 ps in the first pass's own view, -116.1 ps extracted; T20e:
+  +10.0 ps, -48.9 ps), so the top takes up to three passes, the last
+  one sizing cells only on extracted wires.
 - The post-route repair's detailed route can stop on a scan flop's pin
   that lost its access point (DRT-1231). The repair restarts its route
   with that flop's wires destroyed; T14e's pass met one such stop and
@@ -211,7 +191,8 @@ run on T17f: worst slew 322.1 ps, from 367.7); the slice clock
   delayed clear on way 1 only.
 - The slice's timing views carry no derate, since `write_timing_model`
   leaves the SDC's derates out, so the top's flow repairs with 15 ps setup
-  and 30 ps hold in hand at the slice clock pins.
+  and 30 ps hold in hand at the slice clock pins, and times the slices'
+  arcs 10% early for hold (flow/ddp_top/slice_margins.tcl).
 - The top's Liberty views gave clk the clock-tree-path values of the
   slice pins, not of the registers; `flow/ddp_top/write_views.tcl` now
   writes them from the registers (T13g: 487 to 678 ps at SS), which the
@@ -229,10 +210,10 @@ Python 3.11 and, for `make model`, rumur.
 | `make check` | The test command: model and unit tests, bench, coverage and mutants, four-state run, slice flow through placement with its checks, top floorplan, early sign-off runs, floorplan checks |
 | `make model` | Both Murphi models (outside CI) |
 | `make slice-route`, `make slice-eco`, `make slice-views` | Slice to GDS, its post-route repair, its views |
-| `make top-place`, `make top-route`, `make top-final`, `make top-eco`, `make top-eco2`, `make top-eco3` | The top's stages and its three post-route repair passes (the third only sizes cells) |
+| `make top-place`, `make top-route`, `make top-final`, `make top-eco`, `make top-eco2`, `make top-eco3` | The top's stages and its three post-route repair passes (the second only sizes cells when the first leaves setup within 40 ps and no hold miss, the third always) |
 | `make slice-signoff`, `make top-signoff` | Each level's whole sign-off run (`TOP_LAYOUT=eco2`, `eco` or `base` for an earlier pass or the unrepaired top) |
 | `make scan-flush`, `make flat-sta` | Scan shift simulation and flat timing of both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, both sign-off runs (recorded into runs/signoff.csv), the own checks and the hand-off, side by side where memory allows (the fourth run reached the top's sign-off after 5.0 hours) |
+| `make signoff` | Both levels from a clean checkout to GDS, both sign-off runs (recorded into runs/signoff.csv), the own checks and the hand-off, side by side where memory allows (the fifth run reached the top's sign-off after 5.4 hours) |
 | `make top-views`, `make memory-map` | The top's LEF and Liberty views; the memory map's macro table from the final slice |
 | `make handoff`, `make handoff-check`, `make handoff-sdc-bad` | Database, GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff; their read-back; the read-back's failing case |
 
