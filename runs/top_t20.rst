@@ -207,7 +207,29 @@ from the spine mean. Flat timing of T20f (``make flat-sta``) passes in
 both modes at both corners: setup +0.7 ps at SS, hold +5.4 ps at FF, no
 slew or capacitance miss, and the slice outputs into spine registers at
 +7.6 ps of hold at FF where T19g read -3.1 ps. Its SLVT share is 12.92%
-of 44,285 cells, and the channel and floorplan checks pass.
+of 44,285 cells, the channel and floorplan checks pass, and its 136
+chains flush (``make scan-flush TOP_LAYOUT=clke2``, the variant's name in
+the copied build).
+
+A whole sign-off run of T20f (``signoff run signoff/ddp_top.toml -D
+layout=clke2 -j 12``, 54 minutes) passes 28 items, drc and LVS
+included, with IR drop 1.44% on VDD and 1.08% on VSS at 753.4 mW, and
+fails only the record item, which holds the run's figures to T13g's
+recorded ones:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 184 s
+   PASS  electrical   13 of 13 items passed, 183 s
+   PASS  drc          3 of 3 items passed, 2814 s
+   FAIL  record       16 of 18 items passed, 0 s
+           fail cell_area_um2: 6398.2, recorded as 5989.5 (within 120)
+           fail wire_length_um: 1.3862e+06, recorded as 1.3088e+06 (within 2.62e+04)
+   SIGNOFF FAIL ddp_top (not signed off): 28 passed; failed: record
+
+The record item compares the run's figures with those in
+``runs/signoff.csv``, which come from T13g's run, and T20f has 7% more
+cell area and 6% more wire.
 
 T20g, the third pass, swapped 18 cells to a faster threshold voltage on
 T20f's extraction and found no net to route again, so it skipped the

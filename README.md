@@ -36,13 +36,17 @@ tree on the fifth run's placement and slices, with the fixes of those
 misses: clock leaf buffers moved onto their nearest parent, slew nets
 split at their far loads, a hold margin on the slices' arcs, and repair
 passes without weak buffers or gate clones. Its second pass, T20f,
-passes sign-off's slack and electrical items (setup +0.7 ps, hold
-+5.4 ps, no slew miss), the project's clock check at both corners
+passes 28 items of a whole sign-off run, drc, LVS and IR included
+(setup +0.7 ps, hold +5.4 ps, no slew miss), and fails only the record
+item, which holds it to T13g's recorded cell area and wire length (7%
+and 6% less). It passes the project's clock check at both corners
 (spine skew 34.0 ps at SS and 32.5 ps at FF) and flat timing in both
 modes at both corners (`make flat-sta`: setup +0.7 ps, hold +5.4 ps, no
-slew miss, slice outputs into the spine at +7.6 ps of hold). Its third pass showed that threshold-voltage swaps inside
-the incremental global route leave nets open when the detailed route is
-skipped, which the repair now checks for. T20 was made with the scripts
+slew miss, slice outputs into the spine at +7.6 ps of hold), its SLVT,
+channel and floorplan checks and the scan flush. Its third pass showed
+that threshold-voltage swaps inside the incremental global route leave
+nets open when the detailed route is skipped, which the repair now
+checks for. T20 was made with the scripts
 of `6683b7e`, its second and third passes with the 10% margin of
 `cf05b52`, and its base route without the iteration limit of `843c082`.
 
