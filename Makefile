@@ -196,8 +196,9 @@ top-final:
 # and the nets of the router's markers routed again. Tie loads already have
 # their own cells from before global placement. The first pass repairs the
 # base layout into the flow variant eco, the second repairs eco into eco2
-# against eco's own extraction, since the first pass times the wires it
-# adds on estimates (T13e: +10.2 ps in the repair, -65.0 ps at sign-off).
+# against eco's own extraction, since the first pass times the nets it
+# adds without parasitics (T13e: +10.2 ps in the repair, -65.0 ps at
+# sign-off).
 # The second pass does the same on a smaller scale (T14f: +10.3 ps, -9.2
 # ps), so a third pass sizes cells only, on eco2's extraction, into eco3.
 # The second pass sizes cells only as well when eco's extraction is near

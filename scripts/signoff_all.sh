@@ -17,7 +17,8 @@
 #      repair, then the top to GDS beside the slice's whole sign-off run
 #      (-j 3), its own checks and the memory map;
 #   4. the top's three repair passes, alone, on the slice's final views
-#      (the third only sizes cells);
+#      (the second only sizes cells when the first leaves setup within
+#      40 ps and no hold miss, the third always);
 #   5. the top's whole sign-off run (-j 12) beside an extraction of the same
 #      layout in a folder of its own, from which the top's views, SLVT
 #      share, channels, floorplan and clock checks, scan flush and flat
