@@ -74,6 +74,7 @@ T20   ddp_top    GDS           -95.7     not read  -7.9       0         0    lea
 T20e  ddp_top    GDS           -48.9     -0.685    +3.3       0         0    first repair pass     `top_t20.rst`_
 T20f  ddp_top    GDS           +0.7      0         +5.4       0         0    second repair pass    `top_t20.rst`_
 T20g  ddp_top    GDS           invalid   invalid   invalid    0         n/a  39 nets open          `top_t20.rst`_
+T20h  ddp_top    GDS           +7.9      0         +5.4       0         0    T20g with the route   `top_t20.rst`_
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
@@ -82,7 +83,7 @@ are sign-off's, after extraction, with the hold figure at the fast corner; T13f'
 OpenSTA's on sign-off's extraction, with sign-off's libraries and constraints.
 T14 and T14e give the repair's figures on sign-off's extraction of each, T14f sign-off's;
 so do T16 to T16f (with the repair's margins) and T16g, T17 to T17f, T17g and T17h, and T19 to T19f;
-T19g's are from sign-off's timing reports, read after its run was stopped. T20 to T20f's are
+T19g's are from sign-off's timing reports, read after its run was stopped. T20 to T20f's and T20h's are
 sign-off's slack items on their own extraction; T20g has 39 nets without wires, so its figures are invalid.
 S14e's are sign-off's. T18 gives the resizer's figures after its repair at global route.
 T10e gives the resizer's figures before its detailed route, and S10, S13 and T15 the

@@ -183,6 +183,7 @@ T19g      +0.8 ps         +4.8 ps         17 (SS),     635.0 to 697.4 ps, 62.4;
                                           24 (FF)      FF not read
 T20g      not valid       not valid       0            not read (39 nets
                                                        without wires)
+T20h      +7.9 ps         +5.4 ps         0            not read
 ========  ==============  ==============  ===========  =========================
 
 T20's worst path is the replication hop (``u_rep_west/data_out[312]``),
@@ -243,6 +244,14 @@ the swaps ahead of the incremental route was tried in a probe and
 crashes in the global router's callback (``GlobalRouter::addDirtyNet``).
 Every pass that swaps a cell therefore costs a detailed route of about
 30 minutes, and the third bullet of section 5 saves less than planned.
+
+T20h is that third pass run again on T20f with the fixed ``eco.tcl``
+(scripts of ``cf05b52``, seven threads). It made the same 18 swaps,
+counted 39 signal nets without wires, and routed them in 45 minutes to
+no marker. On its extraction it passes the parasitics, slack and
+electrical items: setup +7.9 ps at SS, hold +5.4 ps at FF, no slew or
+capacitance miss. Its whole sign-off run, flat timing and clock check
+were not run.
 
 T20f's merged GDS, drawn by ``make top-gds-image TOP_LAYOUT=clke2``:
 

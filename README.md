@@ -46,7 +46,9 @@ slew miss, slice outputs into the spine at +7.6 ps of hold), its SLVT,
 channel and floorplan checks and the scan flush. Its third pass showed
 that threshold-voltage swaps inside the incremental global route leave
 nets open when the detailed route is skipped, which the repair now
-checks for. T20 was made with the scripts
+checks for. Run again with that check (T20h), the third pass routes
+those 39 nets and passes sign-off's slack and electrical items (setup
++7.9 ps, hold +5.4 ps); its whole sign-off run was not made. T20 was made with the scripts
 of `6683b7e`, its second and third passes with the 10% margin of
 `cf05b52`, and its base route without the iteration limit of `843c082`.
 
