@@ -6,27 +6,27 @@ Laitila-DDP removes duplicate frames and cuts the surviving frames to a per-prof
 200GbE ports of a network packet broker. It is implemented in ASAP7 at 1.0 GHz. The hardened
 partition ``ddp_slice`` serves one port and holds one shard of the digest table. It is placed eight
 times in ``ddp_top``, whose remaining logic, the spine, holds the request crossbar, the verdict
-return, the ring node, the time base, the replication pipe and the reset synchronizers. Figures
-marked as planning estimates stand until a synthesis or layout run replaces them, and each measured
-figure names the run that gave it.
+return, the ring node, the time base, the replication pipe and the reset synchronizers. The layouts
+of record are S9h for the slice and T13g for the top. Each measured figure names the run that gave
+it, and a planning estimate that has since been measured is given beside its measurement.
 
 1 Levels and parameters
 =======================
 
-The two levels are sized as shown in the following table. The slice count is from the first ASAP7
-synthesis at ``HDR_BYTES`` = 48. The spine has no ASAP7 count yet, so its figure is still the
-planning estimate, and the whole block is the eight slices plus the spine. The cell limits are twice
-the sizes first planned (27,000 and 16,000 cells) and are kept.
+The two levels are sized as shown in the following table. The cells are those of the synthesized
+netlists under the layouts of record, without the macros, as counted by the sign-off runs of S9h
+and T13g (``runs/signoff.csv``). The spine was planned at 16,000 cells, and the first synthesis of
+the slice gave 52,315 cells by the synthesis report (``runs/hdr_bytes.rst``). The cell limits are
+twice the sizes first planned (27,000 and 16,000 cells) and are kept.
 
 =================  =========  =========================  ==============================  ==========
 Level              Instances  Cells                      Macros in each                  Cell limit
 =================  =========  =========================  ==============================  ==========
-``ddp_slice``      8          52,315 (first synthesis)   8 ``fakeram_256x64``, 4         54,000
+``ddp_slice``      8          50,000 (S9h sign-off)      8 ``fakeram_256x64``, 4         54,000
                                                          ``fakeregfile_64x64``
-``ddp_top`` spine  1          16,000 (planning           none of its own                 32,000
-                              estimate, not measured)
-Whole block                   418,520 in the slices,     96 in all
-                              plus the spine
+``ddp_top`` spine  1          20,223 (T13g sign-off)     none of its own                 32,000
+Whole block                   420,223, of which 400,000  96 in all
+                              in the slices
 =================  =========  =========================  ==============================  ==========
 
 ``HDR_BYTES`` was to be set after the first synthesis to the window that brings the slice nearest
@@ -451,8 +451,9 @@ tx beat carries 32 bytes except the eop beat. The egress sustains one beat per c
 100-byte frame with L = 40 is sent as 44 bytes in two beats of 32 and 12 bytes.
 
 A beat other than the eop beat leaves the buffer only once the next beat of its frame is in the
-buffer, because only then is it known how many of its bytes are FCS bytes. The egress ends in a four-entry tx queue, in which a
-beat that carries bytes of the new FCS waits until the frame has been checked.
+buffer, because only then is it known how many of its bytes are FCS bytes. The egress ends in a
+four-entry tx queue, in which a beat that carries bytes of the new FCS waits until the frame has
+been checked.
 
 The ingress checks each frame with a second CRC-32 register over all received bytes, FCS included,
 with initial value all ones and the reflected register. A good frame leaves ``CRC32_RESIDUE`` =
@@ -494,10 +495,10 @@ A bad frame that is a duplicate is counted only in ``DUP_FRAMES``.
 Verdict latency is counted in rising edges, from the edge that accepts the last hashed beat (edge 0)
 to the edge that loads ``st_valid`` into its output register. A testbench that samples at rising
 edges sees ``st_valid`` high one edge later. Without contention the latency is at most 14, one
-more than planned because of the spine's grant register, and must not exceed 15. Without contention means that the frame's request finds the source
-FIFO and the shard queue empty and that no older frame of the same slice is still waiting for its
-verdict. The registers are listed in the following table, where the two alternatives depend on the
-phase of the slot counter.
+more than planned because of the spine's grant register, and must not exceed 15. Without contention
+means that the frame's request finds the source FIFO and the shard queue empty and that no older
+frame of the same slice is still waiting for its verdict. The registers are listed in the following
+table, where the two alternatives depend on the phase of the slot counter.
 
 ========  ==============================================  ==================================
 Edge      Register                                        Unit
@@ -527,15 +528,16 @@ The grant register at edge 5 was added for timing closure, because the allocatio
 multiplexer of eight source heads did not fit in one cycle with the wires across the spine (run
 record ``top_crossbar``). One spare cycle is left for further registers, and each such register is
 entered in this table. A register between the macro read and the compare is already covered by the
-scoreboard's second entry (section 3.5). The latencies measured so far are given in the following
-table.
+scoreboard's second entry (section 3.5). The measured latencies are given in the following table.
+The benches of the S9h and T13g sign-off runs both give 14 cycles (``runs/signoff.csv``).
 
 ==========================================  =====================================  ============
 Run                                         Frames                                 Latency
 ==========================================  =====================================  ============
 Slice unit bench, looped-back spine         64-byte frames                         13
 Slice unit bench, looped-back spine         65-byte frames back to back            14 to 15
-Bench run ``test=latency``, 48 bytes        single frames, every shard and phase   14
+T13g sign-off, ``test=latency``             single frames, every shard and phase,  14
+                                            48-byte window
 ==========================================  =====================================  ============
 
 Back-to-back frames do not meet the condition above, because older frames of the slice are still
@@ -557,13 +559,14 @@ Shard load, uniform digests  8 × 294.1 M/s over 8 shards                       
 Worst single port            one 64-byte frame every two cycles into one shard         100% of capacity
 ===========================  ========================================================  ================
 
-The required port rate is 882 Mbeat/s in the workload run. The rates measured so far are given in
-the following table.
+The required port rate is 882 Mbeat/s in the workload run. The measured rates are given in the
+following table. The benches of the S9h and T13g sign-off runs both give 992.3 Mbeat/s
+(``runs/signoff.csv``).
 
 =================================  ====================================  ==========================
 Run                                Stimulus                              Rate
 =================================  ====================================  ==========================
-Bench run ``test=workload``        65-byte frames on all eight ports     992.3 Mbeat/s, lowest port
+T13g sign-off, ``test=workload``   65-byte frames on all eight ports     992.3 Mbeat/s, lowest port
 Slice unit bench                   5-byte frames back to back            0.5 beat per cycle
 =================================  ====================================  ==========================
 
@@ -588,9 +591,8 @@ estimates. ``rx_ready`` falls a few beats and frames before the buffer or the po
 
 The slice outline follows from the area of cells and macros at 52% utilization over the slice core.
 The macro sizes come from the kit's abstracts, and the area of cells and macros from the first ASAP7
-synthesis. The derivation is given in the following table. The outline is derived from synthesis
-and is not a placed result. The placed area comes from the flow, and the floorplan in use is set by
-the flow scripts.
+synthesis. The planning derivation is given in the following table, and the outline in use and its
+measured area follow it.
 
 ============================================  ============================  ======================
 Item                                          Value                         Source
@@ -613,37 +615,48 @@ The height is set by the macro stack. Two rows of table macros (2 × 42.0 µm) w
 channel make the northern 90 µm. The frame-buffer macros (28.0 µm) with the port-side register rows
 make the southern 46 µm. The width is rounded up to the placement grid.
 
+The outline in use is 186.57 × 154.44 µm (28,814 µm²), set in run S2 from the synthesized area at
+52% (``runs/slice_outline.rst``), so it is taller and narrower than the derivation. Its core of
+28,082 µm² holds 8,007.5 µm² of standard cells in S9h, routed and repaired, against the 6,950 µm²
+derived above (sign-off run of S9h, ``runs/signoff.csv``). The project's utilization check reads
+52.29% on S9h (``runs/signoff_run.rst``).
+
 5.2 Slice arrangement
 ---------------------
 
 The slice is drawn with its port edge south and its spine edge north. Each macro has its signal pins
 on one long edge on M4 and blocks M1 to M4 over its area, so macros stand in mirrored pairs with
-their pin edges facing a shared channel. The regions are given in the following table.
+their pin edges facing a shared channel. The macros are placed by
+``flow/ddp_slice/macro_place.tcl``, and their places in S9h are listed in the Laitila-DDP Memory
+Map, section 6. The cells are not fenced, so their regions are those planned. The regions are given
+in the following table, with the macro spans of S9h.
 
 =======================  ================================================================
 Region                   Contents
 =======================  ================================================================
-North 90 µm, west 93 µm  8 table macros in two rows of four, each row two mirrored pairs
-                         around a 12 µm channel that holds the pair's tag compare (4 ×
-                         16.72 + 2 × 12 µm and halos)
-North 90 µm, east        shard pipeline, scoreboard, sweep and lookup queue, over the
-                         remaining width (about 98 µm at the derived outline)
-South 46 µm, middle      4 frame-buffer macros as two facing pairs
-South 46 µm, west        ingress (rx port register, mask, hash, residue CRC) under the rx
+North 85 µm, east 91 µm  8 table macros in two rows of four (x = 94.6 to 185.5 µm, y =
+                         69.1 to 153.3 µm), each row two mirrored pairs around a 12 µm
+                         channel that holds the pair's tag compare (4 × 16.72 + 2 × 12
+                         µm)
+North, west              shard pipeline, scoreboard, sweep and lookup queue, over the
+                         remaining width (about 93 µm)
+South, middle            4 frame-buffer macros as two facing pairs on the core edge (x =
+                         62.5 to 124.0 µm, y = 1.1 to 29.1 µm)
+South, west              ingress (rx port register, mask, hash, residue CRC) under the rx
                          pins
-South 46 µm, east        egress and new-FCS CRC under the tx pins
+South, east              egress and new-FCS CRC under the tx pins
 =======================  ================================================================
 
 The ingress holds the larger share of the cells and may spread north under the shard logic. Slices
-route on M1 to M6.
+route on M1 to M6, and every signal pin of the slice is on M5.
 
 5.3 Top outline
 ---------------
 
 The top outline follows from the slice outline, the spine band and the channels. The slice outline
-in use is 186.57 × 154.44 µm (28,814 µm²), from the slice's placement runs (``runs/slice_outline.rst``)
-rather than the synthesis estimate of section 5.1, and it gives the top outline in the following
-table.
+in use is 186.57 × 154.44 µm (28,814 µm²), from the slice's placement runs
+(``runs/slice_outline.rst``) rather than the synthesis estimate of section 5.1, and it gives the top
+outline in the following table.
 
 =========  =====================================  =========
 Direction  Sum                                    Value
@@ -652,15 +665,17 @@ Width      12 + 4 × 186.57 + 3 × 10 + 12 µm       800.28 µm
 Height     10 + 154.44 + 80 + 154.44 + 10 µm      408.88 µm
 =========  =====================================  =========
 
-The aspect ratio is 1.96:1 and the area 327,218 µm², under the outline goals of section 7. The
-12 µm strips at the west and east edges and the 10 µm gaps between slices are the top-level
-channels, within the 12 µm limit. The 10 µm strips along the north and south edges hold the port
-buffers. The slices are placed as in the following table, with the lower-left corner of each placed
-outline on a 0.192 µm grid, which keeps their M5 and M7 pins on the top's tracks.
+The aspect ratio is 1.96:1 and the area 327,218 µm², under the outline goals of section 7. Sign-off
+reads the same outlines on S9h and T13g (``runs/signoff.csv``). The 12 µm strips at the west and
+east edges and the 10 µm gaps between slices are the top-level channels, within the 12 µm limit,
+and the project's channel check reads 8.8 to 11.0 µm on T13g (``runs/top_t13g.rst``). The 10 µm
+strips along the north and south edges hold the port buffers. The slices are placed as in the
+following table, with the lower-left corner of each placed outline on a 0.192 µm grid, a common
+multiple of the M5 and M7 pitches, which keeps their M5 pins on the top's vertical tracks.
 
-=============  ===========  ================
+=============  ===========  =================
 Instance       Orientation  Lower-left (µm)
-=============  ===========  ================
+=============  ===========  =================
 ``u_slice_0``  R0           (12.096, 10)
 ``u_slice_1``  R0           (208.512, 10)
 ``u_slice_2``  R0           (405.120, 10)
@@ -669,7 +684,7 @@ Instance       Orientation  Lower-left (µm)
 ``u_slice_5``  MX           (208.512, 244.44)
 ``u_slice_6``  MX           (405.120, 244.44)
 ``u_slice_7``  MX           (601.728, 244.44)
-=============  ===========  ================
+=============  ===========  =================
 
 The mirrored north row keeps the port edge of each slice on the die edge and its spine edge on the
 band. Slice k serves port k.
@@ -677,10 +692,14 @@ band. Slice k serves port k.
 5.4 Spine band
 --------------
 
-The band between the rows is 80 µm high (y = 164.44 to 244.44 µm) and is the spine's placement region. The
-crossbar, allocator, time base, ring node and reset synchronizers sit at its middle, replication
-stage one at its west end and stage two at its east end. The replication bus runs on M6, the
-crossbar shares M4 and M6, and wires turn into the slices on M5 and M7.
+The band between the rows is 80 µm high (y = 164.44 to 244.44 µm) and is the spine's placement
+region. Replication stage one is fenced at its west end and stage two at its east end. Source FIFO
+k, arbiter k and the verdict registers of origin k stand over the column of slices k and k + 4,
+and the ring node, time base, spine registers and reset synchronizers at the middle. The
+crossbar was first placed whole at the middle, where its cells gathered into two knots and a trial
+global route overflowed (run T2, ``runs/top_layout.rst``), so these groups are steered by regions
+that are released after global placement. The replication bus is planned on M6, the crossbar on
+M4 and M6, and wires turn into the slices on M5, where their pins lie.
 
 The band height follows from the wires that cross a cut just beside the crossbar. Each slice's
 spine-side ports give the count in the following table.
@@ -724,8 +743,14 @@ Total              2,916            2,187
 
 The cut uses 1,698 of 2,187 tracks (78%). At full use of the derated tracks the band would need
 1,698 / (0.75 × (1 / 0.048 + 1 / 0.064)) = 62.1 µm, so 80 µm leaves 22% of the height as margin. M2
-is left to the spine cells, and the count assumes no power strap on M4 or M6 in the band. The height
-is confirmed by the first top-level global route, which has not been run yet.
+is left to the spine cells, and the count assumes no power strap on M4 or M6 in the band, which
+holds for the grid of T13g (sections 6.1 and 6.3). The 78% is a planning figure, since the band's
+use of each layer has not been read from a route. From T6 on, every top-level global route whose
+overflow was read has routed the band without overflow, among them that of T13, on which T13g was
+repaired, and T13g's detailed route ends with no marker (``runs/index.rst``,
+``runs/top_t13.rst``). The router does not keep to the planned layers. In T12, whose placement
+T13g keeps, it put the 95 µm crossbar runs between repeaters on M2 (``runs/top_t13.rst``, section
+1.2).
 
 5.5 Clock
 ---------
@@ -759,20 +784,22 @@ Column to each of its pins   40 µm     none
 Pin to pin                   536 µm    6
 ===========================  ========  ======================================
 
-Every pin therefore sees six inversions. On the flow's placement estimates the tree reaches the
-pins at 300 ps at SS and 247 ps at FF (run T11, ``runs/top_clock.rst``). Its delay is mostly wire,
-so it falls less from SS to FF than a tree of buffers does. The tree that it replaces, a buffer
-every 50 µm from the west edge, reached the pins at 593 to 597 ps at SS after extraction.
+Every pin therefore sees six inversions. Routed and trimmed in T13g, the tree reaches the pins at
+318.9 to 335.1 ps at SS and 262.3 to 276.5 ps at FF on sign-off's extraction (Laitila-DDP
+Integration Notes, section 3). Its delay is mostly wire, so it falls less from SS to FF than a tree
+of buffers does. The tree that it replaces, a buffer every 50 µm from the west edge, reached the
+pins at 593 to 597 ps at SS after extraction in T10b (``runs/top_clock.rst``).
 
-The slice's registers see its ``clk`` pin arrival plus its own insertion delay, which its timing view
-gives as 218 to 366 ps at SS (midpoint 292 ps) and 135 to 256 ps at FF (midpoint 196 ps). Delay
-stages (``BUFx12_ASAP7_75t_SL``) at the root of the register tree bring the spine registers' mean
-arrival to 45 ps after that of the slices' registers at SS on placement estimates, which took 11
-stages in T13 (registers' mean 642 ps). The lead is there because the H-tree is mostly wire: it
-slows less from FF to SS than the register tree's buffers, so the slices fall about 55 ps later
-against the spine's mean at FF than at SS, and routing moves its pins later again. A port path is
-derated only on its register's clock, so it gains 5% of the 176 ps saved against T10b, about 9 ps.
-A path between spine and slice registers gains on both of its clocks.
+The slice's registers see its ``clk`` pin arrival plus its own insertion delay, which the timing
+view of S9h gives as 216.6 to 365.9 ps at SS (midpoint 291.2 ps) and 134.5 to 255.8 ps at FF
+(midpoint 195.1 ps). Delay stages (``BUFx12_ASAP7_75t_SL``) at the root of the register tree bring
+the spine registers' mean arrival to 45 ps after that of the slices' registers at SS on placement
+estimates, which took 11 stages in T13, the tree that T13g keeps. The lead is there because the
+H-tree is mostly wire. It slows less from FF to SS than the register tree's buffers, so the slices
+fall about 55 ps later against the spine's mean at FF than at SS, and routing moves its pins later
+again. A port path is derated only on its register's clock. In T13g the spine registers' mean lies
+at 644.6 ps at SS against 817.5 ps in T10b, so a port path gains 5% of 173 ps, about 9 ps. A path
+between spine and slice registers gains on both of its clocks.
 
 Routed, the columns of the H-tree do not stay equal: in T13 the east columns reached their pins
 up to 41 ps before the west ones at SS, and a few leaves of the register tree lay outside the
@@ -810,31 +837,36 @@ Clock gates (``ddp_clock_gate`` around ``ICGx1_ASAP7_75t_R``, test enable on ``s
 
 The slice grid has M1 and M2 rails with M5 and M6 straps, and the slice's supply pins are the M6
 straps (0.288 µm at a 5.4 µm pitch). The top grid is an M8 and M9 mesh over the whole die, joined to
-the spine's rails and to the slices' M6 pins through M7. The top is fed from VDD and VSS bumps on M9 at
-a 50 µm pitch, and each bump is given to the IR check as source points across its 16 µm pad.
+the spine's rails and to the slices' M6 pins through M7. The top is fed from VDD and VSS bumps on M9
+at a 50 µm pitch, and each bump is given to the IR check as source points across its 16 µm pad.
 
 The static IR drop limit of 3% of the supply per rail is shared between the levels, because the drop
 through the top's mesh and the drop inside a slice add. The shares are given in the following table
-with the figures measured so far.
+with the drops that the sign-off runs of the layouts of record measured (Laitila-DDP Integration
+Notes, section 7.2, and ``runs/top_t13g.rst``, section 5).
 
 =============  ======  ==========================================  ================================
 Level          Share   Path                                        Measured
 =============  ======  ==========================================  ================================
-``ddp_slice``  0.75%   slice M6 pins to the cell rails             0.42%, sign-off run of S9g
-``ddp_top``    2.25%   bumps to the slice pins and the spine       4.37% on T10b's grid; 1.78% on
-                       cells                                       the grid below, IR probe at
-                                                                   106.6 mW a slice
+``ddp_slice``  0.75%   slice M6 pins to the cell rails             VDD 0.42%, VSS 0.40%, sign-off
+                                                                   run of S9h
+``ddp_top``    2.25%   bumps to the slice pins and the spine       VDD 1.440%, VSS 1.099% at
+                       cells                                       751.6 mW, sign-off run of T13g
 Sum            3.0%
 =============  ======  ==========================================  ================================
 
 6.2 Power and current
 ---------------------
 
-The sign-off runs measured 88.9 mW for a slice over the full-rate window of ``test=workload`` (layout
-S9g) and 697.8 mW for the block with 82.0 mW slices (T10b), about 2.1 W/mm² over the 0.327 mm²
-outline. The grid is sized for 106.6 mW a slice, 30% above the 82.0 mW figure and 20% above the
-full-rate one, which is 152 mA on each rail. The IR check takes the macro power in the following
-table.
+Power is taken at TT over the full-rate window of ``test=workload`` (0 to 5,709 ns). The sign-off
+runs measured 88.91 mW for a slice (S9h) and 751.6 mW for the block (T13g), about 2.3 W/mm² over
+the 0.327 mm² outline (``runs/signoff.csv``). The block's figure counts each slice at the 88.91 mW
+of S9h, 711.3 mW in all, and 40.3 mW in the spine's cells (Laitila-DDP Integration Notes, section
+7.3). The grid was sized for 106.6 mW a slice, 30% above the 82.0 mW that the earlier slice layout
+S9e drew over the whole workload run (``runs/slice_route.rst``), which is 152 mA on each rail. This
+stays 20% above the 88.91 mW of S9h. The IR check takes the macro power in the following table.
+In S9h, sign-off gives the twelve macros of a slice 66.67 mW together, an estimate that rests on
+the kit's typical-only views (Laitila-DDP Integration Notes, sections 7.3 and 8).
 
 =====================  ===========  ===========  =============
 Macro                  Power each   In a slice   In the block
@@ -869,9 +901,11 @@ widest in M7's width table (0.74 Ω/µm), so each crossing must reach M8 within 
 M8 pitch at 6.0 µm. M8 is at most 2.0 µm wide, and straps of 1.0 µm and more need 1.0 µm to the
 next, so 2.0 µm at 6.0 µm is the densest legal M8 (1.2 Ω per square for each rail). M9 has no width
 limit, and 4.0 µm straps with 1.0 µm gaps at 10.8 µm keep one strap of each net under every bump
-(1.1 Ω per square). The spine draws 41.8 mW over the band, so its M7 straps stay at 0.288 µm and
-leave tracks to its signals. On the placed T10b database with 106.6 mW slices this grid reads 1.78%
-on VDD and 1.19% on VSS at the slices and about 1% at the spine (IR probe, not the sign-off check).
+(1.1 Ω per square). The spine drew 41.8 mW over the band in T10b, on which the grid was sized, and
+its cells draw 40.3 mW in T13g, so its M7 straps stay at 0.288 µm and leave tracks to its signals.
+On the placed T10b database with 106.6 mW slices this grid read 1.78% on VDD and 1.19% on VSS at
+the slices and about 1% at the spine (IR probe, not the sign-off check). Built in T13g, it reads
+1.440% on VDD and 1.099% on VSS in the sign-off IR check at 751.6 mW (section 6.1).
 
 The drop at the centre line is the IR check's model. A slice's real current is spread over its M6
 straps, and the drop inside a slice is its own share.
@@ -1085,26 +1119,37 @@ Scan shift simulation                        A pattern flushed through all chain
 9 Estimated and measured figures
 ================================
 
-The figures of this specification stand as given in the following table. Estimates are replaced
-when the named run has been made.
+The figures of this specification are listed in the following table with their status and the run
+that gives them. An estimate that has since been measured is kept beside its measurement. The
+sign-off figures of S9h and T13g are recorded in ``runs/signoff.csv``.
 
-==========================================  ============================================  ==========================
+==========================================  ============================================  =============================
 Figure                                      Status                                        Replaced or given by
-==========================================  ============================================  ==========================
-Slice cell count, ``HDR_BYTES``             from the first ASAP7 synthesis                first synthesis
-Spine cell count                            planning estimate, not measured in ASAP7      first synthesis of the top
-Slice cell area and outline                 derived from the first synthesis              first slice placement
-Top outline                                 derived from the slice outline                the flow's floorplan
-Band track use (78%)                        planning estimate                             first top global route
-IR drop at both levels                      slice 0.42% of its 0.75% share in its         sign-off IR check
-                                            sign-off run; top not run
-Block power                                 slice 82.0 mW in its sign-off run over the    sign-off power figure
-                                            whole workload run; top not run
-Verdict latency (14 cycles)                 in the bench run ``test=latency``             ``test=latency``
-Port rate (992.3 Mbeat/s)                   in the bench run ``test=workload``            ``test=workload``
+==========================================  ============================================  =============================
+Slice cell count, ``HDR_BYTES``             52,315 in the first ASAP7 synthesis, which    first synthesis
+                                            set ``HDR_BYTES``. 50,000 in the netlist of   (``runs/hdr_bytes.rst``),
+                                            S9h as sign-off counts it.                    S9h sign-off
+Spine cell count                            planned at 16,000. 20,223 in the netlist of   T13g sign-off
+                                            T13g as sign-off counts it.
+Slice cell area and outline                 derived from the first synthesis (about       S2
+                                            6,950 µm² of cells). Outline 186.57 ×         (``runs/slice_outline.rst``),
+                                            154.44 µm in use, 8,007.5 µm² of cells and    S9h sign-off and own
+                                            52.29% utilization measured.                  checks
+Top outline                                 derived from the slice outline. 800.28 ×      T13g sign-off
+                                            408.88 µm (327,218 µm²) measured.
+Band track use (78%)                        planning estimate. The band routes without    T13 global route
+                                            overflow, and its use of each layer has not   (``runs/top_t13.rst``)
+                                            been read.
+IR drop at both levels                      slice VDD 0.42%, VSS 0.40% of its 0.75%       S9h and T13g sign-off
+                                            share. Top VDD 1.440%, VSS 1.099% of its
+                                            2.25% share at 751.6 mW.
+Block power                                 slice 88.91 mW, block 751.6 mW at TT over     S9h and T13g sign-off
+                                            the full-rate window of ``test=workload``
+Verdict latency (14 cycles)                 measured in the bench run ``test=latency``    S9h and T13g sign-off
+Port rate (992.3 Mbeat/s)                   measured in the bench run ``test=workload``   S9h and T13g sign-off
 Worst-case sweep pass (8,866 cycles)        derived, 4,287 to 4,321 cycles measured in    shard unit bench
                                             the shard unit bench
 Cycles from ``rst_n`` to the first rx beat  derived, at least 262                         ``test=core_reset``
 Buffer and pool occupancy                   planning estimate                             ``test=workload`` and
                                                                                           ``test=backpressure``
-==========================================  ============================================  ==========================
+==========================================  ============================================  =============================
