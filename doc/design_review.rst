@@ -78,11 +78,11 @@ No.  Failing case                              Severity  Fix                    
      and M6 tracks (108% demand), and 15 µm              and the side strips are 12 µm. The
      side strips exceed the 12 µm channel                top outline follows from the slice
      limit.                                              outline and the band.
-10   The 96 macros draw 176 mW and the block   Medium    The 3% is split as 0.75% in the     Sign-off IR check: slice S9g
-     about 1.2 to 1.4 W/mm², which gives an              slice and 2.25% at the top, and     0.42% (``runs/slice_route.rst``),
-     estimated 2.1 to 2.3% drop at the top               each bump is given as source        top T10b 4.37%, a miss (row 16)
-     with point-fed bumps, against a top                 points across its pad.
-     share of 2.0%.
+10   The 96 macros draw 176 mW and the block   Medium    The 3% is split as 0.75% in the     Sign-off IR check: slice S9h
+     about 1.2 to 1.4 W/mm², which gives an              slice and 2.25% at the top, and     0.42% (``runs/signoff.csv``),
+     estimated 2.1 to 2.3% drop at the top               each bump is given as source        top T13g 1.44%
+     with point-fed bumps, against a top                 points across its pad.              (``runs/top_t13g.rst``); T10b's
+     share of 2.0%.                                                                          4.37% miss is row 16
 11   With a timing register added between the  High      The scoreboard forwards every       ``make model``
      macro read and the compare, an update               update that a later read cannot     (``model/shard_pipeline.m``),
      lands one slot later, so two later                  yet see, newest first, and holds    ``test=one_shard``

@@ -101,7 +101,7 @@ estimates at SS and FF.
 ## Closed and open
 
 Closed:
-- Specification, interface, integration notes (as built from T13e and
+- Specification, interface, integration notes (as built from T13g and
   S9h), memory map with the macros' places read from the final slice, and
   review table (doc/).
 - Murphi models of the lookup messages and the shard pipeline (`make model`).
