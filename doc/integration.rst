@@ -407,8 +407,11 @@ on those views and are estimates:
 9 Status
 ========
 
-Both levels are signed off. The whole sign-off run of the slice on S9h gives SIGNOFF PASS, with setup
-+8.8 ps at SS and hold +10.4 ps at FF. The whole sign-off run of the top on T13g checks every item,
+The block is not signed off. The whole sign-off runs of both layouts of record give SIGNOFF PASS,
+but the project's flat timing and top clock check do not pass on them, and no ``make signoff`` from
+a clean checkout has passed at both levels with every own check. The whole sign-off run of the
+slice on S9h gives SIGNOFF PASS, with setup +8.8 ps at SS and hold +10.4 ps at FF. The whole
+sign-off run of the top on T13g checks every item,
 including drc, LVS, bench, coverage and mutants, and gives SIGNOFF PASS with 29 checks passed. Its
 main figures are given in the following table.
 
@@ -428,8 +431,8 @@ Mutants                       29 of 30 caught, 18 of 20 control mutants caught
 The drc deck ran on 665 of the die's 3,321 windows, and its 635,803 markers in the 18 rules that
 stock blocks also break were not judged.
 
-The block is not released, because the items in the following table are open. Only flat timing
-stands as pending in the sign-off configuration.
+The block is not released, because the items in the following table are open. Both stand as
+pending in the sign-off configuration (``signoff/pending``).
 
 ==========================  ==========================================================  ===================
 Item                        State                                                       Run
@@ -441,6 +444,10 @@ Flat timing, hold, FF       -2.7 ps in func mode on five ``rx`` ports into slice
                             Shift mode misses on the same ports (-2.7 ps) once its
                             constraints leave the slices' gated registers timed
                             (+0.9 ps with ``scan_en`` held at the port).
-Clean run                   ``make signoff`` has not completed from a clean checkout
-                            (runs/signoff_run.rst)
+Top clock skew              The clean runs' tops missed the project's clock check,      clean runs
+                            T16g at FF (slices 2 and 6 at +62.5 ps from the spine
+                            mean) and T19g at SS (spine registers spread 62.4 ps).
+                            T13g passes it.
+Clean run                   five ``make signoff`` runs from a clean checkout, none      runs/signoff_run.rst
+                            with SIGNOFF PASS at both levels and every own check
 ==========================  ==========================================================  ===================
