@@ -75,6 +75,10 @@ T20e  ddp_top    GDS           -48.9     -0.685    +3.3       0         0    fir
 T20f  ddp_top    GDS           +0.7      0         +5.4       0         0    second repair pass    `top_t20.rst`_
 T20g  ddp_top    GDS           invalid   invalid   invalid    0         n/a  39 nets open          `top_t20.rst`_
 T20h  ddp_top    GDS           +7.9      0         +5.4       0         0    T20g with the route   `top_t20.rst`_
+S14f  ddp_slice  GDS           +10.4     0         +11.2      0         0    52.34% util.          `signoff_run.rst`_
+T21   ddp_top    GDS           -101.6    not read  -8.0       0         0    sixth clean run       `signoff_run.rst`_
+T21e  ddp_top    GDS           -47.4     not read  -10.4      0         0    first repair pass     `signoff_run.rst`_
+T21f  ddp_top    GDS           -36.5     not read  -0.1       0         0    second repair pass    `signoff_run.rst`_
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
@@ -85,7 +89,8 @@ T14 and T14e give the repair's figures on sign-off's extraction of each, T14f si
 so do T16 to T16f (with the repair's margins) and T16g, T17 to T17f, T17g and T17h, and T19 to T19f;
 T19g's are from sign-off's timing reports, read after its run was stopped. T20 to T20f's and T20h's are
 sign-off's slack items on their own extraction; T20g has 39 nets without wires, so its figures are invalid.
-S14e's are sign-off's. T18 gives the resizer's figures after its repair at global route.
+S14e's and S14f's are sign-off's; T21 to T21f give the repair's figures on sign-off's extraction of
+each, with the repair's margins. T18 gives the resizer's figures after its repair at global route.
 T10e gives the resizer's figures before its detailed route, and S10, S13 and T15 the
 resizer's after its repair at global route, with its margins (15 ps of hold in the slice,
 30 ps of setup and 10 ps of hold at the top). S6 shows its hold slack

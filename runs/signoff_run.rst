@@ -716,3 +716,102 @@ FIFO of source 2 (``u_slice_2/lq_data[48]`` to
 ``u_xbar/g_source[2].u_fifo/payload[0][48]``, -3.1 ps), which the repair
 passes had left at their 5 ps hold margin on the slice's views. The slew
 pins are those of the arbiter net in sign-off's electrical item.
+8 The sixth clean run
+=====================
+
+The sixth run started at 21:34:22 UTC from a clean clone of ``1eb6cf2``
+with ``build/`` linked to an empty folder under ``/var/cache``, alone on
+the machine but for the slice's release run (section 8.2). It is the
+first clean run with the leaf rule of the top's clock tree, the repair
+passes without weak buffers or gate clones, the multi-pin slew split, the
+10% hold margin on the slices' arcs, the unrouted-net check, the adaptive
+second pass and the base route's iteration limit (``runs/top_t20.rst``).
+The new layouts are S14f (the slice's repair of S14 with the current
+``eco.tcl``), T21 (the top from its flow) and T21e, T21f and T21g (after
+the three repair passes).
+
+8.1 Slice
+---------
+
+The slice's flow rebuilt S14's routed database exactly (``5_2_route.odb``
+has the same MD5 as the fifth run's) in 60 minutes on 14 threads, against
+109 minutes on eight in the second run. The repair, now without weak
+buffers and with the multi-pin slew split, made 83 new or resized cells
+and 20 threshold voltage swaps (49 hold buffers, eight scan flop outputs
+and three long nets buffered) and routed 3,336 nets again. Its whole
+sign-off run gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   figures: bench_port_mbeat_s=992.3 bench_rate_end_ns=5709 bench_verdict_cycles=14 synth_cells=50000 die_area_um2=28814 core_area_um2=28082 cell_area_um2=8021.1 wire_length_um=4.4368e+05 power_mw=88.937 period_ns=1 setup_slack_ns=0.010404 hold_slack_ns=0.011214 timed_endpoints=31595 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS ddp_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its own checks passed: SLVT 0.31%, utilization 52.34%, floorplan, and
+the clock tree at both corners (registers 280.8 to 348.5 ps at SS, skew
+67.6 ps; 162.1 to 218.9 ps at FF). The memory map of S14f equals that of
+S9h (``doc/memory_map_layout.rst`` unchanged).
+
+8.2 Slice release run
+---------------------
+
+``signoff run signoff/ddp_slice.toml --release -j 3`` ran on S14f in the
+clean clone beside the top's flow (at a lower scheduling priority), from
+00:25 to 01:16 UTC, and gave SIGNOFF PASS with 28 items passed, the
+record item against the figures that the run had just recorded among
+them. The lock item was not applicable there, because the clone has no
+lock folder beside it; ``signoff lock`` passes in the project.
+
+.. code-block:: text
+
+   SIGNOFF PASS ddp_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+8.3 Top to the route
+--------------------
+
+The top was placed on the views of S14 before repair while the slice's
+repair ran. The detour removal took out 347 buffers of doubled-back
+chains (1,382 read), the leaf rule moved 14 leaf buffers to a nearer
+parent (``FLW-0875``), and the register tree got 11 delay stages for a
+registers' mean of 642.2 ps against slice pins at 300.5 ps. The tree's
+hold repair inserted 4,812 buffers (T19: 3,797), since the slices' arcs
+are now timed 10% early for hold. The global route's repair ended at
+-4.7 ps (TNS -7.7 ps) in its own view with its 30 ps setup margin, with
+no overflow. The detailed route reached 0 violations in its 14th
+iteration (16,208 after the first), in 60 minutes beside the slice's
+sign-off.
+
+8.4 Repair passes
+-----------------
+
+The following table gives each pass's view of sign-off's extraction of
+the layout before it, and its own view after repair.
+
+======  ==============  =============  ==============  =============  =========  =========  ========
+Pass    Setup before    Hold before    Setup after     Hold after     Cells      Nets       Minutes
+                                                                      changed    rerouted
+======  ==============  =============  ==============  =============  =========  =========  ========
+T21e    -101.6 ps       -8.0 ps        +10.0 ps        +5.0 ps        1,021      9,466      88
+T21f    -47.4 ps        -10.4 ps       +5.5 ps         +5.0 ps        2,093      8,528      44
+T21g    -36.5 ps        -0.1 ps        +6.6 ps         -0.1 ps        40 swaps   92         running
+======  ==============  =============  ==============  =============  =========  =========  ========
+
+The first pass trimmed the clock as before (four slice columns, each
+59.0 to 69.4 ps before the registers' mean at SS, got two delay stages,
+and 50 early leaves one stage each), split one 53-pin arbiter net at its
+far loads and sized its driver, and made 280 threshold voltage swaps.
+Since T21e's extraction missed setup by more than 40 ps and hold by
+10.4 ps, the second pass ran every repair rather than sizing only.
+Each of the first two passes' detailed routes stopped once or twice on
+a pin without access point (``DRT-1231``, on
+``u_xbar/g_source[6].u_fifo/payload[0][56]`` in both passes and on
+``u_xbar/g_source[7].u_fifo/payload[0][150]`` in the first), and
+``flow/common/eco_run.sh`` restarted them with that cell's wires
+rerouted. Each restart sweeps the whole die again, about 20 minutes,
+so the first pass took 88 minutes and the second 44.
+
+The third pass, which only sizes cells, made 40 threshold voltage swaps
+and no other change. Its own view keeps the hold figure of T21f's
+extraction (-0.1 ps with the repair's margins, which are 10% early on the
+slices' arcs and the flow's hold uncertainty), since sizing repairs no
+hold. The swaps left 92 signal nets without wires, so its detailed route
+runs (``runs/top_t20.rst``, section 6).

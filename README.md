@@ -31,6 +31,13 @@ needs about 6.6 hours to the top's verdict, longer than it can run
 before its results are recorded, and it was stopped in the top's
 sign-off.
 
+The sixth clean run (`1eb6cf2`, runs/signoff_run.rst, section 8) carries
+the fixes of T20 below. Its slice, S14f, gives SIGNOFF PASS in its whole
+sign-off run (setup +10.4 ps, hold +11.2 ps) and in `signoff run
+--release`, and passes its own checks. Its top, T21g after three repair
+passes, was still in its detailed route and sign-off when this was
+written, so the run has no top verdict here.
+
 T20 (runs/top_t20.rst, not a clean run) rebuilt T19's top from its clock
 tree on the fifth run's placement and slices, with the fixes of those
 misses: clock leaf buffers moved onto their nearest parent, slew nets
