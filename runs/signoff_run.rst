@@ -792,7 +792,7 @@ Pass    Setup before    Hold before    Setup after     Hold after     Cells     
 ======  ==============  =============  ==============  =============  =========  =========  ========
 T21e    -101.6 ps       -8.0 ps        +10.0 ps        +5.0 ps        1,021      9,466      88
 T21f    -47.4 ps        -10.4 ps       +5.5 ps         +5.0 ps        2,093      8,528      44
-T21g    -36.5 ps        -0.1 ps        +6.6 ps         -0.1 ps        40 swaps   92         running
+T21g    -36.5 ps        -0.1 ps        +6.6 ps         -0.1 ps        40 swaps   92         43
 ======  ==============  =============  ==============  =============  =========  =========  ========
 
 The first pass trimmed the clock as before (four slice columns, each
@@ -813,5 +813,109 @@ The third pass, which only sizes cells, made 40 threshold voltage swaps
 and no other change. Its own view keeps the hold figure of T21f's
 extraction (-0.1 ps with the repair's margins, which are 10% early on the
 slices' arcs and the flow's hold uncertainty), since sizing repairs no
-hold. The swaps left 92 signal nets without wires, so its detailed route
-runs (``runs/top_t20.rst``, section 6).
+hold. The swaps left 92 signal nets without wires, which its detailed
+route joined again (``runs/top_t20.rst``, section 6). The top's repair
+passes ended 5.85 hours into the run, at 03:25 UTC.
+
+8.5 Top sign-off and checks
+---------------------------
+
+The top's whole sign-off run of T21g started at 03:25:11. Its first
+items gave two misses:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 216 s
+           fail slew/func/SS: 1 pins over; worst u_xbar/place25911/A 0.3361 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst u_xbar/place25911/A 0.3361 ns (at most 0.32)
+   FAIL  slack        29 of 30 items passed, 217 s
+           fail setup/func/SS: -0.01145 ns (at least 0), u_xbar/g_source[5].u_fifo/read_select[1]$_SDFF_PP0_/QN to u_xbar/g_shard[2].u_arbiter/lk_data[50]$_DFF_P_/D; 3 of 13802 endpoints miss, by 0.01391 ns in all
+
+Hold passes in both modes (+5.3 ps at FF). The setup miss is the
+crossbar path of T19f and T20 again: a source FIFO's read select drives
+the read multiplexer of source 5, and its output crosses the band
+through three ``BUFx16f`` repeaters to the shard 2 arbiter
+(1.558 ns of arrival, 0.81 ns of it after the select register's
+output). The launching
+register hangs on a leaf that the first pass delayed by one stage
+(``clkbuf_leaf_40_clk_trim43485``, 654.1 ps at the register's clock
+pin), so the trim that balances the spine costs this path about 28 ps.
+The third pass, sizing only, ended at +6.6 ps of setup in its own view
+on T21f's extraction, and sign-off reads T21g at -11.5 ps. Which part of
+the difference comes from the pass's estimates and which from the new
+routing of its 92 nets was not read.
+
+The project's own checks on T21g:
+
+===========================  ======================================================
+Check                        Result
+===========================  ======================================================
+SLVT share                   12.48% of cells (pass)
+Channels, floorplan          pass (channels 8.8 to 11.0 µm)
+Clock tree, SS               spine registers 627.9 to 659.8 ps (skew 31.9 ps),
+                             slices -6.5 to +6.3 ps from the spine mean (pass)
+Clock tree, FF               spine registers 426.5 to 456.9 ps (skew 30.4 ps),
+                             slices +40.3 to +53.8 ps from the spine mean;
+                             ``u_slice_1`` (+53.1 ps) and ``u_slice_5`` (+53.8 ps)
+                             miss the 50 ps window
+===========================  ======================================================
+
+The spine's own skew passes at both corners, which the leaf rule set out
+to do (T19g: 62.4 ps at SS). The slices now lie too late. The first
+pass's trim gave each of the four slice columns two delay stages, from
+-59.0 to -69.4 ps before the registers' mean at SS, which should have
+left them near the 27 ps target. They came out at -7.4 to -20.1 ps on
+T21e's extraction, so each stage gave about 24 ps rather than the 20 ps
+that the trim assumes, and the check reads them later again on T21g
+(-6.5 to +6.3 ps). The H-tree's wire delay falls less from SS to FF
+than the register tree's buffers, so slices that sit on the spine mean
+at SS lie about 47 ps after it at FF. The trim rounds to whole stages
+and never takes one out again, so a column that ends too late after the
+first pass stays late. Not fixed.
+
+8.6 What the run left
+---------------------
+
+The run was still in the top's sign-off (routing, drc, LVS, IR and the
+timing modes' clock items), in flat timing and in the hand-off when
+this record was written, 6.0 hours after it started. Their verdicts are
+not recorded here. The run cannot give SIGNOFF PASS at the top, because
+slack and electrical fail, and the project's clock check misses at FF.
+
+The following table gives the stage times up to then, from
+``scripts/stage_table.py`` on its ``stages.csv``.
+
+=================  ========  ========  =======  ======
+Stage              Start     End       Minutes  Status
+=================  ========  ========  =======  ======
+slice-route        21:34:22  22:34:20     60.0       0
+slice-views-base   22:34:20  22:35:59      1.6       0
+top-grt            22:35:59  22:59:34     23.6       0
+slice-eco          22:35:59  23:24:41     48.7       0
+slice-views        23:24:41  23:26:45      2.1       0
+same-slice-lef     23:26:45  23:26:45      0.0       0
+slice-signoff      23:26:45  00:23:10     56.4       0
+check-slice-final  00:23:10  00:25:06      1.9       0
+memory-map         00:25:06  00:25:08      0.0       0
+top-final          23:26:45  00:29:22     62.6       0
+top-eco            00:29:22  01:57:26     88.1       0
+top-eco2           01:57:26  02:41:54     44.5       0
+top-eco3           02:41:54  03:25:11     43.3       0
+top-rc             03:25:11  03:27:35      2.4       0
+top-views          03:27:35  03:30:22      2.8       0
+check-top-final    03:30:22  03:32:11      1.8       2
+=================  ========  ========  =======  ======
+
+The slice took 60 minutes to GDS on 14 threads. The top's first repair pass took 88 minutes because its
+detailed route stopped twice on ``DRT-1231`` and swept the whole die each
+time it started again, and the second pass ran in full, so the repair
+passes took 2.9 hours and the top's sign-off started 5.85 hours into the
+run. The top's sign-off run follows, whose drc item alone took 47
+minutes on T20f, so the run needs more than 6.6 hours to the top's
+verdict, longer than it can run before its results are recorded.
+
+T21g's merged GDS, drawn with ``flow/ddp_top/gds_image.py`` (as ``make
+top-gds-image TOP_LAYOUT=eco3`` does) in the run's build folder:
+
+.. image:: images/top_route_t21g.png
+   :width: 100%

@@ -19,7 +19,7 @@ run passes every item, drc and LVS included, with setup +2.6 ps and hold
 flat timing of T13g misses hold by 2.7 ps at FF and finds 81 pins over
 their slew limit at the slice boundaries, and no `make signoff` from a
 clean checkout has yet given SIGNOFF PASS at both levels with every own
-check passing. Five clean runs were made (runs/signoff_run.rst). From
+check passing. Six clean runs were made (runs/signoff_run.rst). From
 the third on, each rebuilt the slice with SIGNOFF PASS (S9h, then S14e).
 Their tops missed: T14f (third run, `11fa08e`) setup by 9.2 ps and
 clock slew on four pins; T16g (fourth, `2269dde`) setup by 1.1 ps, slew
@@ -35,8 +35,17 @@ The sixth clean run (`1eb6cf2`, runs/signoff_run.rst, section 8) carries
 the fixes of T20 below. Its slice, S14f, gives SIGNOFF PASS in its whole
 sign-off run (setup +10.4 ps, hold +11.2 ps) and in `signoff run
 --release`, and passes its own checks. Its top, T21g after three repair
-passes, was still in its detailed route and sign-off when this was
-written, so the run has no top verdict here.
+passes, misses sign-off's setup by 11.5 ps at SS on three crossbar
+endpoints (a source FIFO's read select to the shard 2 arbiter, launched
+from a leaf that the clock trim delayed) and the slew limit on one pin
+(336.1 ps at SS). Its spine clock skew now passes (31.9 ps at SS, 30.4
+ps at FF), but slices 1 and 5 lie 53.1 and 53.8 ps after the spine
+mean at FF, outside the 50 ps window, because the trim's two stages a
+column gave about 24 ps each instead of 20. Hold passes (+5.3 ps). The
+run needed 5.85 hours to reach the top's sign-off, since the first
+repair pass's detailed route stopped twice on DRT-1231 and started over
+each time; its drc, LVS, IR, flat timing and hand-off had not ended
+when it was recorded.
 
 T20 (runs/top_t20.rst, not a clean run) rebuilt T19's top from its clock
 tree on the fifth run's placement and slices, with the fixes of those
@@ -154,16 +163,20 @@ Open (each miss of a check stands in signoff/pending):
   eco2 recipe) meets flat timing in both modes at both corners (hold +5.5
   ps, setup +5.1 ps) and passes every sign-off item it ran, but it has no
   drc run and no make target, so T13g stays the layout of record.
-- `make signoff` has not yet given SIGNOFF PASS at both levels (five
+- `make signoff` has not yet given SIGNOFF PASS at both levels (six
   clean runs, see the status above and runs/signoff_run.rst; the first
   stalled in the slice's route with the tie split, the second ended
-  during the top's route). The changes since the fifth run (runs/top_t20.rst)
-  were shown on T20 from its clock tree on, not in a clean run: the
-  clock leaf rule, the repair settings and the slice-arc hold margin
-  (T20f passes slack, electrical, the clock check and flat timing), the routing of nets that the incremental global route leaves
-  without wires (seen in a probe to find T20g's 39 nets), and three cuts
-  to the run's critical path, which should bring it to about 5.7 to 5.9
-  hours. The sixth clean run is the next step.
+  during the top's route). The sixth run, with T20's changes, gave the
+  slice SIGNOFF PASS and a passing release run, and left the top (T21g)
+  with a setup miss of 11.5 ps on one crossbar path, one slew pin and
+  two slices 53 ps late at FF in the clock check. Two causes remain
+  open: the clock trim rounds each slice column to whole stages of an
+  assumed 20 ps (about 24 ps on T21e) and never takes a stage out, and
+  the repair passes' own view reads the crossbar paths 18 ps better
+  than sign-off after routing. The run also needs more than 6.6 hours
+  to the top's verdict, longer than a session allows, mostly because
+  each DRT-1231 stop in a repair pass starts the whole detailed route
+  over.
 - T13g was signed off with the earlier shift constraints (scan_en held at
   the port). Its timing and constraint items pass with the new ones, but
   no whole sign-off run of it was made with these.
