@@ -137,7 +137,15 @@ module ddp_egress
       p1_dup        <= dup_flags[head_frame];
       p1_checked    <= checked;
       p1_bad        <= bad_flags[head_frame];
-      p1_length     <= slice_len[14*head_profile +: 14];
+    end
+  end
+
+  // The slice length is read once, as the frame's first beat leaves the
+  // buffer, and held for its other beats. A value read beat by beat would
+  // cut one frame at two lengths after a SLICE_LEN write.
+  always_ff @(posedge clk) begin
+    if (take && beat_index == '0) begin
+      p1_length <= slice_len[14*head_profile +: 14];
     end
   end
 
