@@ -45,8 +45,12 @@ module ddp_ring_node
   logic        in_push;
   logic        in_pop;
   logic [1:0]  in_count_next;
+  logic        in_ready_flag;
 
-  assign in_push = ring_in_valid && ring_in_ready;
+  // The flag falls one edge after the ring reset clears the buffer, so the
+  // reset itself holds ring_in_ready low at that edge.
+  assign ring_in_ready = in_ready_flag && !ring_reset;
+  assign in_push       = ring_in_valid && ring_in_ready;
 
   always_comb begin
     in_count_next = in_count;
@@ -60,10 +64,10 @@ module ddp_ring_node
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       in_count      <= 2'd0;
-      ring_in_ready <= 1'b0;
+      in_ready_flag <= 1'b0;
     end else begin
       in_count      <= in_count_next;
-      ring_in_ready <= in_count_next != 2'd2;
+      in_ready_flag <= in_count_next != 2'd2;
     end
   end
 

@@ -149,15 +149,21 @@ module ddp_rx_if
     end
   end
 
+  logic ready_flag;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      rx_ready <= 1'b0;
+      ready_flag <= 1'b0;
     end else begin
-      rx_ready <= table_ready
-               && beats_held <= 6'(BUF_BEATS - 4)
-               && frames_held <= (FRAME_BITS+1)'(FRAMES - 3)
-               && requests_held <= 4'(REQUEST_SLOTS - 3);
+      ready_flag <= table_ready
+                 && beats_held <= 6'(BUF_BEATS - 4)
+                 && frames_held <= (FRAME_BITS+1)'(FRAMES - 3)
+                 && requests_held <= 4'(REQUEST_SLOTS - 3);
     end
   end
+
+  // The flag falls one edge after the reset reaches the port register, so
+  // the reset itself holds rx_ready low at that edge.
+  assign rx_ready = ready_flag && !reset;
 
 endmodule
