@@ -36,14 +36,14 @@ if {$::env(CHECK_EDIT) ne ""} {
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
+set die   [$block getDieArea]
 set limit $::env(CHECK_LIMIT_UM)
 set misses 0
 
 # ----------------------------------------------------------------------------
 # Slices by row
 # ----------------------------------------------------------------------------
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set rows(south) {}
 set rows(north) {}
 foreach inst [$block getInsts] {
@@ -79,20 +79,20 @@ proc report_gap {label gap} {
 }
 
 foreach row {south north} {
-  set previous_name "core west edge"
-  set previous_x    [$core xMin]
+  set previous_name "die west edge"
+  set previous_x    [$die xMin]
   foreach entry [lsort -integer -index 0 $rows($row)] {
     lassign $entry x name box
     report_gap "$previous_name to $name" [expr {[$box xMin] - $previous_x}]
     if {$row eq "south"} {
-      report_gap "core south edge to $name" [expr {[$box yMin] - [$core yMin]}]
+      report_gap "die south edge to $name" [expr {[$box yMin] - [$die yMin]}]
     } else {
-      report_gap "$name to core north edge" [expr {[$core yMax] - [$box yMax]}]
+      report_gap "$name to die north edge" [expr {[$die yMax] - [$box yMax]}]
     }
     set previous_name $name
     set previous_x    [$box xMax]
   }
-  report_gap "$previous_name to core east edge" [expr {[$core xMax] - $previous_x}]
+  report_gap "$previous_name to die east edge" [expr {[$die xMax] - $previous_x}]
 }
 
 puts [expr {$misses == 0 ? "check_channels: PASS" : "check_channels: FAIL, $misses misses"}]
