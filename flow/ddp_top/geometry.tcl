@@ -20,7 +20,9 @@ set edge_y    $::env(DDP_EDGE_Y)
 set slice_gap $::env(DDP_SLICE_GAP)
 
 # Origins are kept on a 0.192 um grid, a common multiple of the M5 and M7
-# pitches, so the slices' edge pins stay on the top's vertical tracks.
+# pitches, so the slices' edge pins stay on the top's vertical tracks. The
+# end columns are rounded toward the die edge, because rounding away from
+# it would widen the end strip past DDP_EDGE_X.
 set grid 0.192
 
 # ----------------------------------------------------------------------------
@@ -28,7 +30,13 @@ set grid 0.192
 # ----------------------------------------------------------------------------
 set north_y [expr {$die_height - $edge_y - $slice_height}]
 for {set column 0} {$column < 4} {incr column} {
-  set x [expr {round(($edge_x + $column * ($slice_width + $slice_gap)) / $grid) * $grid}]
+  set steps [expr {($edge_x + $column * ($slice_width + $slice_gap)) / $grid}]
+  switch -- $column {
+    0       { set steps [expr {floor($steps)}] }
+    3       { set steps [expr {ceil($steps)}] }
+    default { set steps [expr {round($steps)}] }
+  }
+  set x [expr {int($steps) * $grid}]
   set ::slice_place(u_slice_$column)           [list $x $edge_y R0]
   set ::slice_place(u_slice_[expr {$column + 4}]) [list $x $north_y MX]
 }
