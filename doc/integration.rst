@@ -273,13 +273,15 @@ Reset           Minimum low       Synchronized                    Alone, it
                                                                   untouched.
 ==============  ================  ==============================  ========================================
 
-Both clocks must run while a reset is asserted, because all flops are reset synchronously.
-``rst_n`` must be asserted after power-up, because only the table clear after a core reset gives
-the tables known contents. The two resets need no order and may be asserted and released together
-or apart. The rx ports accept no beat until the clear has ended, which is at least 262 ``clk``
-cycles after ``rst_n`` rises, so a chip waits for ``rx_ready`` rather than counting. A ring access
-gets status 1 until the core reset has been released (Laitila-DDP Interface, section 11). The
-replication pipe has no reset and keeps its two-cycle latency through both resets.
+Both resets must be asserted after power-up, with both clocks running. Only the table clear after
+a core reset gives the tables known contents, and until the ring reset the ring node's access state
+is undefined and can hold ``ring_in_ready`` at 0. The clocks must run during every later reset as
+well, because all flops are reset synchronously. The two resets need no order and may be asserted
+and released together or apart. The rx ports accept no beat until the clear has ended, which is at
+least 262 ``clk`` cycles after ``rst_n`` rises, so a chip waits for ``rx_ready`` rather than
+counting. A ring access gets status 1 until the core reset has been released (Laitila-DDP
+Interface, section 11). The replication pipe has no reset and keeps its two-cycle latency through
+both resets.
 
 6 Scan
 ======

@@ -12,9 +12,10 @@ latency) is given in the Laitila-DDP Specification.
 
 All ports are synchronous to ``clk`` unless its table names ``ring_clk``. A transfer on a
 valid/ready pair takes place at a rising edge at which both are 1. A source raises valid without
-waiting for ready. Names ending in ``_n`` are active low. Concatenations are written most
-significant field first, as in ``{shard, set}``. Port k of ``ddp_top`` is served by slice k
-(instance ``u_slice_k``), and in the tables below ``<k>`` stands for 0 to 7.
+waiting for ready. Once ``tx<k>_valid`` or ``ring_out_valid`` is 1, it stays 1 and its beat or flit
+stays unchanged until the transfer. Names ending in ``_n`` are active low. Concatenations are
+written most significant field first, as in ``{shard, set}``. Port k of ``ddp_top`` is served by
+slice k (instance ``u_slice_k``), and in the tables below ``<k>`` stands for 0 to 7.
 
 2 Beat format
 =============
@@ -32,7 +33,8 @@ sop          1       First beat of a frame.
 eop          1       Last beat of a frame. A one-beat frame has both ``sop`` and ``eop``.
 ``rx_err``   1       Set on the eop beat when the MAC saw an error, ignored on other beats.
 ``rx_prof``  3       Profile of the frame, sampled on the sop beat.
-``tx_err``   1       Set on the eop beat when the appended FCS is inverted.
+``tx_err``   1       Set on the eop beat when the appended FCS is inverted, 0 on other
+                     beats.
 ===========  ======  ======================================================================
 
 Invalid bytes are ignored on rx and driven to zero on tx. An rx frame is 5 to 16,383 bytes long, the
@@ -55,7 +57,8 @@ a further buffer entry to move one flit per cycle. It takes the ring ports' 4.5 
 Port                Dir   Width   Clock          Description
 ==================  ====  ======  =============  ====================================================
 ``clk``             in    1                      core clock, 1.000 ns
-``ring_clk``        in    1                      ring clock, 10.0 ns, asynchronous to ``clk``
+``ring_clk``        in    1                      ring clock, 10.0 ns or longer, asynchronous to
+                                                 ``clk``
 ``rst_n``           in    1       async          core reset (section 9)
 ``ring_rst_n``      in    1       async          ring reset (section 9)
 ``rx<k>_valid``     in    1       ``clk``        rx beat valid
@@ -99,8 +102,9 @@ Port                Dir   Width   Clock          Description
 
 The ports of ``ddp_slice`` are listed in the following table. Each port is registered inside the
 slice next to its pin, inputs into a flop and outputs from a flop, ``srst_n`` included. The
-exceptions are ``clk``, ``scan_en``, ``scan_in``, ``scan_out`` and ``tx_ready``. Ports on the port
-side face the die edge and ports on the spine side face the spine band.
+exceptions are ``clk``, ``scan_en``, ``scan_in``, ``scan_out`` and ``tx_ready``, and ``rx_ready``
+passes an AND gate after its flop (section 5.1). Ports on the port side face the die edge and ports
+on the spine side face the spine band.
 
 =============  ====  ======  ======  ============================================================
 Port           Dir   Width   Side    Description
@@ -159,8 +163,8 @@ those two loads is timed with the other port-side inputs.
 ------
 
 A beat is accepted at an edge where ``rx_valid`` and ``rx_ready`` are both 1. ``rx_ready`` comes
-from a register and is 1 only while every condition in the following table holds. It can fall in
-the middle of a frame.
+from a register ANDed with the inverse of the slice's reset register, and is 1 only while every
+condition in the following table holds. It can fall in the middle of a frame.
 
 =====================================================  =========================
 Condition                                              Limit
@@ -288,7 +292,8 @@ Bits     Field            Values
 [63:58]  destination id   ring address of the target node
 [57:56]  type             0 read request, 1 write request, 2 response, 3 other
 [55:50]  source id        ring address of the sender
-[49:48]  status           in responses, 0 ok, 1 core in reset, 2 no such unit
+[49:48]  status           in responses, 0 ok, 1 core in reset, 2 no such unit, ignored
+                          in requests
 [47:32]  address          unit in [11:8], register in [5:0], bits [15:12] and [7:6]
                           ignored
 [31:0]   data             write data, or the response data
@@ -300,10 +305,11 @@ Bits     Field            Values
 A flit of type 0 or 1 whose destination equals ``ring_id`` is consumed, and exactly one response
 flit is later sent on ``ring_out_``. Every other flit, including a type 2 or 3 flit for this node,
 passes to ``ring_out_`` unchanged and in order. The node takes one flit per cycle into a two-entry
-input buffer, with ``ring_in_ready`` from a flop. It serves one request at a time. From the moment
-a request leaves the input buffer until its response is loaded into the output register, every
-later flit waits, so the response leaves before any flit that arrived after its request and flits
-behind it may wait on ``ring_in_ready``. The response carries the fields in the following table.
+input buffer, with ``ring_in_ready`` from a flop ANDed with the inverse of the ring side's reset.
+It serves one request at a time. From the moment a request leaves the input buffer until its
+response is loaded into the output register, every later flit waits, so the response leaves before
+any flit that arrived after its request and flits behind it may wait on ``ring_in_ready``. The
+response carries the fields in the following table.
 
 ==============  ============================================================
 Field           Value
@@ -357,9 +363,15 @@ top     ``ring_in_ready``,                    0 while the ring side is    normal
 top     ``rep_out``, ``scan_out``             unaffected                  unaffected
 ======  ====================================  ==========================  ==========================
 
-The slice registers ``srst_n`` at its pin, so its outputs fall at the second edge after ``srst_n``
-falls there. ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at
-least 4 ``ring_clk`` cycles, with both clocks running.
+The slice registers ``srst_n`` at its pin. ``rx_ready`` falls with that register at the first edge
+after ``srst_n`` falls there, and the other outputs at the second edge, at which the slice's logic
+is reset, so no rx beat is transferred from that edge until the reset ends. Likewise
+``ring_in_ready`` falls with the ring side's synchronized reset at the second ``ring_clk`` edge
+after ``ring_rst_n`` falls, and ``ring_out_valid`` at the third, at which the ring side is reset.
+``rst_n`` must be held low for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4
+``ring_clk`` cycles, with both clocks running. Both resets must be asserted in this way after
+power-up. Until ``ring_rst_n`` has been asserted the ring node's access state is undefined, and it
+can hold ``ring_in_ready`` at 0.
 
 10 Registers
 ============
@@ -434,11 +446,13 @@ No.  Case                            Outcome
                                      it (free). Lowering ``WINDOW`` has no such effect.
 8    ``WINDOW``, ``MASK`` or         Frames in flight may see the old or the new value (free). The
      ``SLICE_LEN`` written while     profile is sampled on the sop beat, each beat is masked as it
-     frames are in flight            arrives, ``SLICE_LEN`` is read when the frame leaves the
-                                     buffer, and ``WINDOW`` when the shard compares, so a frame can
-                                     see a ``MASK`` write in some of its beats only. Every frame
-                                     whose ``sop`` is accepted after ``cfg_ack``, or after the ring
-                                     response, sees the new value.
+     frames are in flight            arrives, ``SLICE_LEN`` is read once for each frame, when its
+                                     first beat leaves the buffer, and ``WINDOW`` when the shard
+                                     compares. A frame can therefore see a ``MASK`` write in some
+                                     of its beats only, but every frame leaves whole under one
+                                     ``SLICE_LEN`` value. Every frame whose ``sop`` is accepted
+                                     after ``cfg_ack``, or after the ring response, sees the new
+                                     value.
 9    ``TICK_DIV`` written            The interval in progress ends when its count reaches the new
                                      value, or at once if the count has already passed it. Every
                                      later interval uses the new period. A testbench accepts the

@@ -79,13 +79,13 @@ Name               Value                     Meaning
 
 The block has the two clocks in the following table.
 
-============  =========  ==================================================
-Clock         Period     Domain
-============  =========  ==================================================
-``clk``       1.000 ns   every slice and most of the spine
-``ring_clk``  10.0 ns    ring side of the ring node, asynchronous to
-                         ``clk``
-============  =========  ==================================================
+============  =================  ==================================================
+Clock         Period             Domain
+============  =================  ==================================================
+``clk``       1.000 ns           every slice and most of the spine
+``ring_clk``  10.0 ns or longer  ring side of the ring node, asynchronous to
+                                 ``clk``
+============  =================  ==================================================
 
 2.2 Resets
 ----------
@@ -140,14 +140,22 @@ change falls close to an edge.
 Event                               Timing                                           Source
 ==================================  ===============================================  =====================
 ``srst_n`` low at the slice pins    edge 5 after ``rst_n`` falls                     reset path
-Slice and spine outputs low         edge 7 after ``rst_n`` falls, the second edge    reset path
+``rx<k>_ready`` low                 edge 6 after ``rst_n`` falls, with the slice's   reset path
+                                    ``srst_n`` register, so it is 0 at edge 7 and
+                                    at every later edge of the reset
+Other slice and spine outputs low   edge 7 after ``rst_n`` falls, the second edge    reset path
                                     after ``srst_n`` falls
 Spine and slice logic out of reset  7 ``clk`` edges after ``rst_n`` rises            measured in the ring
                                                                                      unit bench
-First rx beat accepted              at least 262 ``clk`` cycles after ``rst_n``      reset path and table
-                                    rises                                            clear (section 2.5)
-Ring outputs low                    edge 3 of ``ring_clk`` after ``ring_rst_n``      reset path
-                                    falls (``ring_in_ready``, ``ring_out_valid``)
+First rx beat accepted              edge 264 after ``rst_n`` rises (263 to 264       reset path and table
+                                    ``clk`` cycles), at every phase of the slot      clear (section 2.5)
+                                    counter
+``ring_in_ready`` low               edge 2 of ``ring_clk`` after ``ring_rst_n``      reset path
+                                    falls, with the ring-side synchronizer, so it
+                                    is 0 at edge 3 and at every later edge of the
+                                    reset
+``ring_out_valid`` low              edge 3 of ``ring_clk`` after ``ring_rst_n``      reset path
+                                    falls
 ``ring_in_ready`` high              4 ``ring_clk`` edges after ``ring_rst_n`` rises  measured in the ring
                                                                                      unit bench
 First ring access answered          80 ns after it is sent, after both resets        measured in the ring
@@ -190,17 +198,19 @@ base restarts at 0, so old entries would otherwise become live again. Until the 
 The configuration registers are out of reset during the clear and answer accesses as usual.
 
 From the rising edge of ``rst_n`` the release takes the two synchronizer flops, the three
-distribution flops and the slice's ``srst_n`` register, and the clear takes 256 cycles more. The
-first rx beat is therefore accepted at least 262 cycles after ``rst_n`` rises. The exact count
-depends on the shard's control flops, so a testbench waits for ``rx_ready`` instead of counting.
+distribution flops and the slice's ``srst_n`` register, which releases the slice's reset at
+edge 6. The clear then writes one set at each of edges 7 to 262 and sets ``TABLE_READY`` at the
+last of them. The ready register of the rx port follows at edge 263, and the first rx beat is
+accepted at the next edge (section 2.3).
 
 Frame numbers restart at 0 after a core reset, and lookups and verdicts in flight are dropped
 without a report. A frame of which any beat is transferred after ``srst_n`` has fallen at the slice
-pin is dropped as well, because the slice still takes beats at the edge before its outputs fall.
-After the reset each slice discards rx beats until the first beat with ``sop``. These beats are
-accepted (``rx_ready`` is high for them once the clear has ended) and dropped without a report or a
-count. A tx frame cut by the reset is abandoned without its eop beat, and the receiver must drop an
-unfinished frame at reset or at the next ``sop``.
+pin is dropped as well, because ``rx_ready`` is still 1 at edge 6 after ``rst_n`` falls, one edge
+before the slice's logic is reset (section 2.3). After the reset each slice discards rx beats until
+the first beat with ``sop``. These beats are accepted (``rx_ready`` is high for them once the clear
+has ended) and dropped without a report or a count. A tx frame cut by the reset is abandoned
+without its eop beat, and the receiver must drop an unfinished frame at reset or at the next
+``sop``.
 
 2.6 Modes
 ---------
@@ -226,10 +236,10 @@ is 5 to 16,383 bytes long, of which the last four are its FCS.
 -----------------
 
 Each accepted ``sop`` takes the next frame number from a pool of 32. Numbers are handed out in
-increasing order modulo 32 and return to the pool when the egress has sent or discarded the frame,
-so a number is held from its ``sop`` until its egress ends. ``rx_ready`` falls before the pool runs
-out (Laitila-DDP Interface, section 5.1). Frame numbers set the order of the reports and of the
-egress.
+increasing order modulo 32 and return to the pool when the frame's last beat (its rx eop beat) has
+left the egress pipeline for the tx queue, or has been discarded. Some of the frame's tx beats may
+then still wait to be sent (section 3.9). ``rx_ready`` falls before the pool runs out (Laitila-DDP
+Interface, section 5.1). Frame numbers set the order of the reports and of the egress.
 
 3.2 Header window and digest
 ----------------------------
@@ -949,8 +959,9 @@ Port rate                     at least 882 Mbeat/s                          ``te
 Static IR drop                0.75% slice, 2.25% top                        sign-off IR check
 ============================  ============================================  ======================
 
-Each timing exception must carry a written reason in the constraint files. The only false path
-allowed is the one on the static strap ``ring_id``.
+Each timing exception must carry a written reason in the constraint files. The only exceptions are
+the 1.0 ns bounds with hold not checked on the reset inputs and on the ``clk``/``ring_clk``
+crossings. ``ring_id`` is timed as a ring input.
 
 8 Verification plan
 ===================
@@ -1149,7 +1160,7 @@ Verdict latency (14 cycles)                 measured in the bench run ``test=lat
 Port rate (992.3 Mbeat/s)                   measured in the bench run ``test=workload``   S9h and T13g sign-off
 Worst-case sweep pass (8,866 cycles)        derived, 4,287 to 4,321 cycles measured in    shard unit bench
                                             the shard unit bench
-Cycles from ``rst_n`` to the first rx beat  derived, at least 262                         ``test=core_reset``
+Cycles from ``rst_n`` to the first rx beat  derived (section 2.3)                         ``test=core_reset``
 Buffer and pool occupancy                   planning estimate                             ``test=workload`` and
                                                                                           ``test=backpressure``
 ==========================================  ============================================  =============================
