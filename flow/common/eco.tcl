@@ -405,6 +405,11 @@ foreach name [split [expr {[info exists ::env(ECO_REROUTE)] ? [string trim $::en
   lappend reroute $inst
 }
 set dirty [eco_nets_near $block [concat $changed $reroute]]
+if {[info exists ::eco_extra_nets]} {
+  foreach net $::eco_extra_nets {
+    dict set dirty [$net getName] $net
+  }
+}
 if {[info exists ::env(ECO_DRC)]} {
   set handle [open $::env(ECO_DRC)]
   set markers [read $handle]

@@ -147,6 +147,7 @@ export DDP_LEAF_GAP           = 50
 # (T13) that a trim cannot speed up, so the early side is held to -12 ps.
 export DDP_SLICE_CLOCK_TARGET = -27
 export DDP_LEAF_WINDOW        = 12
+export DDP_TRIM_STAGE_PS      = 24
 export DDP_FLOW_MARGINS       = $(DDP_FLOW)/slice_margins.tcl
 export POST_CTS_TCL           = $(DDP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10

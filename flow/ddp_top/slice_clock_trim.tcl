@@ -7,12 +7,14 @@
 # read 53 to 56 ps later at FF than at SS against the spine registers' mean.
 # Each column therefore gets BUFx12 stages after its last inverter until
 # its pins, plus the slice's insertion midpoint, come nearest
-# DDP_SLICE_CLOCK_TARGET from the registers' mean at SS. A stage adds about
-# 20 ps at SS and 14 ps at FF.
+# DDP_SLICE_CLOCK_TARGET from the registers' mean at SS. A stage added 24
+# ps at SS on T21e's extraction (two stages took columns from -59.0 to
+# -69.4 ps up to -7 to -20 ps). A column that an earlier pass left more
+# than half a stage late loses its last stage again.
 
 set block  [ord::get_db_block]
 set target $::env(DDP_SLICE_CLOCK_TARGET)
-set stage_ps 20.0
+set stage_ps $::env(DDP_TRIM_STAGE_PS)
 
 set handle [open $::env(SLICE_SLOW_LIB)]
 set text [read $handle]
@@ -118,6 +120,27 @@ dict for {name loads} $columns {
   set offset [expr {[tcl::mathop::+ {*}$offsets] / double([llength $offsets])}]
   set count  [expr {max(0, round(($target - $offset) / $stage_ps))}]
   set driver [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+
+  # Late column: its last trim stage is taken out and the pins go back onto
+  # the stage's input net, whose wires are routed again.
+  if {$offset > $target + $stage_ps / 2 && [regexp {_trim_[0-9]+$} [$driver getName]]} {
+    set column_net [[lindex $loads 0] getNet]
+    set input_net  [[$driver findITerm A] getNet]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    utl::info FLW 887 [format "%s: %.1f ps from the registers' mean at SS, stage %s taken out" \
+      $name $offset [$driver getName]]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $column_net
+    set wire [$input_net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend ::eco_extra_nets $input_net
+    continue
+  }
   set box    [$driver getBBox]
   set x      [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
   set y      [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
