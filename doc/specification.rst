@@ -162,9 +162,11 @@ First ring access answered          80 ns after it is sent, after both resets   
                                                                                      unit bench
 ==================================  ===============================================  =====================
 
-A testbench must allow for the synchronizers. The top-level testbench expects the core outputs
-low from 10 ``clk`` cycles after ``rst_n`` falls until 256 cycles after it rises, and the ring
-outputs low from the third ``ring_clk`` edge after ``ring_rst_n`` falls.
+A testbench must allow for the synchronizers. The top-level testbench expects ``rx<k>_ready`` low
+from edge 7 after ``rst_n`` falls and the other core outputs from 10 ``clk`` cycles after it, all
+until 256 cycles after it rises. It expects ``ring_in_ready`` low from the third ``ring_clk`` edge
+after ``ring_rst_n`` falls and ``ring_out_valid`` from the fourth. The edge checks apply when the
+pin changes at least 20% of a period before the next edge.
 
 2.4 Each reset alone
 --------------------

@@ -7,6 +7,7 @@ package ddp_tb_pkg;
   import ddp_pkg::*;
 
   typedef byte unsigned byte_t;
+  typedef byte_t        byte_queue_t [$];
 
   // ==========================================================================
   // CRC-32 (802.3, reflected)
@@ -184,6 +185,8 @@ package ddp_tb_pkg;
     bit          reported;
     bit          dup;
     byte_t       tx_bytes[$];
+    byte_t       other_tx_bytes[$];
+    bit          other_valid;
     bit          tx_err;
 
     function new();
@@ -201,6 +204,7 @@ package ddp_tb_pkg;
       expect_verdict = EXPECT_NONE;
       group          = -1;
       reported       = 1'b0;
+      other_valid    = 1'b0;
     endfunction
 
     function int length();
@@ -234,6 +238,18 @@ package ddp_tb_pkg;
   function automatic void refresh_fcs(Frame frame);
     repeat (4) void'(frame.bytes.pop_back());
     append_fcs(frame);
+  endfunction
+
+  function automatic bit same_bytes(byte_t left[$], byte_t right[$]);
+    if (left.size() != right.size()) begin
+      return 1'b0;
+    end
+    foreach (left[i]) begin
+      if (left[i] != right[i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
 endpackage

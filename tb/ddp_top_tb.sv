@@ -42,9 +42,15 @@ module ddp_top_tb;
   localparam logic [1:0] STATUS_NONE   = 2'd2;
 
   // Reset timing seen from the pins
-  localparam int RESET_REACH  = 10;
-  localparam int TABLE_CLEAR  = 256;
-  localparam int RING_REACH   = 3;
+  localparam int  RESET_REACH  = 10;
+  localparam int  READY_EDGE   = 7;
+  localparam int  TABLE_CLEAR  = 256;
+  localparam int  RING_REACH   = 3;
+  localparam int  RING_EDGE    = 3;
+
+  // Edges are counted exactly only from a pin change at least this fraction
+  // of a period before the next edge; a change on the edge races the bench.
+  localparam real EXACT_LEAD   = 0.2;
 
   // Liveness classes of a table entry
   localparam int LIVE   = 0;
@@ -217,6 +223,17 @@ module ddp_top_tb;
   bit     ring_reset_active  = 1'b1;
   longint ring_fall_cycle    = 1;
 
+  // Pin falls and whether edges can be counted exactly from them
+  realtime          core_fall_time     = 0.0;
+  realtime          ring_fall_time     = 0.0;
+  bit               core_fall_exact    = 1'b0;
+  bit               ring_fall_exact    = 1'b0;
+  logic [PORTS-1:0] taken_before_reset = '0;
+  bit               ring_taken_before  = 1'b0;
+
+  always @(negedge rst_n) core_fall_time = $realtime;
+  always @(negedge ring_rst_n) ring_fall_time = $realtime;
+
   // ==========================================================================
   // Specification model
   // ==========================================================================
@@ -328,28 +345,31 @@ module ddp_top_tb;
     return group_first.size() - 1;
   endfunction
 
-  function automatic void expected_output(Frame frame, int slice);
+  function automatic byte_queue_t survivor_bytes(Frame frame, int limit);
+    byte_queue_t bytes;
     int          out_length;
-    int          limit;
     logic [31:0] fcs;
-    frame.bad  = (crc32_register(frame.bytes, frame.length()) != CRC32_RESIDUE) || frame.rx_err;
     out_length = frame.length() - 4;
-    limit      = int'(model_slice_len[slice][frame.prof]);
     if (limit != 0 && limit < out_length) begin
       out_length = limit;
     end
-    frame.tx_bytes = {};
     for (int i = 0; i < out_length; i++) begin
-      frame.tx_bytes.push_back(frame.bytes[i]);
+      bytes.push_back(frame.bytes[i]);
     end
-    fcs = ~crc32_register(frame.tx_bytes, out_length);
+    fcs = ~crc32_register(bytes, out_length);
     if (frame.bad) begin
       fcs = ~fcs;
     end
     for (int i = 0; i < 4; i++) begin
-      frame.tx_bytes.push_back(fcs[8*i +: 8]);
+      bytes.push_back(fcs[8*i +: 8]);
     end
-    frame.tx_err = frame.bad;
+    return bytes;
+  endfunction
+
+  function automatic void expected_output(Frame frame, int slice);
+    frame.bad      = (crc32_register(frame.bytes, frame.length()) != CRC32_RESIDUE) || frame.rx_err;
+    frame.tx_bytes = survivor_bytes(frame, int'(model_slice_len[slice][frame.prof]));
+    frame.tx_err   = frame.bad;
   endfunction
 
   // Lookup at the edge that accepts the last hashed beat
@@ -729,7 +749,7 @@ module ddp_top_tb;
     end
     if (tx_sop[k]) begin
       if (tx_partial[k] != null) begin
-        fail($sformatf("port %0d: tx sop inside a frame", k));
+        fail($sformatf("port %0d: tx sop inside a frame, after %0d of its bytes", k, tx_partial[k].bytes.size()));
       end
       tx_partial[k] = new();
     end else if (tx_partial[k] == null) begin
@@ -769,7 +789,13 @@ module ddp_top_tb;
     while (wait_tx[k].size() > 0 && tx_done[k].size() > 0) begin
       expected = wait_tx[k].pop_front();
       seen     = tx_done[k].pop_front();
-      if (seen.bytes.size() != expected.tx_bytes.size()) begin
+      if (expected.other_valid && same_bytes(seen.bytes, expected.other_tx_bytes)) begin
+        expected.tx_bytes = expected.other_tx_bytes;
+      end
+      if (expected.other_valid && !same_bytes(seen.bytes, expected.tx_bytes)) begin
+        fail($sformatf("port %0d: frame accepted at cycle %0d left with %0d bytes, matching neither SLICE_LEN value (%0d or %0d bytes)",
+                       k, expected.sop_cycle, seen.bytes.size(), expected.tx_bytes.size(), expected.other_tx_bytes.size()));
+      end else if (seen.bytes.size() != expected.tx_bytes.size()) begin
         fail($sformatf("port %0d: frame accepted at cycle %0d left with %0d bytes, expected %0d",
                        k, expected.sop_cycle, seen.bytes.size(), expected.tx_bytes.size()));
       end else begin
@@ -858,10 +884,23 @@ module ddp_top_tb;
   endfunction
 
   function automatic void reset_output_check();
-    bit in_reset;
-    bit in_clear;
-    in_reset = core_reset_active || rst_n == 1'b0;
-    in_clear = cycle - core_rise_cycle <= TABLE_CLEAR;
+    bit     in_reset;
+    bit     in_clear;
+    longint edge_index;
+    in_reset   = core_reset_active || rst_n == 1'b0;
+    in_clear   = cycle - core_rise_cycle <= TABLE_CLEAR;
+    edge_index = cycle - core_fall_cycle + 1;
+
+    // A beat taken at edge 7, where the slice logic takes its reset, is lost
+    if (core_reset_active && edge_index == READY_EDGE - 1) begin
+      taken_before_reset = rx_valid & rx_ready;
+    end
+    if (core_reset_active && core_fall_exact && edge_index >= READY_EDGE && edge_index <= RESET_REACH &&
+        rx_ready != 0) begin
+      fail($sformatf("core reset: rx_ready %b at clk edge %0d after rst_n fell, expected 0 from edge %0d",
+                     rx_ready, edge_index, READY_EDGE));
+    end
+
     if (cycle - core_fall_cycle < RESET_REACH || !(in_reset || in_clear)) begin
       return;
     end
@@ -915,6 +954,7 @@ module ddp_top_tb;
     // model restarts once the pin is high and that time has passed.
     if (!rst_n && rst_seen) begin
       core_fall_cycle   = cycle;
+      core_fall_exact   = $realtime - core_fall_time >= EXACT_LEAD * period_ns;
       core_reset_active = 1'b1;
       core_rise_pending = 1'b0;
     end
@@ -1078,6 +1118,7 @@ module ddp_top_tb;
 
     if (!ring_rst_n && ring_seen) begin
       ring_fall_cycle   = ring_cycle;
+      ring_fall_exact   = $realtime - ring_fall_time >= EXACT_LEAD * 2.0 * RING_HALF;
       ring_reset_active = 1'b1;
     end
     if (ring_rst_n && !ring_seen) begin
@@ -1093,6 +1134,14 @@ module ddp_top_tb;
 
     if (ring_reset_active && ring_cycle - ring_fall_cycle >= RING_REACH && (ring_in_ready || ring_out_valid)) begin
       fail($sformatf("ring reset: ring_in_ready %0d ring_out_valid %0d", ring_in_ready, ring_out_valid));
+    end
+
+    // A flit taken at ring edge 3, where the ring side takes its reset, is lost
+    if (ring_reset_active && ring_cycle - ring_fall_cycle + 1 == RING_EDGE - 1) begin
+      ring_taken_before = ring_in_valid && ring_in_ready;
+    end
+    if (ring_reset_active && ring_fall_exact && ring_cycle - ring_fall_cycle + 1 == RING_EDGE && ring_in_ready) begin
+      fail($sformatf("ring reset: ring_in_ready 1 at ring_clk edge %0d after ring_rst_n fell, expected 0", RING_EDGE));
     end
 
     // Flits out, once the power-up reset has reached the ring side
@@ -1755,6 +1804,116 @@ module ddp_top_tb;
     tx_drop_at_eop = 1'b0;
   endtask
 
+  // SLICE_LEN of the frame's profile written while the frame leaves, once it
+  // has been reported and sent_beats of its beats are out. The frame must
+  // leave whole under the old or the new value, and the frames behind it,
+  // whose sop follows the write, under the new one.
+  task automatic slice_len_while_leaving(int port, Frame frame, int written, int sent_beats, Frame behind [$]);
+    int          token;
+    int          old_limit;
+    int          waited;
+    int          leave_limit;
+    logic [31:0] data;
+    logic [1:0]  status;
+    bit          abandoned;
+
+    send(port, frame);
+    foreach (behind[i]) begin
+      send(port, behind[i]);
+    end
+
+    // Write
+    waited = 0;
+    while (!frame.reported || (sent_beats > 0 && (tx_partial[port] == null ||
+                                                 tx_partial[port].bytes.size() < 32 * sent_beats))) begin
+      @(posedge clk);
+      if (++waited > 2000) begin
+        fail($sformatf("bench: port %0d frame not reported or not leaving before the SLICE_LEN write", port));
+        return;
+      end
+    end
+    token = ring_request(1'b1, port, REG_SLICE_LEN + frame.prof, 32'(written));
+    ring_wait(token, status, data, abandoned);
+    if (abandoned || status != STATUS_OK) begin
+      fail($sformatf("write of SLICE_LEN[%0d] of unit %0d: status %0d abandoned %0d", frame.prof, port, status, abandoned));
+      return;
+    end
+    if (frame.pause > 0 && !(rx_frame[port] == frame && rx_next[port] == frame.pause_beat)) begin
+      fail($sformatf("bench: port %0d SLICE_LEN write answered after the frame's rx pause", port));
+    end
+    if (wait_tx[port].size() == 0 || wait_tx[port][0] != frame) begin
+      fail($sformatf("bench: port %0d frame had left before the SLICE_LEN write was answered", port));
+    end
+
+    // Either value for the frame, the new one behind it
+    old_limit = int'(model_slice_len[port][frame.prof]);
+    model_reg_write(port, REG_SLICE_LEN + frame.prof, 32'(written));
+    frame.other_tx_bytes = survivor_bytes(frame, written);
+    frame.other_valid    = 1'b1;
+
+    // Frame ends
+    leave_limit = frame.beats() + frame.pause + frame.eop_gap + 300;
+    waited      = 0;
+    while (wait_tx[port].size() > 0 && wait_tx[port][0] == frame) begin
+      @(posedge clk);
+      if (++waited > leave_limit) begin
+        fail($sformatf("port %0d: frame accepted at cycle %0d stopped after %0d tx bytes; SLICE_LEN[%0d] went from %0d to %0d while it left",
+                       port, frame.sop_cycle, (tx_partial[port] == null) ? 0 : tx_partial[port].bytes.size(),
+                       frame.prof, old_limit, written));
+        break;
+      end
+    end
+  endtask
+
+  // Three ports at once, so that one that stops does not hide the others.
+  // Ports 2 and 3 start 150 cycles later, so that the write on port 1 lands
+  // early in its frame; their two writes then queue behind each other, which
+  // the rx pauses of 400 cycles cover.
+  task automatic slice_len_writes();
+    Frame jumbo;
+    Frame held;
+    Frame long_cut;
+    Frame jumbo_behind [$];
+    Frame held_behind  [$];
+    Frame cut_behind   [$];
+
+    // Port 1: uncut jumbo frame, cut to 40 bytes once it has begun to leave
+    reg_post(1, REG_SLICE_LEN + 7, 0);
+    jumbo = new_frame(16383, 7, 1);
+    for (int n = 0; n < 4; n++) begin
+      jumbo_behind.push_back(new_frame($urandom_range(40, 300), (n % 2 == 0) ? 7 : 0, 1));
+    end
+
+    // Port 3: cut at 59, so that beat 1 carries the FCS and waits for the
+    // rx eop check, then raised to 1,633 while rx pauses before beat 3
+    reg_post(3, REG_SLICE_LEN + 5, 59);
+    held            = new_frame(527, 5, 3);
+    held.pause_beat = 3;
+    held.pause      = 400;
+    for (int n = 0; n < 4; n++) begin
+      held_behind.push_back(new_frame($urandom_range(500, 2000), 5, 3));
+    end
+
+    // Port 2: long frame cut at 1 to 100 bytes, then no cut
+    reg_post(2, REG_SLICE_LEN + 6, $urandom_range(1, 100));
+    long_cut            = new_frame($urandom_range(4000, 16383), 6, 2);
+    long_cut.pause_beat = 8;
+    long_cut.pause      = 400;
+    for (int n = 0; n < 3; n++) begin
+      cut_behind.push_back(new_frame($urandom_range(40, 600), 6, 2));
+    end
+    reg_flush();
+    held.send_at     = cycle + 150;
+    long_cut.send_at = cycle + 150;
+
+    fork
+      slice_len_while_leaving(1, jumbo, 40, 1, jumbo_behind);
+      slice_len_while_leaving(3, held, 1633, 1, held_behind);
+      slice_len_while_leaving(2, long_cut, 0, 0, cut_behind);
+    join
+    drain();
+  endtask
+
   // Every cut length, bad FCS, rx_err and the known-good frame
   task automatic test_slicing();
     watchdog_cycles = cycle + 60000;
@@ -1828,6 +1987,7 @@ module ddp_top_tb;
     end
 
     held_fcs_frames(80);
+    slice_len_writes();
     check_counters();
     if (!literal_seen) begin
       fail("known-good frame was not sent on tx");
@@ -2321,6 +2481,27 @@ module ddp_top_tb;
     end
   endtask
 
+  // Core reset while every port takes a beat in every cycle
+  task automatic reset_at_full_rate();
+    for (int k = 0; k < PORTS; k++) begin
+      for (int n = 0; n < 8; n++) begin
+        send(k, new_frame($urandom_range(400, 700), $urandom_range(0, 7), k));
+      end
+    end
+    wait_cycles(80);
+    core_reset_pulse(4);
+
+    // Queues are cleared only after edge 6, so that every port still offers a beat there
+    wait_cycles(RESET_REACH);
+    clear_queues();
+    wait_ready();
+    if (taken_before_reset != '1) begin
+      fail($sformatf("bench: rx ports %b took no beat at clk edge %0d after rst_n fell",
+                     ~taken_before_reset, READY_EDGE - 1));
+    end
+    drain();
+  endtask
+
   task automatic test_core_reset();
     Frame        history [$];
     Frame        earlier  [$];
@@ -2374,6 +2555,7 @@ module ddp_top_tb;
     drain();
     check_counters();
     ring_pass_percent = 0;
+    reset_at_full_rate();
 
     // A core reset in each cycle of a ring read and of a ring write
     for (int offset = 0; offset <= read_span + 2; offset++) begin
@@ -2449,6 +2631,22 @@ module ddp_top_tb;
     reg_flush();
   endtask
 
+  // Ring resets at four phases of ring_clk while a passing flit arrives in
+  // every ring cycle
+  task automatic ring_reset_under_flits();
+    ring_pass_percent = 100;
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_cycles(100);
+      @(posedge ring_clk);
+      #(1.0 + 2.0 * trial);
+      ring_reset_pulse();
+      if (!ring_taken_before) begin
+        fail($sformatf("bench: no flit taken at ring_clk edge %0d after ring_rst_n fell", RING_EDGE - 1));
+      end
+    end
+    wait_cycles(100);
+  endtask
+
   // Ring reset alone in each cycle of a ring access, traffic running
   task automatic test_ring_reset();
     Frame        history [$];
@@ -2470,6 +2668,7 @@ module ddp_top_tb;
     model_reg_write(2, REG_WINDOW, 32'h5555);
     span = int'(ring_answered[token] - ring_accepted[token]);
     $display("ring write takes %0d cycles", span);
+    ring_reset_under_flits();
     ring_pass_percent = 15;
 
     for (int offset = 0; offset <= span + 4; offset++) begin
