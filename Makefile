@@ -96,6 +96,7 @@ $(SLICE_ROUTED):
 # SLICE_LAYOUT selects the layout that the targets below take. Hold inside
 # the slice reads 4 to 6 ps worse in the top's flat timing than alone, so
 # the repair keeps 12 ps of hold in hand.
+# Signal nets in the base route's markers are routed again as well.
 # The router stops on this flop's pins (DRT-1231) unless its wires are
 # routed again too. The dollar is doubled twice, for this make and for the
 # flow's, which would read $_ as the shell's variable.
@@ -106,7 +107,8 @@ slice-eco: $(SLICE_ROUTED) $(ROOT)/build/signoff/slice_full/parasitics/SS.spef
 	  make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) FLOW_VARIANT=eco \
 	  NUM_CORES=$(THREADS) ECO_REROUTE='$(ECO_REROUTE)' ECO_HOLD_MARGIN=12 \
 	  ECO_DB=$(SLICE_ROUTED) ECO_SPEF_SLOW=$(ROOT)/build/signoff/slice_full/parasitics/SS.spef \
-	  ECO_SPEF_FAST=$(ROOT)/build/signoff/slice_full/parasitics/FF.spef
+	  ECO_SPEF_FAST=$(ROOT)/build/signoff/slice_full/parasitics/FF.spef \
+	  ECO_DRC=$(ROOT)/build/ddp_slice/reports/asap7/ddp_slice/base/5_route_drc.rpt
 	make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) FLOW_VARIANT=eco do-6_report do-gds
 
 $(ROOT)/build/ddp_slice/results/asap7/ddp_slice/eco/6_final.odb: $(SLICE_ROUTED)
