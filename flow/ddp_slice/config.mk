@@ -113,6 +113,12 @@ export HOLD_SLACK_MARGIN      = 15
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/pre_grt.tcl
 export FILL_CELLS           = $(addsuffix R,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
 
+# S15's route held 34 to 62 markers in the rx corner from iteration 25 on,
+# and its 41st iteration alone ran over 33 minutes on few threads. The
+# repair routes the nets of any marker left again (ECO_DRC), so the route
+# stops after 20 iterations.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
