@@ -678,21 +678,25 @@ Height     10 + 154.44 + 80 + 154.44 + 10 µm      408.88 µm
 =========  =====================================  =========
 
 The aspect ratio is 1.96:1 and the area 327,218 µm², under the outline goals of section 7. Sign-off
-reads the same outlines on S9h and T13g (``runs/signoff.csv``). The 12 µm strips at the west and
-east edges and the 10 µm gaps between slices are the top-level channels, within the 12 µm limit,
-and the project's channel check reads 8.8 to 11.0 µm on T13g (``runs/top_t13g.rst``). The 10 µm
-strips along the north and south edges hold the port buffers. The slices are placed as in the
-following table, with the lower-left corner of each placed outline on a 0.192 µm grid, a common
-multiple of the M5 and M7 pitches, which keeps their M5 pins on the top's vertical tracks.
+reads the same outlines on S9h and T13g (``runs/signoff.csv``). The strips at the west and east
+edges and the gaps between slices are the top-level channels, which must be at most 12 µm wide,
+measured from the die edge for the end strips. The slices are placed as in the following table,
+with the lower-left corner of each placed outline on a 0.192 µm grid, a common multiple of the M5
+and M7 pitches, which keeps their M5 pins on the top's vertical tracks. The west column is rounded
+down to the grid and the east column up, so neither end strip is wider than 12 µm. The project's
+channel check reads 11.904 µm at the west end, 10.038 µm between slices and 11.982 µm at the east
+end on the floorplan of these origins (``runs/fixes_s15_t22.rst``). T13g, whose west column stands
+at 12.096 µm, misses the limit there by 96 nm. The 10 µm strips along the north and south edges hold
+the port buffers.
 
 =============  ===========  =================
 Instance       Orientation  Lower-left (µm)
 =============  ===========  =================
-``u_slice_0``  R0           (12.096, 10)
+``u_slice_0``  R0           (11.904, 10)
 ``u_slice_1``  R0           (208.512, 10)
 ``u_slice_2``  R0           (405.120, 10)
 ``u_slice_3``  R0           (601.728, 10)
-``u_slice_4``  MX           (12.096, 244.44)
+``u_slice_4``  MX           (11.904, 244.44)
 ``u_slice_5``  MX           (208.512, 244.44)
 ``u_slice_6``  MX           (405.120, 244.44)
 ``u_slice_7``  MX           (601.728, 244.44)

@@ -80,6 +80,8 @@ T21   ddp_top    GDS           -101.6    not read  -8.0       0         0    six
 T21e  ddp_top    GDS           -47.4     not read  -10.4      0         0    first repair pass     `signoff_run.rst`_
 T21f  ddp_top    GDS           -36.5     not read  -0.1       0         0    second repair pass    `signoff_run.rst`_
 T21g  ddp_top    GDS           -11.5     -0.014    +5.3       0         n/a  third pass, Vt only   `signoff_run.rst`_
+S15   ddp_slice  detail route  +0.1      0         +15.0      0         34   stopped, no database  `fixes_s15_t22.rst`_
+S15   ddp_slice  GDS           +0.1      0         +15.0      0         83   route of 20 iter.     `fixes_s15_t22.rst`_
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
@@ -90,7 +92,8 @@ T14 and T14e give the repair's figures on sign-off's extraction of each, T14f si
 so do T16 to T16f (with the repair's margins) and T16g, T17 to T17f, T17g and T17h, and T19 to T19f;
 T19g's are from sign-off's timing reports, read after its run was stopped. T20 to T20f's and T20h's are
 sign-off's slack items on their own extraction; T20g has 39 nets without wires, so its figures are invalid.
-S14e's, S14f's and T21g's are sign-off's (T21g's drc not read); T21 to T21f give the repair's figures on sign-off's extraction of
+S15's are the resizer's after its repair at global route, with the router's markers (the first
+run stopped after 40 iterations, the second limited to 20). S14e's, S14f's and T21g's are sign-off's (T21g's drc not read); T21 to T21f give the repair's figures on sign-off's extraction of
 each, with the repair's margins. T18 gives the resizer's figures after its repair at global route.
 T10e gives the resizer's figures before its detailed route, and S10, S13 and T15 the
 resizer's after its repair at global route, with its margins (15 ps of hold in the slice,
@@ -160,3 +163,4 @@ Two runs outside the layout flow decided the RTL:
 .. _top_t14f.rst: top_t14f.rst
 .. _top_t17.rst: top_t17.rst
 .. _top_t20.rst: top_t20.rst
+.. _fixes_s15_t22.rst: fixes_s15_t22.rst

@@ -15,7 +15,11 @@ in ASAP7 at 1.0 GHz on OpenROAD-flow-scripts.
 Both levels give SIGNOFF PASS in a whole sign-off run of both modes on
 their layouts of record: S9h for the slice and T13g for the top, whose
 run passes every item, drc and LVS included, with setup +2.6 ps and hold
-+4.0 ps (runs/top_t13g.rst). The block is not signed off. The project's
++4.0 ps (runs/top_t13g.rst). The block is not signed off. Those layouts
+were built from the RTL of `0d8706f`, before the three faults below were
+mended, and T13g's west column stands at 12.096 um, 96 nm over the
+channel limit; the layouts of the mended design are S15 and T22
+(runs/fixes_s15_t22.rst). The project's
 flat timing of T13g misses hold by 2.7 ps at FF and finds 81 pins over
 their slew limit at the slice boundaries, and no `make signoff` from a
 clean checkout has yet given SIGNOFF PASS at both levels with every own
@@ -68,8 +72,15 @@ those 39 nets and passes sign-off's slack and electrical items (setup
 of `6683b7e`, its second and third passes with the 10% margin of
 `cf05b52`, and its base route without the iteration limit of `843c082`.
 
-The RTL is frozen at commit `0d8706f`; later commits change the testbench,
-the flow and the documents only.
+The RTL was frozen at commit `0d8706f`. Two changes followed, each for a
+fault with its failing case in the commit message and a bench check that
+fails without it: `6a13a25` (the egress reads `SLICE_LEN` once a frame,
+so a write while a frame leaves no longer breaks the frame or hangs the
+port) and `6da400e` (`rx<k>_ready` and `ring_in_ready` are held low by
+the reset of the logic behind them, so no beat or flit is taken at the
+reset edge). With them, `fdcbf55` rounds the west slice column down to
+the grid, so the west end strip is 11.904 um, and `0a3c0d0` measures the
+end strips from the die edge.
 
 ## Targets and results
 
@@ -96,7 +107,7 @@ the slew check ran on `2ba9a2a`.
 | Verdict latency | <= 15 cycles | 14 cycles | bench test=latency |
 | SLVT share | <= 25% of cells | slice 0.33%; top 12.23% | S9h, T13g, scripts/check_slvt.tcl |
 | Slice utilization | 52% | 52.29% (routed) | S9h |
-| Top channels | <= 12 um | 8.8 to 11.0 um | T13g |
+| Top channels | <= 12 um, end strips from the die edge | 10.038 to 11.982 um; T13g: 12.096 um at the west end, a miss | floorplan of `fdcbf55` (CI run of `6ac0132`, T22); T13g |
 | Static IR drop, slice share | <= 0.75% | 0.42% (VDD), 0.40% (VSS) | S9h sign-off |
 | Outline | slice <= 28,900 um2, top <= 328,000 um2 | 28,814 um2; 327,218 um2 | S9h, T13g |
 | Static IR drop, top share | <= 2.25% | 1.44% (VDD), 1.10% (VSS) at 751.6 mW | T13g sign-off |
@@ -154,6 +165,15 @@ Closed:
   that the top's two extractions agree (scripts/same_extraction.sh).
 
 Open (each miss of a check stands in signoff/pending):
+- The design with the three mended faults (`6a13a25`, `6da400e`,
+  `fdcbf55`) has no signed-off layout. Its slice route S15 stalled in the
+  rx corner, where port and repair buffers fill an 11 x 8 um area to about
+  100%, with 34 markers left after 40 iterations (3 h 20 min, stopped).
+  The slice route now stops after 20 iterations (83 markers, all in that
+  corner) and the slice repair routes the nets of the markers left;
+  whether it clears them was not seen (runs/fixes_s15_t22.rst). No
+  sign-off run of S15 or T22 was made. The rx corner's crowding, which
+  S9 and S14 routed through, is not mended.
 - Flat timing of T13g misses hold at FF by 2.7 ps (TNS -5.5 ps) on five
   rx ports into slice rx_if registers. The repair read only the source
   SDC and so lacked the flow's 40 ps hold uncertainty at the slice clk
