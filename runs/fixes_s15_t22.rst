@@ -70,6 +70,9 @@ reads:
    ok   die west edge to u_slice_4           11.904 um
    check_channels: PASS
 
+T22's floorplan, on the views of S15's routed layout, gives the same
+figures.
+
 3 Slice route S15
 =================
 
@@ -119,13 +122,40 @@ markers, all within x 31 to 46 µm, y 1.9 to 13.5 µm (46 metal spacing,
 15 end-of-line keep-out, 11 shorts, 7 rechecks, 4 end-of-line spacing).
 It took about 90 minutes on 14 threads, and the slice reached GDS at 15:40 UTC.
 
-4 What was not run
-==================
+4 Slice repair and top placement
+================================
 
 The slice repair of S15 (S15e) and the top's flow to global route (T22)
-started at 15:42 UTC, side by side, and had not ended when this record
-was written. No sign-off run of S15 or T22 was made, so neither the
-mended slice nor the mended top has a sign-off figure, and the flat
-timing, clock, scan and hand-off checks were not run on them. The
+started at 15:42 UTC, side by side, on the views of S15's routed layout.
+
+The repair read sign-off's extraction of S15 at -70.1 ps of setup and
++6.5 ps of hold, in its own view with its margins (S14 before its repair
+was not read so), and had not ended when this record was written.
+
+T22's global placement stopped after 3,620 iterations:
+
+.. code-block:: text
+
+   3620 |   0.1711 |  1.450969e+06 |   +0.03% |  7.47e+31 |  (spine_middle)
+   [INFO GPL-1012] Total routability artificial inflation: 1279.65 (+34.37%)
+   [INFO GPL-1013] Total timing-driven delta area: 438.02 (+11.77%)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting
+   in an invalid step length (Inf or NaN).
+
+The overflow of the ``spine_middle`` region stayed at 0.17 while its
+density penalty grew without bound, after the placer had inflated the
+region's cells by 46% in all. T21, from the same scripts but the RTL of
+``0d8706f``, the slice views of S14 and the west column at 12.096 µm,
+placed without this error. Which of the three differences moves the
+placer was not traced.
+
+5 What was not run
+==================
+
+No sign-off run of S15 or T22 was made, so neither the mended slice nor
+the mended top has a sign-off figure, and the flat timing, clock, scan
+and hand-off checks were not run on them. The trim change of ``0f95b81``
+has run on no layout. The
 channel figures of section 2 come from the top's floorplan with the
-slice's budget views, made by the continuous-integration run.
+slice's budget views, made by the continuous-integration run, and from
+T22's floorplan.

@@ -82,6 +82,7 @@ T21f  ddp_top    GDS           -36.5     not read  -0.1       0         0    sec
 T21g  ddp_top    GDS           -11.5     -0.014    +5.3       0         n/a  third pass, Vt only   `signoff_run.rst`_
 S15   ddp_slice  detail route  +0.1      0         +15.0      0         34   stopped, no database  `fixes_s15_t22.rst`_
 S15   ddp_slice  GDS           +0.1      0         +15.0      0         83   route of 20 iter.     `fixes_s15_t22.rst`_
+T22   ddp_top    place         not run   not run   not run    not run   n/a  GPL-0305, diverged    `fixes_s15_t22.rst`_
 ====  =========  ============  ========  ========  =========  ========  ===  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out

@@ -171,9 +171,11 @@ Open (each miss of a check stands in signoff/pending):
   100%, with 34 markers left after 40 iterations (3 h 20 min, stopped).
   The slice route now stops after 20 iterations (83 markers, all in that
   corner) and the slice repair routes the nets of the markers left;
-  whether it clears them was not seen (runs/fixes_s15_t22.rst). No
-  sign-off run of S15 or T22 was made. The rx corner's crowding, which
-  S9 and S14 routed through, is not mended.
+  whether it clears them was not seen (runs/fixes_s15_t22.rst). The
+  top's global placement on S15's views (T22) diverged in its spine
+  region (GPL-0305), for a cause not traced. No sign-off run of S15 or
+  T22 was made. The rx corner's crowding, which S9 and S14 routed
+  through, is not mended.
 - Flat timing of T13g misses hold at FF by 2.7 ps (TNS -5.5 ps) on five
   rx ports into slice rx_if registers. The repair read only the source
   SDC and so lacked the flow's 40 ps hold uncertainty at the slice clk
