@@ -111,6 +111,15 @@ export DDP_MIDDLE_WIDTH = 200
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.35
+# The placer gives cells outside the spine regions only the channels and
+# end strips, so buffers kept from its timing-driven repair ended there
+# (1,404 of 8,098 in the 6 um end strips in T23a, one crossbar net taken
+# to both ends of the die). Its repair stays virtual, and repair_design
+# buffers the placed nets. The routability mode is off, because its
+# congestion map counted 35.5% of the tiles overflowed whatever the spine
+# cells did, and its inflation stalled the middle region (T22, GPL-0305).
+export GPL_KEEP_OVERFLOW      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL  = $(COMMON)/tie_split.tcl
 export DDP_TIE_CELLS         = $(TIELO_CELL_AND_PORT) $(TIEHI_CELL_AND_PORT)
 export DDP_TIE_SEPARATION    = $(TIE_SEPARATION)
