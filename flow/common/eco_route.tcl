@@ -11,11 +11,12 @@
 # afresh from the guides that the database holds. The result is written
 # as the variant's 6_1_fill.odb, as eco.tcl writes it.
 
-# Nets of the given cells and of every cell within 1 um of them. The areas
-# are binned in 10 um tiles, so that each cell is held only against the
-# areas of its own tiles.
+# Nets of the given cells and of every cell within ECO_NEIGHBOUR_REACH um
+# (default 1) of them. The areas are binned in 10 um tiles, so that each
+# cell is held only against the areas of its own tiles.
 proc eco_nets_near {block insts} {
-  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+  set microns [expr {[info exists ::env(ECO_NEIGHBOUR_REACH)] ? $::env(ECO_NEIGHBOUR_REACH) : 1.0}]
+  set reach [expr {round($microns * [$block getDbUnitsPerMicron])}]
   set tile  [expr {10 * [$block getDbUnitsPerMicron]}]
   set bins  {}
   foreach inst $insts {

@@ -119,6 +119,14 @@ export FILL_CELLS           = $(addsuffix R,$(FILL_CELLS_T)) $(addsuffix SL,$(FI
 # stops after 20 iterations.
 export DETAILED_ROUTE_END_ITERATION = 20
 
+# The repair routes again only the nets of the cells that it changed. With
+# those of every cell within 1 um as well, S15e took the wires of 4,228
+# nets around 95 cells, many in the crowded rx corner, and its route still
+# held 6,015 markers after five iterations (55 minutes). A pin left
+# without access (DRT-1231) restarts the route with its cell's neighbours.
+export ECO_NEIGHBOUR_REACH = 0
+export ECO_PRE_REPAIR_TCL  = $(SLICE_DIR)/hold_cells.tcl
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -117,4 +117,5 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Port budgets and repair
 # ----------------------------------------------------------------------------
+source [file join [file dirname [file normalize [info script]]] hold_cells.tcl]
 source [file join [file dirname [file normalize [info script]]] .. common post_cts.tcl]

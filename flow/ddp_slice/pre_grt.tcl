@@ -8,3 +8,6 @@
 # over after 30 extra iterations (6 overflows), with M5 at 18% usage.
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M5 0.10
+
+# Hold repair after the global route
+source [file join [file dirname [file normalize [info script]]] hold_cells.tcl]
