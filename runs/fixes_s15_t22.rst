@@ -16,22 +16,20 @@ The following table gives each fault, the bench check that shows it, and
 the lines that check printed on the RTL before the fix (``d47c386``). All
 twelve bench runs pass on ``6da400e`` and later.
 
-=============================  ================  ===============================================
-Fault                          Bench run         Failure before the fix
-=============================  ================  ===============================================
-SLICE_LEN written while a      ``slicing``       ``port 1: tx sop inside a frame, after 1248 of
-frame leaves: the egress cut                     its bytes`` (L 0 to 40);
-each beat at the value of its                    ``port 3: ... stopped after 32 tx bytes``
-own cycle                                        (L 59 to 1,633, the port hangs);
-                                                 ``port 2: ... stopped after 64 tx bytes``
-                                                 (L 79 to 0); ``traffic did not drain``
-``rx<k>_ready`` 1 at the edge  ``core_reset``,   ``core reset: rx_ready 11111111 at clk edge 7
-at which the slice's logic is  ``resets``        after rst_n fell, expected 0 from edge 7``
-reset (edge 7)
-``ring_in_ready`` 1 at the     ``ring_reset``,   ``ring reset: ring_in_ready 1 at ring_clk edge 3
-edge at which the ring side    ``resets``        after ring_rst_n fell, expected 0``
-is reset (ring edge 3)
-=============================  ================  ===============================================
+===================================  ==========================  ================================================
+Fault                                Bench runs                  Failure before the fix
+===================================  ==========================  ================================================
+SLICE_LEN written mid-frame          ``slicing``                 ``port 1: tx sop inside a frame, after 1248 of
+                                                                 its bytes`` (L 0 to 40);
+                                                                 ``port 3: ... stopped after 32 tx bytes``
+                                                                 (L 59 to 1,633, the port hangs);
+                                                                 ``port 2: ... stopped after 64 tx bytes``
+                                                                 (L 79 to 0); ``traffic did not drain``
+``rx<k>_ready`` 1 at edge 7          ``core_reset``, ``resets``  ``core reset: rx_ready 11111111 at clk edge 7
+                                                                 after rst_n fell, expected 0 from edge 7``
+``ring_in_ready`` 1 at ring edge 3   ``ring_reset``, ``resets``  ``ring reset: ring_in_ready 1 at ring_clk edge 3
+                                                                 after ring_rst_n fell, expected 0``
+===================================  ==========================  ================================================
 
 The egress now loads the cut length when a frame's first beat is taken
 from the buffer and holds it for the frame's other beats (``6a13a25``).
@@ -149,7 +147,116 @@ region's cells by 46% in all. T21, from the same scripts but the RTL of
 placed without this error. Which of the three differences moves the
 placer was not traced.
 
-5 What was not run
+5 Top placement T23
+===================
+
+T22's placement log shows two faults of the top's global placement, and
+T23 removes both (``8fc08b1``). Both runs took T22's floorplan and the
+views of S15's routed layout before repair, on four threads.
+
+The routability mode read 35.4 to 35.6% of the die's tiles overflowed in
+each of its twelve iterations, while the total overflow it measured fell
+from 1,452.8 to 648.0, so the count did not depend on where the spine
+cells stood. Its inflation then held the middle region at 0.17 overflow
+until the placer diverged.
+
+Cells outside the spine regions can only stand in the channels and end
+strips, since the regions cover the band. The buffers that the placer
+kept from its timing-driven repair were such cells. In T23a, run with the
+routability mode off, 1,404 of its 8,098 buffers stood in the 6 µm end
+strips, and T22's failed placement had 1,142 there. The worst path at
+T23a's global route ran from source FIFO 5 over column 1 to the shard 6
+arbiter over column 2 through two of them:
+
+.. code-block:: text
+
+   u_xbar/place25588     x =   3.2 um   (west end strip)
+   u_xbar/place25587     x = 796.7 um   (east end strip)
+   -141.1   slack (VIOLATED)   u_xbar/g_shard[6].u_arbiter/lk_data[29]
+
+T23b keeps none of those buffers (``GPL_KEEP_OVERFLOW = 0``), so the
+timing-driven repair only weights the nets, and ``repair_design`` buffers
+them after placement. The following table compares the two runs.
+
+=============================  ===============  ===============
+Figure                         T23a             T23b
+=============================  ===============  ===============
+Global placement iterations    1,117            397
+Setup after the tree's repair  -217.2 ps        +46.1 ps
+Setup after global route       -141.1 ps        +49.2 ps
+Hold after global route        -11.6 ps         -42.0 ps
+Overflow                       0                0
+=============================  ===============  ===============
+
+Setup and hold are the resizer's, with the flow's margins (30 ps of setup,
+and 40 ps of hold uncertainty at the slice clock pins on top of 10 ps).
+T23b's hold repair at global route ran 3,544 iterations with one buffer
+each on ``u_slice_5/tx_ready`` and ended there (RSZ-0064): that port's
+setup slack is also near its margin, as in earlier runs
+(``signoff_run.rst``, section 6.2), whose repair passes closed it.
+T23b's databases became the top's base layout, and its detailed route
+started on six threads beside the slice runs below.
+
+6 Slice repair S15e
+===================
+
+S15e took sign-off's extraction of S15 and repaired it in its own view to
++10.2 ps of setup and +12.1 ps of hold (95 new or resized cells, 57 hold
+buffers). Its route then took the wires of every net within 1 µm of a
+changed cell, 4,228 nets, and the router found:
+
+=====================  ======  =====  =====  =====  =====
+Iteration              0       1      2      3      4
+=====================  ======  =====  =====  =====  =====
+Markers (S15e)         21,007  7,812  6,868  6,111  6,015
+=====================  ======  =====  =====  =====  =====
+
+It was stopped after 55 minutes on ten threads at 25 GB. Run again with
+only the changed cells' nets (238, ``ECO_NEIGHBOUR_REACH = 0``), the route
+stopped at once on DRT-1231 at
+``u_egress/u_fcs_gen/g_stage[0].data_q[254]$_DFF_P_/SE``, and its restart
+with that cell's neighbours gave 3,775, 931, 821, 810, 728 and 679
+markers after iterations 0 to 5. It was stopped as well, since the rx
+corner was the cause (section 7), not the repair.
+
+7 Slice S16 with delay cells for hold
+=====================================
+
+In S15's rx corner the hold repair had built each rx data bit's delay
+from four ``BUFx2`` cells, two on each side of its input buffer, and the
+same on each ``scan_in`` bit:
+
+.. code-block:: text
+
+   D  <- hold8214 <- input583 <- hold12346 <- hold8213 <- hold12345 <- port rx_data[48]
+   SI <- hold8157 <- input656 <- hold12198 <- hold8156 <- hold12197 <- port scan_in[1]
+
+The area x 31 to 46 µm, y 2 to 13.5 µm held 587 such cells. The
+platform bars every ``*xp*`` cell, the HB delay cells among them.
+``hold_cells.tcl`` frees them for the tree's, the global route's and the
+post-route repair (``121fb79``), so that synthesis and placement stay as
+they were. S16 is S15 rebuilt from its placement with that change, on
+eight threads. The following table compares the two at the same stages.
+
+=======================================  ===============  ===============
+Figure                                   S15              S16
+=======================================  ===============  ===============
+Hold cells after the tree's repair       4,828 BUFx2      2,851 HB4xp67
+Cell area, x 31-46 / y 2-13.5 µm         81.6%            65.2%
+Nets in that area                        1,812            1,238
+Hold cells added at global route         284              200
+Global route: setup, hold, overflow      +0.06, +15.0, 0  +0.04, +15.0, 0
+Markers after iterations 0 to 4          26,648 ... 1428  23,071, 5,383,
+                                         (iteration 5)    4,775, 171, 18
+Detailed route                           83 markers       0 markers after
+                                         after 20 iter.   8 iterations
+=======================================  ===============  ===============
+
+The route ended without a marker after 46 minutes (24 GB). S16 replaced S15 as
+the slice's base layout. Sign-off's extraction of it read -41.8 ps of
+setup and +9.0 ps of hold in the repair's view.
+
+8 What was not run
 ==================
 
 No sign-off run of S15 or T22 was made, so neither the mended slice nor
