@@ -438,6 +438,21 @@ if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWA
   global_route -end_incremental
 }
 
+# With ECO_ROUTE_ALL = 1 every signal net is detailed-routed afresh from its
+# guides. Patched routes of the slice stopped on DRT-1231 at untouched
+# scan pins in their second iteration, again after each restart (S16e).
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco: wires of all $cleared routed signal nets destroyed"
+}
+
 # ----------------------------------------------------------------------------
 # Detailed routing and fill
 # ----------------------------------------------------------------------------

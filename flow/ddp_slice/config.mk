@@ -126,6 +126,10 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # without access (DRT-1231) restarts the route with its cell's neighbours.
 export ECO_NEIGHBOUR_REACH = 0
 export ECO_PRE_REPAIR_TCL  = $(SLICE_DIR)/hold_cells.tcl
+# S16e's patched route stopped on DRT-1231 at untouched scan pins in the
+# second iteration of each restart, so the repair routes every net again
+# from its guides, as the base route did in 46 minutes without a marker.
+export ECO_ROUTE_ALL       = 1
 
 # ----------------------------------------------------------------------------
 # Reports
