@@ -16,14 +16,14 @@ SLICE_VIEWS   := $(ROOT)/build/ddp_slice/views
 SLICE_GP      := $(SLICE_RESULTS)/3_3_place_gp.odb
 SLICE_PLACED  := $(SLICE_RESULTS)/3_place.odb
 SLICE_ROUTED  := $(SLICE_RESULTS)/6_final.odb
-SLICE_LAYOUT  ?= eco
+SLICE_LAYOUT  ?= eco2
 SLICE_LAYDIR  := $(ROOT)/build/ddp_slice/results/asap7/ddp_slice/$(SLICE_LAYOUT)
 SLICE_FINAL   := $(SLICE_LAYDIR)/6_final.odb
 SLICE_OUT     := build/signoff/$(if $(filter base,$(SLICE_LAYOUT)),slice_full,slice_$(SLICE_LAYOUT))
 SLICE_RUN     := make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) run
 
 .PHONY: all check check-model check-unit check-function check-slice-place check-top-floorplan \
-        check-early check-scripts model slice-place slice-route slice-eco slice-signoff \
+        check-early check-scripts model slice-place slice-route slice-eco slice-eco2 slice-signoff \
         slice-views slice-budget-views check-slice-final top-synth \
         top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco2 top-eco3 top-gds-image top-bumps top-signoff \
         check-top-final top-image clean
@@ -117,6 +117,29 @@ $(ROOT)/build/ddp_slice/results/asap7/ddp_slice/eco/6_final.odb: $(SLICE_ROUTED)
 # Only the base layout's extraction is used, so its run stops there.
 $(ROOT)/build/signoff/slice_full/parasitics/SS.spef: $(SLICE_ROUTED)
 	signoff run signoff/ddp_slice.toml -D layout=base --only parasitics --out build/signoff/slice_full
+	test -s $@
+
+# A second pass only swaps threshold voltages and sizes slew drivers, on
+# the first pass's extraction, and keeps every other wire: the first pass
+# routes every net again, and S16e read -17.8 ps of setup at sign-off
+# where its repair had ended at +10.1 ps.
+SLICE_ECO_SPEF = $(ROOT)/build/signoff/slice_eco/parasitics
+SLICE_ECO_DIR  = $(ROOT)/build/ddp_slice/results/asap7/ddp_slice/eco
+
+slice-eco2: $(SLICE_ECO_DIR)/6_final.odb $(SLICE_ECO_SPEF)/SS.spef
+	flow/common/eco_run.sh $(ROOT)/build/ddp_slice/logs/asap7/ddp_slice/eco2 $(ROOT)/build/ddp_slice/results/asap7/ddp_slice/eco2 \
+	  make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) FLOW_VARIANT=eco2 \
+	  NUM_CORES=$(THREADS) ECO_HOLD_MARGIN=12 ECO_SIZE_ONLY=1 ECO_ROUTE_ALL=0 \
+	  ECO_DB=$(SLICE_ECO_DIR)/6_final.odb ECO_SPEF_SLOW=$(SLICE_ECO_SPEF)/SS.spef \
+	  ECO_SPEF_FAST=$(SLICE_ECO_SPEF)/FF.spef \
+	  ECO_DRC=$(ROOT)/build/ddp_slice/reports/asap7/ddp_slice/eco/5_route_drc.rpt
+	make -s --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) FLOW_VARIANT=eco2 do-6_report do-gds
+
+$(ROOT)/build/ddp_slice/results/asap7/ddp_slice/eco2/6_final.odb: $(SLICE_ECO_DIR)/6_final.odb
+	$(MAKE) slice-eco2
+
+$(SLICE_ECO_SPEF)/SS.spef: $(SLICE_ECO_DIR)/6_final.odb
+	signoff run signoff/ddp_slice.toml -D layout=eco --only parasitics --out build/signoff/slice_eco
 	test -s $@
 
 slice-signoff: $(SLICE_FINAL)

@@ -11,8 +11,9 @@
 # at 17 to 26 GB, so no two of them run at once:
 #   1. the slice to GDS, alone, on 14 threads (the flow is deterministic
 #      at a given thread count);
-#   2. the slice's post-route repair beside the top's flow to global route,
-#      which takes the views of the slice's layout before repair;
+#   2. the slice's two post-route repair passes beside the top's flow to
+#      global route, which takes the views of the slice's layout before
+#      repair;
 #   3. the slice's views, whose LEF must equal that of the layout before
 #      repair, then the top to GDS beside the slice's whole sign-off run
 #      (-j 3), its own checks and the memory map;
@@ -73,6 +74,7 @@ stage slice-views-base make slice-views SLICE_LAYOUT=base SLICE_VIEWS="$BASE_VIE
 stage top-grt make top-grt THREADS=6 TOP_FLOW_VIEWS="$BASE_VIEWS" &
 top_job=$!
 stage slice-eco make slice-eco THREADS="$SLICE_THREADS" || halt slice-eco
+stage slice-eco2 make slice-eco2 THREADS="$SLICE_THREADS" || halt slice-eco2
 wait $top_job || halt top-grt
 
 # 3 Slice views, then the top to GDS beside the slice's sign-off
@@ -118,7 +120,7 @@ stage same-extraction scripts/same_extraction.sh "$TOP_RC/parasitics" build/sign
 stage handoff make handoff || failed=1
 stage handoff-check make handoff-check || failed=1
 stage handoff-sdc-bad make handoff-sdc-bad || failed=1
-for run in build/signoff/slice_eco build/signoff/top_eco3; do
+for run in build/signoff/slice_eco2 build/signoff/top_eco3; do
   python3 -c "import json,sys; v=json.load(open('$run/report.json'))['verdict']; print('$run', v); sys.exit(v != 'PASS')" \
     || failed=1
 done
