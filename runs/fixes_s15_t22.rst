@@ -256,13 +256,111 @@ The route ended without a marker after 46 minutes (24 GB). S16 replaced S15 as
 the slice's base layout. Sign-off's extraction of it read -41.8 ps of
 setup and +9.0 ps of hold in the repair's view.
 
-8 What was not run
-==================
+8 Slice repair S16e
+===================
 
-No sign-off run of S15 or T22 was made, so neither the mended slice nor
-the mended top has a sign-off figure, and the flat timing, clock, scan
-and hand-off checks were not run on them. The trim change of ``0f95b81``
-has run on no layout. The
-channel figures of section 2 come from the top's floorplan with the
-slice's budget views, made by the continuous-integration run, and from
-T22's floorplan.
+S16e took sign-off's extraction of S16 (-41.8 ps of setup, +9.0 ps of
+hold in its view) and repaired it to +10.1 ps and +12.0 ps, with 65 new
+or resized cells and 29 threshold-voltage swaps, HB delay cells included
+(``hold_cells.tcl`` as its pre-repair hook). Its patched route of the 132
+nets of those cells stopped on DRT-1231 at pins that it had not touched:
+
+.. code-block:: text
+
+   route              stop               pin
+   first              iteration 0        u_egress/u_fcs_gen/g_stage[1].data_q[20]$_DFF_P_/SE
+   restart 1          iteration 2 (244)  u_hdr_mask/g_profile[4].g_word[0].word_q[13]$_DFF_P_/SE
+   restart 2          iteration 2 (247)  u_hdr_mask/g_profile[0].g_word[1].word_q[5]$_DFF_P_/SI
+
+The third restart was stopped. The repair now destroys the wires of every
+signal net after its incremental global route (``ECO_ROUTE_ALL = 1`` in
+the slice's settings, ``9883bbc``), and the detailed route runs from the
+guides. Run so, the same repair routed without a marker:
+
+==========  ======  =====  =====  ===  ==  =  =  =
+Iteration   0       1      2      3    4   5  6  7
+==========  ======  =====  =====  ===  ==  =  =  =
+Markers     23,121  5,398  4,800  213  12  1  1  0
+==========  ======  =====  =====  ===  ==  =  =  =
+
+It took 28 minutes on 14 threads, with a peak of 28 GB. S16e's abstract
+equals S16's and S15's, so T23, placed and globally routed on S15's
+views, stands on the same slice outline and pins.
+
+9 Second slice pass S16e2 and the top T24
+=========================================
+
+S16e's whole sign-off run (``make slice-signoff`` with ``--record``)
+passed 26 items and failed two:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst u_frame_buf/g_lane[3].u_sram/place6300/A 0.3211 ns (at most 0.32)
+   fail setup/func/SS: -0.017759 ns (at least 0), u_rx_if/beat_data[57]$_DFF_P_/QN to
+        u_fcs_check/term_q[4]$_DFFE_PP_/D; 5 of 15383 endpoints miss, by 0.02262 ns in all
+
+The first pass had ended at +10.1 ps in its own view, before its route
+replaced every wire. The slew pin's driver was an ``HB1xp67`` that the
+first pass's ``repair_design`` had taken as a load buffer, since
+``hold_cells.tcl`` frees the delay cells for the whole pass. The second
+pass (``make slice-eco2``, ``6ae67cd``) repairs S16e on that extraction
+with threshold-voltage swaps and driver sizing only, and keeps the other
+wires (``ECO_ROUTE_ALL=0``). It swapped 21 cells and sized the
+``HB1xp67`` to a ``BUFx2``, which read +11.2 ps of setup and +10.8 ps of
+hold in its view. The patched route of 45 nets ran to no marker (367,
+141, 136, 3, 0) in 23 minutes on six threads. Sign-off of S16e2 is in
+section 10.
+
+The top was rebuilt from synthesis on S16's views with the scripts of
+``8fc08b1`` (T24), since the flow counts the slice's Liberty view among
+the inputs of synthesis and S16's views were newer. Its placement ended at
+iteration 397. The tree's repair read +32.0 ps of setup, and global
+route +21.8 ps of setup and -21.6 ps of hold at ``u_slice_5/tx_ready``
+(in the flow's view, with 2,691 hold buffers), without overflow.
+
+10 Sign-off of S16e2 and what was not run
+=========================================
+
+S16e2's whole sign-off run (``make slice-signoff`` with ``--record``,
+scripts of ``6ae67cd``) ends:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS ddp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The following table gives its main figures beside S16e's, from the two
+runs' reports and ``make check-slice-final``.
+
+=================================  ==================  ==================
+Figure                             S16e                S16e2
+=================================  ==================  ==================
+Setup, func, SS                    -17.8 ps            +9.5 ps
+Hold, func, FF                     not read            +11.0 ps
+Pins over the slew limit (SS)      1 (321.1 ps)        0
+Static IR drop                     not read            0.42%
+SLVT share                         0.44%               0.48%
+Utilization                        51.75%              51.75%
+Clock insertion at SS              270.9 to 325.3 ps   271.1 to 325.4 ps
+Mutants killed                     26 of 30            26 of 30
+Verdict                            FAIL                PASS
+=================================  ==================  ==================
+
+Both runs have four surviving mutants. Three survived on the RTL of
+``0d8706f`` as well (2, 7 and 20). Mutant 13 inverts bit 3 of the frame
+count in ``rx_ready``'s limit (``rtl/ddp_rx_if.sv``, line 160), so that
+``rx_ready`` falls at 22 frames held instead of 30 and the count stops
+at 23. The interface says when ``rx_ready`` may be 1, not when it must
+be, so no bench check was written for it. The layout picture
+``images/slice_route_s16e2.png`` was made from S16e2's GDS with
+``flow/ddp_top/gds_image.py``.
+
+No sign-off run of T22 or T24 was made, so the mended top has no
+sign-off figure, and the flat timing, top clock, scan flush and hand-off
+checks were not run on the mended design. The trim change of
+``0f95b81`` has run on no layout. The channel figures of section 2 come
+from the top's floorplan with the slice's budget views, made by the
+continuous-integration runs, and from T22's and T24's floorplans.

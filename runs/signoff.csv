@@ -2,18 +2,18 @@ name,figure,value
 ddp_slice,bench_port_mbeat_s,992.3
 ddp_slice,bench_rate_end_ns,5709
 ddp_slice,bench_verdict_cycles,14
-ddp_slice,cell_area_um2,8007.54
+ddp_slice,cell_area_um2,7856.39
 ddp_slice,core_area_um2,28082
 ddp_slice,die_area_um2,28813.9
 ddp_slice,excepted_endpoints,0
 ddp_slice,exceptions,2
-ddp_slice,hold_slack_ns,0.010418
+ddp_slice,hold_slack_ns,0.010967
 ddp_slice,period_ns,1
-ddp_slice,power_mw,88.9136
-ddp_slice,setup_slack_ns,0.008764
-ddp_slice,synth_cells,50000
+ddp_slice,power_mw,87.8771
+ddp_slice,setup_slack_ns,0.009459
+ddp_slice,synth_cells,49690
 ddp_slice,timed_endpoints,31595
-ddp_slice,wire_length_um,442303
+ddp_slice,wire_length_um,415413
 ddp_top,bench_port_mbeat_s,992.3
 ddp_top,bench_rate_end_ns,5709
 ddp_top,bench_verdict_cycles,14

@@ -18,8 +18,10 @@ run passes every item, drc and LVS included, with setup +2.6 ps and hold
 +4.0 ps (runs/top_t13g.rst). The block is not signed off. Those layouts
 were built from the RTL of `0d8706f`, before the three faults below were
 mended, and T13g's west column stands at 12.096 um, 96 nm over the
-channel limit; the layouts of the mended design are S15 and T22
-(runs/fixes_s15_t22.rst). The project's
+channel limit. The mended design's slice, S16e2, gives SIGNOFF PASS in
+its whole sign-off run (setup +9.5 ps, hold +11.0 ps), and its top, T24,
+has no repair pass and no sign-off run yet (runs/fixes_s15_t22.rst). The
+project's
 flat timing of T13g misses hold by 2.7 ps at FF and finds 81 pins over
 their slew limit at the slice boundaries, and no `make signoff` from a
 clean checkout has yet given SIGNOFF PASS at both levels with every own
@@ -92,10 +94,11 @@ scripts of `5cce7b8` from T12's placement (scripts of `d4ed9bd`), its
 first repair pass T13f with those of `82fad24` and its second pass T13g
 with those of `9c4f183`. T13g's whole sign-off run (bench, coverage and
 mutants included), recorded in runs/signoff.csv, its flat timing, scan
-flush, own checks and hand-off ran on `409ab6e`. S9h's figures in
-runs/signoff.csv come from the slice half of a clean `make signoff` run
-of `16c4375`, which rebuilt S9h's netlist exactly and gave the same slacks;
-the third clean run (`11fa08e`) gave them again. T13g's flat timing with
+flush, own checks and hand-off ran on `409ab6e`. S9h's sign-off figures
+come from the slice half of a clean `make signoff` run of `16c4375`,
+which rebuilt S9h's netlist exactly and gave the same slacks; the third
+clean run (`11fa08e`) gave them again. runs/signoff.csv now holds the
+slice figures of S16e2's run (scripts of `6ae67cd`). T13g's flat timing with
 the slew check ran on `2ba9a2a`.
 
 | Target | Specification | Measured | Run |
@@ -107,7 +110,7 @@ the slew check ran on `2ba9a2a`.
 | Verdict latency | <= 15 cycles | 14 cycles | bench test=latency |
 | SLVT share | <= 25% of cells | slice 0.33%; top 12.23% | S9h, T13g, scripts/check_slvt.tcl |
 | Slice utilization | 52% | 52.29% (routed) | S9h |
-| Top channels | <= 12 um, end strips from the die edge | 10.038 to 11.982 um; T13g: 12.096 um at the west end, a miss | floorplan of `fdcbf55` (CI run of `6ac0132`, T22); T13g |
+| Top channels | <= 12 um, end strips from the die edge | 10.038 to 11.982 um; T13g: 12.096 um at the west end, a miss | floorplan of `fdcbf55` (CI run of `6ae67cd`, T24); T13g |
 | Static IR drop, slice share | <= 0.75% | 0.42% (VDD), 0.40% (VSS) | S9h sign-off |
 | Outline | slice <= 28,900 um2, top <= 328,000 um2 | 28,814 um2; 327,218 um2 | S9h, T13g |
 | Static IR drop, top share | <= 2.25% | 1.44% (VDD), 1.10% (VSS) at 751.6 mW | T13g sign-off |
@@ -119,6 +122,12 @@ the slew check ran on `2ba9a2a`.
 | Coverage | 90% lines and branches | top 100% / 99.7%; slice 100% / 99.6% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20; slice 27 of 30, 20 of 20 | signoff mutants |
 | Hand-off read-back | sign-off's slacks | both levels, both modes, every corner: equal within 1 ps (shift mode with the constant on the scan flops' SE pins) | make handoff-check on T13g and S9h, against sign-off runs of their timing and constraint items with the shift constraints of `72bcdb8` (runs/signoff_run.rst) |
+
+The mended design's slice S16e2 (RTL of `6da400e`, scripts of `6ae67cd`)
+reads, in its whole sign-off run and the project's checks: setup +9.5 ps
+at SS and hold +11.0 ps at FF in the func mode, no slew or capacitance
+miss, 0.48% SLVT, 51.75% utilization, and 271.1 to 325.4 ps of clock
+insertion at SS with 54.3 ps of register skew (`make check-slice-final`).
 
 The top is timed against the slice's Liberty views, and flat timing against
 the slice netlist and extraction of layout S9h under each of the eight
@@ -166,16 +175,22 @@ Closed:
 
 Open (each miss of a check stands in signoff/pending):
 - The design with the three mended faults (`6a13a25`, `6da400e`,
-  `fdcbf55`) has no signed-off layout. Its slice route S15 stalled in the
-  rx corner, where port and repair buffers fill an 11 x 8 um area to about
-  100%, with 34 markers left after 40 iterations (3 h 20 min, stopped).
-  The slice route now stops after 20 iterations (83 markers, all in that
-  corner) and the slice repair routes the nets of the markers left;
-  whether it clears them was not seen (runs/fixes_s15_t22.rst). The
-  top's global placement on S15's views (T22) diverged in its spine
-  region (GPL-0305), for a cause not traced. No sign-off run of S15 or
-  T22 was made. The rx corner's crowding, which S9 and S14 routed
-  through, is not mended.
+  `fdcbf55`) is signed off at the slice only. Its first slice, S15,
+  stalled in the rx corner, where the hold repair had built each rx and
+  scan_in bit's delay from four BUFx2 (587 cells in 11 x 7.5 um). The
+  slice's hold repair now takes the HB delay cells (`121fb79`), and S16,
+  rebuilt from S15's placement, routes without a marker. Its first
+  repair pass routes every net again from its guides (`9883bbc`), since
+  patched routes stopped on DRT-1231 at untouched scan pins, and a second
+  pass swaps threshold voltages on the first pass's extraction
+  (`6ae67cd`). S16e2 gives SIGNOFF PASS (runs/fixes_s15_t22.rst). The
+  top's global placement on the new views first diverged (T22,
+  GPL-0305); its kept timing buffers stood in the die's end strips, and
+  its routability mode read a congestion that no placement changed, so
+  both are off (`8fc08b1`). T24, the top rebuilt from synthesis on S16's
+  views, reaches global route at +21.8 ps of setup without overflow; its
+  detailed route, repair passes, sign-off, flat timing and scan flush
+  were not made, so the top's layout of record stays T13g.
 - Flat timing of T13g misses hold at FF by 2.7 ps (TNS -5.5 ps) on five
   rx ports into slice rx_if registers. The repair read only the source
   SDC and so lacked the flow's 40 ps hold uncertainty at the slice clk
@@ -231,12 +246,19 @@ Open (each miss of a check stands in signoff/pending):
   ended without a marker after the restart.
 - A frame longer than 16,383 bytes is outside the interface, and the rx side
   does not cut it; its egress branch is the one branch no run reaches.
-- Three slice mutants survive: two that change no output (a reset constant of
-  an unused eop flag, an SRAM enable held on) and the sweep's pending bit of
-  way 0 (mutant 20), whose effect no lookup stream can hold long enough to
-  reach an output: the longest hold measured was 1,056 cycles against the
-  32,769 needed (runs/slice_mutant20.rst). The shard's unit bench tests the
-  delayed clear on way 1 only.
+- Three slice mutants survive on the RTL of `0d8706f`: two that change no
+  output (a reset constant of an unused eop flag, an SRAM enable held on)
+  and the sweep's pending bit of way 0 (mutant 20), whose effect no lookup
+  stream can hold long enough to reach an output: the longest hold
+  measured was 1,056 cycles against the 32,769 needed
+  (runs/slice_mutant20.rst). The shard's unit bench tests the delayed
+  clear on way 1 only. On the RTL of `6da400e` (S16e's sign-off run,
+  26 of 30 killed, the bar) a fourth survives: mutant 13 inverts bit 3 of
+  the frame count in `rx_ready`'s limit (`rtl/ddp_rx_if.sv`, line 160),
+  so `rx_ready` falls at 22 frames held instead of 30 and the count
+  stops at 23. The interface states only when `rx_ready` may be 1
+  (section 5.1), not when it must be, so no bench check can fail on it
+  yet, and none was written.
 - The slice's timing views carry no derate, since `write_timing_model`
   leaves the SDC's derates out, so the top's flow repairs with 15 ps setup
   and 30 ps hold in hand at the slice clock pins, and times the slices'
@@ -257,7 +279,7 @@ Python 3.11 and, for `make model`, rumur.
 |---|---|
 | `make check` | The test command: model and unit tests, bench, coverage and mutants, four-state run, slice flow through placement with its checks, top floorplan, early sign-off runs, floorplan checks |
 | `make model` | Both Murphi models (outside CI) |
-| `make slice-route`, `make slice-eco`, `make slice-views` | Slice to GDS, its post-route repair, its views |
+| `make slice-route`, `make slice-eco`, `make slice-eco2`, `make slice-views` | Slice to GDS, its two post-route repair passes (the second swaps threshold voltages and sizes slew drivers only), its views |
 | `make top-place`, `make top-route`, `make top-final`, `make top-eco`, `make top-eco2`, `make top-eco3` | The top's stages and its three post-route repair passes (the second only sizes cells when the first leaves setup within 40 ps and no hold miss, the third always) |
 | `make slice-signoff`, `make top-signoff` | Each level's whole sign-off run (`TOP_LAYOUT=eco2`, `eco` or `base` for an earlier pass or the unrepaired top) |
 | `make scan-flush`, `make flat-sta` | Scan shift simulation and flat timing of both levels |
