@@ -177,7 +177,7 @@ Open (each miss of a check stands in signoff/pending):
 - The design with the three mended faults (`6a13a25`, `6da400e`,
   `fdcbf55`) is signed off at the slice only. Its first slice, S15,
   stalled in the rx corner, where the hold repair had built each rx and
-  scan_in bit's delay from four BUFx2 (587 cells in 11 x 7.5 um). The
+  scan_in bit's delay from four BUFx2 (587 cells in 15 x 11.5 um). The
   slice's hold repair now takes the HB delay cells (`121fb79`), and S16,
   rebuilt from S15's placement, routes without a marker. Its first
   repair pass routes every net again from its guides (`9883bbc`), since
