@@ -349,6 +349,9 @@ Mutants killed                     26 of 30            26 of 30
 Verdict                            FAIL                PASS
 =================================  ==================  ==================
 
+The slice half of ``make scan-flush`` on S16e2's netlist reads
+``scan flush: 16 of 16 chains pass after 1160 shift cycles``.
+
 Both runs have four surviving mutants. Three survived on the RTL of
 ``0d8706f`` as well (2, 7 and 20). Mutant 13 inverts bit 3 of the frame
 count in ``rx_ready``'s limit (``rtl/ddp_rx_if.sv``, line 160), so that

@@ -127,7 +127,9 @@ The mended design's slice S16e2 (RTL of `6da400e`, scripts of `6ae67cd`)
 reads, in its whole sign-off run and the project's checks: setup +9.5 ps
 at SS and hold +11.0 ps at FF in the func mode, no slew or capacitance
 miss, 0.48% SLVT, 51.75% utilization, and 271.1 to 325.4 ps of clock
-insertion at SS with 54.3 ps of register skew (`make check-slice-final`).
+insertion at SS with 54.3 ps of register skew (`make check-slice-final`),
+and its 16 scan chains flush in 1,160 shift cycles (`scripts/scan_flush.sh`
+on its netlist, the slice half of `make scan-flush`).
 
 The top is timed against the slice's Liberty views, and flat timing against
 the slice netlist and extraction of layout S9h under each of the eight
