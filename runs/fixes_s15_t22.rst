@@ -362,7 +362,7 @@ be, so no bench check was written for it. The layout picture
 ``flow/ddp_top/gds_image.py``.
 
 No sign-off run of T22 or T24 was made, so the mended top has no
-sign-off figure, and the flat timing, top clock, scan flush and hand-off
+sign-off figure, and the flat timing, top clock, top scan flush and hand-off
 checks were not run on the mended design. The trim change of
 ``0f95b81`` has run on no layout. The channel figures of section 2 come
 from the top's floorplan with the slice's budget views, made by the
