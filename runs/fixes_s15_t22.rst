@@ -361,8 +361,32 @@ be, so no bench check was written for it. The layout picture
 ``images/slice_route_s16e2.png`` was made from S16e2's GDS with
 ``flow/ddp_top/gds_image.py``.
 
-No sign-off run of T22 or T24 was made, so the mended top has no
-sign-off figure, and the flat timing, top clock, top scan flush and hand-off
+T24's detailed route, on eight threads beside the slice's sign-off run,
+ended without a marker after ten iterations (19,918, 4,824, 3,574, 422,
+63, 35, 27, 26, 26, 1, 0) in 59 minutes with a peak of 26 GB, and its
+GDS was merged with S16e2's. On the routed top the channel check reads
+11.904 µm at the west end and 11.982 µm at the east end (PASS), and the
+SLVT check 9.65% of 48,086 cells. ``images/top_small_t24.png`` is its
+merged GDS, drawn with ``flow/ddp_top/gds_image.py``.
+
+Sign-off's parasitics, slack and electrical items on T24, before any
+repair pass (``signoff run ... -D layout=base --only
+parasitics,slack,electrical``), read:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.04887 ns (at least 0), u_rep_west/data_out[499]$_DFF_P_/QN to
+        u_rep_east/data_out[499]$_DFF_P_/D; 58 of 13802 endpoints miss, by 1.055 ns in all
+   fail hold/func/FF: -0.012304 ns (at least 0), u_ring/u_agent/rdata_q[287]$_DFF_P_/QN to
+        u_ring/u_agent/ack_q[6]$_SDFF_PP0_/SI; 1 of 13799 endpoints miss, by 0.0123 ns in all
+   fail slew/func/SS: 19 pins over; worst u_xbar/g_source[0].u_fifo/_1093_/A2 0.342 ns (at most 0.32)
+
+The sixth clean run's base top, T21, read -101.6 ps of setup and -8.0 ps
+of hold at the same point. The top's three repair passes, which close
+such misses on the earlier runs' layouts, were not run on T24.
+
+No whole sign-off run of T24 was made, so the mended top has no
+sign-off verdict, and the flat timing, top clock, top scan flush and hand-off
 checks were not run on the mended design. The trim change of
 ``0f95b81`` has run on no layout. The channel figures of section 2 come
 from the top's floorplan with the slice's budget views, made by the

@@ -92,6 +92,7 @@ S16    ddp_slice  GDS           +0.04     0         +15.0      0         0     H
 S16e   ddp_slice  GDS           -17.8     -0.023    not read   0         0     sign-off FAIL         `fixes_s15_t22.rst`_
 S16e2  ddp_slice  GDS           +9.5      0         +11.0      0         0     SIGNOFF PASS          `fixes_s15_t22.rst`_
 T24    ddp_top    global route  +21.8     0         -21.6      0         n/a   from synthesis, S16   `fixes_s15_t22.rst`_
+T24    ddp_top    GDS           -48.9     -1.06     -12.3      0         0     before repair passes  `fixes_s15_t22.rst`_
 =====  =========  ============  ========  ========  =========  ========  ====  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
@@ -115,7 +116,8 @@ and T24 give the resizer's figures after its repair at global route, with
 its margins (40 ps of hold uncertainty at the top's slice clock pins), and
 the router's markers for S16 and T23b's stopped route; S15e gives its
 repair's own figures with the markers of its stopped routes. S16e's and
-S16e2's are sign-off's (S16e's hold not read). The DRC column
+S16e2's are sign-off's (S16e's hold not read), and so are T24's at GDS, from its
+parasitics, slack and electrical items. The DRC column
 counts the router's markers.
 
 2 Sign-off runs

@@ -20,7 +20,8 @@ were built from the RTL of `0d8706f`, before the three faults below were
 mended, and T13g's west column stands at 12.096 um, 96 nm over the
 channel limit. The mended design's slice, S16e2, gives SIGNOFF PASS in
 its whole sign-off run (setup +9.5 ps, hold +11.0 ps), and its top, T24,
-has no repair pass and no sign-off run yet (runs/fixes_s15_t22.rst). The
+is routed to GDS but has no repair pass and no whole sign-off run yet
+(runs/fixes_s15_t22.rst). The
 project's
 flat timing of T13g misses hold by 2.7 ps at FF and finds 81 pins over
 their slew limit at the slice boundaries, and no `make signoff` from a
@@ -190,9 +191,13 @@ Open (each miss of a check stands in signoff/pending):
   GPL-0305); its kept timing buffers stood in the die's end strips, and
   its routability mode read a congestion that no placement changed, so
   both are off (`8fc08b1`). T24, the top rebuilt from synthesis on S16's
-  views, reaches global route at +21.8 ps of setup without overflow; its
-  detailed route, repair passes, sign-off, flat timing and scan flush
-  were not made, so the top's layout of record stays T13g.
+  views, routes without a marker, and passes the channel check from the
+  die edge (11.904 um west, 11.982 um east). Before any repair pass,
+  sign-off's slack and electrical items read -48.9 ps of setup on the
+  replication hop, -12.3 ps of hold at FF on one ring-agent path and 19
+  pins over the slew limit. Its three repair passes, whole sign-off run,
+  flat timing and scan flush were not made, so the top's layout of
+  record stays T13g.
 - Flat timing of T13g misses hold at FF by 2.7 ps (TNS -5.5 ps) on five
   rx ports into slice rx_if registers. The repair read only the source
   SDC and so lacked the flow's 40 ps hold uncertainty at the slice clk
