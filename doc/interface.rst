@@ -175,6 +175,12 @@ Frame numbers held                                     at most 29 of 32
 Requests held in the slice's 8-entry request queue     at most 5
 =====================================================  =========================
 
+A frame's number is freed when its last beat leaves the egress pipeline, into the 4-entry tx queue
+or, for a duplicate, discarded, so frames leave the count while ``tx_ready`` is 0. An empty slice
+whose ``tx_ready`` is 0 and that is offered different frames of 64 bytes (two beats) at one beat
+per cycle accepts at least 30 of them before ``rx_ready`` falls. ``rx_ready`` then stays 0 until
+``tx_ready`` rises.
+
 The slice sustains one beat per cycle while ``tx_ready`` is 1, and one frame every two cycles, which
 is the lookup rate of a shard.
 

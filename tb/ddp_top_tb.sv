@@ -2282,6 +2282,59 @@ module ddp_top_tb;
     check_counters();
   endtask
 
+  // New 64-byte frames back to back into an empty slice whose tx_ready is
+  // held low. A frame gives up its number on entering the tx queue, so at
+  // least 30 go in before rx_ready falls, and none after until tx_ready rises.
+  task automatic frame_number_limit(int port);
+    localparam int OFFERED      = 40;
+    localparam int ACCEPTED_MIN = 30;
+    localparam int HOLD         = 300;
+    Frame   offered [$];
+    longint taken   [$];
+    longint first_offer;
+    longint fallen;
+    int     run;
+
+    tx_stall_from[port] = cycle;
+    tx_stall_end[port]  = cycle + HOLD;
+    for (int n = 0; n < OFFERED; n++) begin
+      offered.push_back(new_frame(64, 0, port));
+    end
+    offered[0].send_at = tx_stall_from[port] + 4;
+    foreach (offered[n]) begin
+      send(port, offered[n]);
+    end
+    drain();
+
+    // Edges are read from the cycles the clock process stamps on each taken
+    // beat, not sampled here, so that none is lost to process order within a
+    // time step. The first beat is offered from the edge after its send_at.
+    foreach (offered[n]) begin
+      taken.push_back(offered[n].sop_cycle);
+      taken.push_back(offered[n].eop_cycle);
+    end
+    first_offer = offered[0].send_at + 1;
+    run = 0;
+    while (run < taken.size() && taken[run] == first_offer + run) begin
+      run++;
+    end
+    fallen = first_offer + run;
+
+    if (run == taken.size()) begin
+      fail($sformatf("port %0d: all %0d new 64-byte frames taken with tx_ready low, rx_ready never fell",
+                     port, OFFERED));
+    end else begin
+      if (run / 2 < ACCEPTED_MIN) begin
+        fail($sformatf("port %0d: rx_ready fell at cycle %0d after %0d new 64-byte frames and %0d beat with tx_ready low, expected at least %0d frames",
+                       port, fallen, run / 2, run % 2, ACCEPTED_MIN));
+      end
+      if (taken[run] > fallen && taken[run] <= tx_stall_end[port]) begin
+        fail($sformatf("port %0d: beat taken at cycle %0d, after rx_ready fell at cycle %0d, with tx_ready low until cycle %0d",
+                       port, taken[run], fallen, tx_stall_end[port]));
+      end
+    end
+  endtask
+
   // Random back-pressure on every port and on the ring
   task automatic test_backpressure();
     Frame history [$];
@@ -2343,6 +2396,11 @@ module ddp_top_tb;
       end
     end
     drain();
+
+    // Frame numbers run out, one port at a time
+    for (int k = 0; k < PORTS; k++) begin
+      frame_number_limit(k);
+    end
     check_counters();
     ring_pass_percent = 0;
     wait_cycles(200);
