@@ -300,7 +300,7 @@ top-bumps:
 	python3 flow/ddp_top/bump_sources.py $(TOP_RESULTS)/2_floorplan.odb signoff/ddp_top.toml
 
 top-signoff: $(TOP_FINAL)
-	signoff run signoff/ddp_top.toml -D layout=$(TOP_LAYOUT) $(SIGNOFF_FLAGS) --out $(TOP_OUT)
+	signoff run signoff/ddp_top.toml -D layout=$(TOP_LAYOUT) -D slice_layout=$(SLICE_LAYOUT) $(SIGNOFF_FLAGS) --out $(TOP_OUT)
 
 # The project's own checks of the routed top, on sign-off's parasitics
 check-top-final:
