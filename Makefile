@@ -262,8 +262,15 @@ top-eco: $(TOP_RESULTS)/6_final.odb $(TOP_BASE_SPEF)/SS.spef
 top-eco2: $(TOP_DIR)/eco/6_final.odb $(TOP_ECO_SPEF)/SS.spef
 	$(call top_eco_pass,eco2,eco,$(TOP_ECO_SPEF),$(TOP_ECO2_REROUTE),$(TOP_CLOCK_TRIM) ECO_SIZE_ONLY=auto)
 
+# The third pass also puts a delay buffer ahead of each slice pin in
+# TOP_ECO3_HOLD_PINS (flow/ddp_top/pin_hold.tcl), where flat timing of
+# T24g missed hold at FF.
+TOP_ECO3_HOLD_PINS ?= u_slice_7/tx_ready u_slice_0/tx_ready u_slice_3/tx_ready
+TOP_PIN_HOLD = ECO_PRE_REPAIR_TCL=$(ROOT)/flow/ddp_top/pin_hold.tcl ECO_HOLD_CELL=BUFx2_ASAP7_75t_R \
+  ECO_HOLD_PINS='$(TOP_ECO3_HOLD_PINS)'
+
 top-eco3: $(TOP_DIR)/eco2/6_final.odb $(TOP_ECO2_SPEF)/SS.spef
-	$(call top_eco_pass,eco3,eco2,$(TOP_ECO2_SPEF),$(TOP_ECO3_REROUTE),ECO_SIZE_ONLY=1)
+	$(call top_eco_pass,eco3,eco2,$(TOP_ECO2_SPEF),$(TOP_ECO3_REROUTE),ECO_SIZE_ONLY=1 $(TOP_PIN_HOLD))
 
 $(TOP_BASE_SPEF)/SS.spef: $(TOP_RESULTS)/6_final.odb
 	signoff run signoff/ddp_top.toml -D layout=base --only parasitics --out build/signoff/top_full

@@ -33,12 +33,14 @@ set_timing_derate -late  -cell_delay 1.048 $sram_cells
 # ----------------------------------------------------------------------------
 # The views give every input pin but clk this transition limit, which the
 # top must keep. The slow view times the inputs at the limit and the others
-# behind a buffer's sharp edge, so that setup and hold at the pins each
-# take their worse case.
+# at a sharp 5 ps edge, so that setup and hold at the pins each take their
+# worse case. No input has a driving cell, since write_timing_model counts
+# part of its delay into the pin's arcs: with a BUFx4 on every input, the
+# fast view's hold constraints of S16e2 were 0.9 to 8.6 ps shorter.
 set ::slice_input_slew_limit 150
 if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "slow"} {
   set_input_transition $::slice_input_slew_limit [all_inputs -no_clocks]
 } else {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_input_transition 5 [all_inputs -no_clocks]
 }
 set_load 10 [all_outputs]

@@ -28,5 +28,13 @@ set_case_analysis 0 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Drive and load
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# No input has a driving cell, since write_timing_model counts its delay
+# into the pin's arcs and so shortens every hold constraint. The slow view
+# times the inputs at a 150 ps transition and the others at a sharp 5 ps
+# edge, so that setup and hold at the pins each take their worse case.
+if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "slow"} {
+  set_input_transition 150 [all_inputs -no_clocks]
+} else {
+  set_input_transition 5 [all_inputs -no_clocks]
+}
 set_load 10 [all_outputs]
