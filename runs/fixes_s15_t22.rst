@@ -385,9 +385,150 @@ The sixth clean run's base top, T21, read -101.6 ps of setup and -8.0 ps
 of hold at the same point. The top's three repair passes, which close
 such misses on the earlier runs' layouts, were not run on T24.
 
-No whole sign-off run of T24 was made, so the mended top has no
-sign-off verdict, and the flat timing, top clock, top scan flush and hand-off
-checks were not run on the mended design. The trim change of
-``0f95b81`` has run on no layout. The channel figures of section 2 come
-from the top's floorplan with the slice's budget views, made by the
-continuous-integration runs, and from T22's and T24's floorplans.
+The channel figures of section 2 come from the top's floorplan with the
+slice's budget views, made by the continuous-integration runs, and from
+T22's and T24's floorplans. The top's repair passes and sign-off are in
+section 11.
+
+11 Top repair passes T24e to T24h
+=================================
+
+The top's three repair passes ran on T24 with the scripts of ``6ae67cd``,
+which are the same up to ``b0b504f`` (``make top-eco``, ``top-eco2``,
+``top-eco3``, 10 to 14 threads), each against sign-off's extraction of
+the layout before it and the slice views of S16e2. The first pass's clock
+trim, the change of ``0f95b81``, put two delay stages on each slice
+clock column, whose slices read -63.3 to -80.3 ps from the spine
+registers' mean at SS before it.
+
+=========================  ================  ================  ================
+Pass                       T24e (first)      T24f (second)     T24g (third)
+=========================  ================  ================  ================
+Own view before repair     -48.9 / -13.7 ps  -9.4 / -10.4 ps   +8.0 / -16.3 ps
+Own view after repair      +10.5 / -4.1 ps   +6.8 / -14.4 ps   +10.9 / -16.3 ps
+Hold buffers               242               689               0
+New or resized cells       331               736               1
+Nets routed again          6,436             7,766             2
+Router markers by          6,485, 843, 647,  5,187, 521, 370,  58, 58, 58, 0
+iteration                  31, 14, 11, 9,    31, 7, 7, 0
+                           9, 1, 1, 1, 0
+Detailed route             29 min, 17.2 GB   30 min, 24.6 GB   25 min, 25.5 GB
+Sign-off setup, SS         +6.8 ps           +11.6 ps          +11.9 ps
+Sign-off hold, FF          +3.2 ps           +2.5 ps           +2.5 ps
+Pins over the slew limit   0                 0                 0
+=========================  ================  ================  ================
+
+The own-view figures are setup and hold with the flow's margins at the
+slice clock pins (40 ps of hold uncertainty), which the hold repair of
+each pass left unmet at ``u_slice_k/tx_ready`` (RSZ-0064). The second
+pass found hold below zero in its view, so it ran every repair rather
+than sizing only. The first pass's route stopped once on DRT-1231 at
+``u_xbar/g_source[6].u_fifo/payload[0][171]$_DFFE_PN_/SE`` and restarted
+with that flop's wires (``eco_run.sh``). The sign-off figures come from
+``signoff run ... --only parasitics,slack,electrical`` on T24e and T24f.
+Flat timing of T24e (``make flat-sta``) passed in both modes at both
+corners, with setup +10.7 ps and hold +1.2 ps at FF on
+``tx5_ready`` into slice 5's egress.
+
+A whole sign-off run of T24e failed lvs:
+
+.. code-block:: text
+
+   fail gds/cells: 1 cells differ between the GDS and the database: ddp_slice is not drawn as in its library
+
+``signoff/ddp_top.toml`` still named S16e's GDS as the slice's, while the
+top's GDS merges S16e2's. It names S16e2's since ``b0b504f``, and ``make
+top-signoff`` passes the slice layout to it.
+
+T24g, the third pass, swapped one cell's threshold voltage, and the
+open-net check sent its two nets to the detailed router. T24g's whole
+sign-off run (``make top-signoff``, ``-j 10 --record``, 54 minutes, drc
+53 of them) ends:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 177 s
+   PASS  lvs          7 of 7 items passed, 826 s
+   PASS  ir           2 of 2 items passed, 1097 s
+   PASS  mutants      2 of 2 items passed, 1148 s
+   PASS  drc          3 of 3 items passed, 3213 s
+   SIGNOFF PASS ddp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +11.9 ps at SS, hold +2.5 ps at FF (a replication scan hop,
+``u_rep_east/data_out[245]`` to ``[257]``), static drop 1.42% (VDD) and
+0.99% (VSS) at 748.6 mW, and 29 of 30 mutants and 18 of 20 control
+mutants caught.
+Its own checks pass: SLVT 9.76% of 49,139 cells, the channels 11.904 µm
+(west) and 11.982 µm (east) from the die edge and 10.038 µm between
+slices, the floorplan check, and the clock check with the spine
+registers within 41.9 ps at SS and 39.4 ps at FF and every slice 17.1 to
+35.7 ps before their mean at SS and 7.3 to 22.2 ps after it at FF. Its
+136 scan chains flush in 1,632 shift cycles with eight S16e2 slices.
+
+Flat timing of T24g misses hold at FF in the func mode on one endpoint:
+
+.. code-block:: text
+
+   hold    WNS      -4.4 ps  TNS         -4.4 ps       1 violating endpoints
+         -4.4  tx7_ready -> u_slice_7/u_egress/bad_frame$_SDFF_PP0_
+          1.9  tx0_ready -> u_slice_0/u_egress/bad_frame$_SDFF_PP0_
+          2.3  tx3_ready -> u_slice_3/u_egress/bad_frame$_SDFF_PP0_
+
+Setup passes (+11.9 ps at SS), as do the shift mode and every slew and
+capacitance limit. The top's timing on the slice's views reads +13.7 ps
+on the same path. In the view, the hold constraint of ``tx_ready`` is
+86.5 ps after the slice's clk pin; in flat timing the register's clock
+comes 162.6 ps after the pin and the data 60.7 ps after it, which with
+the register's 2.7 ps of hold makes 104.6 ps. The view is written without
+the slice's derates, whose 5% on those two paths comes to about 11 ps;
+the rest was not traced. The views' SDC also set a BUFx4 driving cell on
+every input, part of whose delay ``write_timing_model`` counted into the
+pins' arcs. Without it (``set_input_transition`` of 5 ps at FF and TT),
+S16e2's fast view gives hold constraints 0.9 to 8.6 ps longer (2.0 ps on
+average, 0.9 ps at ``tx_ready``), and the top's views are written the
+same way.
+
+T24h repeats the third pass on T24f with those views and one BUFx2 on
+its own branch ahead of ``u_slice_7/tx_ready``, ``u_slice_0/tx_ready`` and
+``u_slice_3/tx_ready`` (``flow/ddp_top/pin_hold.tcl``), which had 28 to
+48 ps of setup at SS. The pass also swapped four cells' threshold
+voltage, and its own view read +6.0 ps of setup (with the flow's 15 ps
+margin at the slice pins) at ``u_slice_0/tx_ready``. Its route of six
+nets ended without a marker after four iterations (61, 58, 58, 0) in 34
+minutes. T24h's whole sign-off run (``make top-signoff``, ``-j 11
+--record``) ends:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 173 s
+   PASS  lvs          7 of 7 items passed, 851 s
+   PASS  ir           2 of 2 items passed, 959 s
+   PASS  mutants      2 of 2 items passed, 1019 s
+   PASS  drc          3 of 3 items passed, 2855 s
+   SIGNOFF PASS ddp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal T24g's to the tenth of a picosecond: setup +11.9 ps at
+SS on a crossbar path (``u_xbar/g_source[3].u_fifo/read_select[2]`` to
+``u_xbar/g_shard[0].u_arbiter/lk_data[27]``), hold +2.5 ps at FF on the
+replication scan hop, 1.42% and 0.99% of static drop, 29 of 30 and 18 of
+20 mutants caught.
+
+Flat timing of T24h passes in both modes at both corners:
+
+.. code-block:: text
+
+   func, SS   setup WNS  11.9 ps   hold WNS 36.7 ps   0 pins over slew or capacitance limits
+   func, FF   setup WNS 222.9 ps   hold WNS  1.6 ps   scan_in[55] -> u_slice_3/u_egress/p2_tag[1]
+   shift, SS  setup WNS 680.9 ps   hold WNS 36.7 ps
+   shift, FF  setup WNS 786.4 ps   hold WNS  1.6 ps
+
+The worst of the three buffered pins, ``tx7_ready``, is no longer among
+the worst hold paths that the summary lists. The paths between spine and slice registers
+keep +80.6 ps of setup at SS and +14.8 ps of hold at FF. The own checks
+read as on T24g, with SLVT 9.77% of 49,142 cells and the slices -33.7 to
+-16.7 ps (SS) and +10.7 to +22.7 ps (FF) from the spine mean, and the
+136 scan chains flush in 1,632 shift cycles. ``images/top_small_t24h.png``
+is T24h's merged GDS, drawn with ``flow/ddp_top/gds_image.py``.
+
+T24h and S16e2 are the layouts of record. They were built stage by stage,
+not by a clean ``make signoff``, which was not run with these scripts.

@@ -93,6 +93,10 @@ S16e   ddp_slice  GDS           -17.8     -0.023    not read   0         0     s
 S16e2  ddp_slice  GDS           +9.5      0         +11.0      0         0     SIGNOFF PASS          `fixes_s15_t22.rst`_
 T24    ddp_top    global route  +21.8     0         -21.6      0         n/a   from synthesis, S16   `fixes_s15_t22.rst`_
 T24    ddp_top    GDS           -48.9     -1.06     -12.3      0         0     before repair passes  `fixes_s15_t22.rst`_
+T24e   ddp_top    GDS           +6.8      0         +3.2       0         0     first repair pass     `fixes_s15_t22.rst`_
+T24f   ddp_top    GDS           +11.6     0         +2.5       0         0     second repair pass    `fixes_s15_t22.rst`_
+T24g   ddp_top    GDS           +11.9     0         +2.5       0         0     flat hold -4.4 ps     `fixes_s15_t22.rst`_
+T24h   ddp_top    GDS           +11.9     0         +2.5       0         0     SIGNOFF PASS          `fixes_s15_t22.rst`_
 =====  =========  ============  ========  ========  =========  ========  ====  ====================  =======================
 
 "not read" marks a figure that the run produced but that was not copied out
@@ -117,7 +121,8 @@ its margins (40 ps of hold uncertainty at the top's slice clock pins), and
 the router's markers for S16 and T23b's stopped route; S15e gives its
 repair's own figures with the markers of its stopped routes. S16e's and
 S16e2's are sign-off's (S16e's hold not read), and so are T24's at GDS, from its
-parasitics, slack and electrical items. The DRC column
+parasitics, slack and electrical items, T24e's and T24f's from the same items, and
+T24g's and T24h's from their whole sign-off runs (T24g misses hold in flat timing). The DRC column
 counts the router's markers.
 
 2 Sign-off runs
