@@ -7,15 +7,16 @@ that runs at 1.0 GHz. It contains eight placed copies of the hardened partition 
 the spine logic between them, and the chip places it as one macro. Its ports and registers are
 given in the Laitila-DDP Interface, and its function, floorplan and budgets in the Laitila-DDP
 Specification. Every figure below names the run that gave it. The top's figures come from layout
-T13g, the top's layout of record after two post-route repair passes on T13, and the slice's from
-layout S9h. The runs are listed in the Laitila-DDP Runs.
+T24h, the top's layout of record after three post-route repair passes on T24, and the slice's from
+layout S16e2, the slice's layout of record after two repair passes. The runs are listed in the
+Laitila-DDP Runs.
 
 1 Hand-off files
 ================
 
 ``make handoff`` collects the files of each level in ``build/handoff/ddp_slice/`` and
 ``build/handoff/ddp_top/``, as listed in the following table. The slice's files are made from
-layout S9h and the top's from layout T13g.
+layout S16e2 and the top's from layout T24h.
 
 =====================================  =====  ==============  ==============================================
 File                                   Level  Corner or mode  Made by
@@ -36,7 +37,7 @@ File                                   Level  Corner or mode  Made by
 ``ddp_top_fast.lib``                   top    FF              same
 ``6_final.v``                          both                   the flow, final netlist. The top's holds the
                                                               slices as ``ddp_slice`` instances.
-``SS.spef``, ``TT.spef``, ``FF.spef``  both   SS, TT, FF      sign-off's own extraction (S9h, T13g)
+``SS.spef``, ``TT.spef``, ``FF.spef``  both   SS, TT, FF      sign-off's own extraction (S16e2, T24h)
 ``<level>_<mode>_<corner>.sdc``        both   func, shift     ``scripts/write_handoff_sdc.tcl`` from the
                                               at SS, TT, FF   source constraints (section 4)
 Laitila-DDP Memory Map                 block                  placement table by ``scripts/memory_map.tcl``
@@ -47,23 +48,28 @@ Laitila-DDP Integration Notes          block                  this document
 The two documents are placed in ``build/handoff/`` itself. Each Liberty view is written from the
 final database in an OpenROAD session that loads only the libraries of its corner, and at the top
 also the slice's view of that corner, because with several corners loaded the fast view would take
-the slow delays. The views SDC of each level sets functional mode and propagated clocks and gives
-the clock pins no driving cell, since ``write_timing_model`` would count it into every arc. Clock
-uncertainty, derates, port budgets and exceptions are left to the parent. Note that
-``write_timing_model`` leaves SDC derates out of the arcs it writes, so neither level's views carry
-the 5% on-chip variation of the paths inside them. The top's flow keeps 15 ps of setup and 30 ps of
-hold in hand at the slice ``clk`` pins for this reason (``flow/ddp_top/slice_margins.tcl``), and the
-chip must allow for the missing variation on the block's arcs. Note that the post-route repair
-passes of T13g did not apply these margins, and flat timing of T13g misses hold on paths from the
-``rx`` ports into the slices because of it (section 9).
+the slow delays. The views SDC of each level (``constraints/ddp_slice_views.sdc``,
+``constraints/ddp_top_views.sdc``) sets functional mode and propagated clocks and gives no input a
+driving cell, the clock pins included, since ``write_timing_model`` counts part of a driving cell's
+delay into the pin's arcs and so shortens the hold constraints. Clock uncertainty, general derates,
+port budgets and exceptions are left to the parent. ``write_timing_model`` leaves SDC derates out of
+the arcs it writes, so neither level's views carry the 5% on-chip variation of the paths inside
+them. The parent derates a view's delay arcs as it derates its own cells, but not its check arcs,
+so a view's hold constraint is short by the derates of the paths inside the block. The top's flow
+keeps 15 ps of setup and 30 ps of hold in hand at the slice ``clk`` pins for this reason
+(``flow/ddp_top/slice_margins.tcl``), and the chip must allow for the missing variation on the
+block's arcs in the same way. On T24g, the layout before T24h, the top's timing on the slice views
+read +13.7 ps of hold at ``u_slice_7/tx_ready`` where flat timing read -4.4 ps. T24h puts a delay
+buffer ahead of ``tx_ready`` of slices 0, 3 and 7 and passes flat timing (section 9).
 
 ``write_timing_model`` gives the pins no transition limit and times each input with a scalar setup
 and hold value, whatever the slew at the pin. The slice's views therefore get a ``max_transition``
-of 150 ps on every input pin except ``clk``, and its slow view is written with that transition at
-the inputs, so that its setup values hold up to the limit, while the other views keep a buffer's
-sharp edge for hold. Each slice port's buffer stands on its pin, so the views leave out no wire
-behind a pin. Layouts up to T13g were built before both, and flat timing reads slews of up to
-613 ps on the top's nets into their slices (``runs/slice_boundary.rst``).
+of 150 ps on every input pin except ``clk``. Both levels write their slow views with a 150 ps
+transition at every input but the clocks, so that the setup values hold up to that slew, and their
+typical and fast views with a 5 ps transition, so that the hold values hold for a sharp edge. Each
+slice port's buffer stands on its pin, so the views leave out no wire behind a pin. Sign-off of
+T24h finds no slice input over that limit, the nearest being ``u_slice_5/lk_data[40]`` with 122.7 ps
+at SS, and flat timing of T24h finds no pin over its slew or capacitance limit.
 
 Sign-off extracts every corner with one set of RC rules, so the three SPEF files of a level carry
 identical parasitics and the corners differ in their cell libraries only. The top's SPEF covers its
@@ -75,15 +81,16 @@ so each hand-off file names the register that sign-off chose at its corner and b
 corner's extraction. Its times are in ps and its loads in fF.
 
 ``make handoff-check`` reads the files of each level back in a plain OpenSTA session and compares
-the slacks with those of sign-off. Every file of both levels, in both modes at every corner, gives
-sign-off's figures within 1 ps on S9h and T13g (runs/handoff.rst, section 3). The shift files hold
-the scan flops' SE pins at 1, not the ``scan_en`` port: OpenSTA passes no rising edge through an
-ICGx clock gate whose SE is held at 1, and with the port held a plain session left 4,213 of each
-slice's registers without a clock (section 6).
+the slacks with those of sign-off. On S16e2 and T24h every hand-off SDC equals its source
+constraints, and every file of both levels, in both modes at every corner, gives sign-off's figures
+within 1 ps (``make handoff-check``). The shift
+files hold the scan flops' SE pins at 1, not the ``scan_en`` port: OpenSTA passes no rising edge
+through an ICGx clock gate whose SE is held at 1, and with the port held a plain session left 4,213
+of each slice's registers without a clock (section 6).
 
 The GDS of both levels refers to ``fakeram_256x64`` and ``fakeregfile_64x64`` by name and holds no
 layout for them, because the kit has none (section 8). The chip's GDS merge must supply cells of
-those names. The top's GDS holds the S9h slice layout under each of its eight ``ddp_slice``
+those names. The top's GDS holds the S16e2 slice layout under each of its eight ``ddp_slice``
 references.
 
 2 Floorplan and pins
@@ -94,11 +101,12 @@ orientation R0 and slices 4 to 7 in the north row in MX, each opposite the pins 
 placed in the Laitila-DDP Specification, section 5.3. The spine band between the rows (y = 164.44 to
 244.44 µm) carries the ring, the replication bus and the clocks from west to east, and the 10 µm
 strips along the north and south edges hold the port buffers. Signals route on M1 to M7, and no net
-of T13g lies above M7. M8 and M9 carry the block's power mesh. The LEF abstract obstructs M1 to M9
+of T24h lies above M7. M8 and M9 carry the block's power mesh. The LEF abstract obstructs M1 to M9
 over the whole outline, so the chip routes nothing over the block and reaches each pin from its
 edge.
 
-The pins of T13g lie on the edges and layers given in the following table.
+The pins of T24h, read from its final database, lie on the edges and layers given in the
+following table.
 
 ======  =================================================================================  =====  =====
 Edge    Pins                                                                               Layer  Count
@@ -122,7 +130,7 @@ counterpart on the other edge (``ring_in_data[0]`` at y = 171.6 µm, ``ring_out_
 236.7 µm), so blocks placed side by side need routing between them in the chip's channel.
 
 Inside the block each slice (186.57 × 154.44 µm) has 844 signal pins, all on M5, as given in the
-following table for layout S9h. Its supply pins are 29 M6 straps of each net. They are seen by the
+following table for layout S16e2. Its supply pins are 29 M6 straps of each net. They are seen by the
 top only.
 
 ==========  ======================================================================  ======
@@ -154,43 +162,43 @@ die centre and on to the eight slice ``clk`` pins (Laitila-DDP Specification, se
 chip's clock must reach the south edge at that point, between the port pins of ports 1 and 2,
 through a lane kept clear south of the block.
 
-The clock arrivals measured on T13g with sign-off's extraction (``scripts/check_clock_tree_top.tcl``)
+The clock arrivals measured on T24h with sign-off's extraction (``scripts/check_clock_tree_top.tcl``)
 are given in the following table. A slice's registers see its ``clk`` pin arrival plus the slice's
-own insertion delay, which is the midpoint of the clock-tree-path range in the S9h slice view
-(216.6 to 365.9 ps at SS, 134.5 to 255.8 ps at FF).
+own insertion delay, which is the midpoint of the clock-tree-path range in the S16e2 slice view
+(209.1 to 279.5 ps at SS, 132.3 to 185.9 ps at FF).
 
 =============================================  ==============================  ==============================
-Clock arrival (T13g)                           SS                              FF
+Clock arrival (T24h)                           SS                              FF
 =============================================  ==============================  ==============================
-``clk`` at the 4,816 spine registers           629.8 to 671.7 ps, mean 644.6   429.4 to 465.5 ps, mean 442.6
-``clk`` at the eight slice ``clk`` pins        318.9 to 335.1 ps               262.3 to 276.5 ps
-Slice insertion delay (S9h view)               291.2 ps                        195.1 ps
-``clk`` at the slices' registers               610.1 to 626.3 ps               457.4 to 471.7 ps
-``ring_clk`` at the 302 ring-side registers    279.4 to 295.9 ps, mean 288.4   198.6 to 212.7 ps, mean 207.5
+``clk`` at the 4,816 spine registers           608.3 to 650.2 ps, mean 624.2   418.8 to 458.1 ps, mean 435.0
+``clk`` at the eight slice ``clk`` pins        346.2 to 363.2 ps               286.6 to 298.5 ps
+Slice insertion delay (S16e2 view)             244.3 ps                        159.1 ps
+``clk`` at the slices' registers               590.5 to 607.5 ps               445.7 to 457.7 ps
+``ring_clk`` at the 302 ring-side registers    237.2 to 248.0 ps, mean 241.6   167.2 to 176.5 ps, mean 171.1
 =============================================  ==============================  ==============================
 
-On T13g the spine registers spread 41.9 ps at SS and 36.1 ps at FF, within the 50 ps of the
-project's own clock check, and the registers of every slice lie within 35 ps of the spine registers'
-mean at both corners.
+On T24h the spine registers spread 41.9 ps at SS and 39.4 ps at FF, within the 50 ps of the
+project's own clock check. The registers of the slices lie 16.7 to 33.7 ps before the spine
+registers' mean at SS and 10.7 to 22.7 ps after it at FF, inside the same 50 ps.
 
 These arrivals are the block's insertion delay. ``write_timing_model`` takes each slice's ``clk``
-pin for a register, so the clock-tree-path values it writes for ``clk`` end at the slice pins (271
-to 320 ps at SS on T13g, far below the registers). ``flow/ddp_top/write_views.tcl`` therefore
-writes them again, from the spine registers' arrivals and each slice pin's arrival plus the slice
-view's own clock-tree paths, for an ideal edge at the ``clk`` pin, since the views give the clock
-no driving cell. Written so from T13g (not yet the views of a layout in ``build/handoff``), they
-read as given in the following table.
+pin for a register, so the clock-tree-path values it writes for ``clk`` end at the slice pins, far
+short of the registers. ``flow/ddp_top/write_views.tcl`` therefore writes them again, from the
+spine registers' arrivals and each slice pin's arrival plus the slice view's own clock-tree paths,
+for an ideal edge at the ``clk`` pin, since the views give the clock no driving cell. The views
+written so from T24h (``make top-views``), which are the ones in ``build/handoff/ddp_top/``, read
+as given in the following table.
 
 =========================  ==========  ==========  ==========  ==========
 View                       Min rise    Min fall    Max rise    Max fall
 =========================  ==========  ==========  ==========  ==========
-``ddp_top_slow.lib``       487 ps      491 ps      678 ps      707 ps
-``ddp_top_typical.lib``    405 ps      406 ps      569 ps      590 ps
-``ddp_top_fast.lib``       358 ps      360 ps      516 ps      533 ps
+``ddp_top_slow.lib``       504 ps      512 ps      619 ps      677 ps
+``ddp_top_typical.lib``    419 ps      420 ps      517 ps      536 ps
+``ddp_top_fast.lib``       376 ps      374 ps      467 ps      473 ps
 =========================  ==========  ==========  ==========  ==========
 
-The minimum comes from the slices' earliest registers and the maximum from their latest, whose
-spread inside each slice (216.6 to 365.9 ps at SS) is wider than the spine's.
+The minimum comes from the slices' earliest registers, since the spread of the slice's own tree
+(209.1 to 279.5 ps at SS in the S16e2 view) is wider than the spine's.
 
 No clock is divided, generated or gated at the block's boundary. ``clk`` and ``ring_clk`` are
 asynchronous, and each signal between them passes a two-flop synchronizer. The ring ports,
@@ -227,9 +235,9 @@ Every port                          driven by ``BUFx4_ASAP7_75t_R``, 10 fF load 
 ==================================  ============================================  ============================
 
 The port delays count from the arrival of their clock at the register nearest the mean arrival at
-the block's port registers, not from the clock pin. On T13g sign-off put this mean at 606.9 ps (SS),
-483.7 ps (TT) and 417.1 ps (FF) for the 1,116 ``clk`` port registers, and at 270.4 ps, 221.2 ps and
-194.9 ps for the 264 ``ring_clk`` port registers. A chip path into or out of the block is therefore
+the block's port registers, not from the clock pin. On T24h sign-off put this mean at 587.4 ps (SS),
+472.3 ps (TT) and 409.7 ps (FF) for the 1,116 ``clk`` port registers, and at 226.6 ps, 183.0 ps and
+160.7 ps for the 266 ``ring_clk`` port registers. A chip path into or out of the block is therefore
 budgeted from that internal edge, and the chip's clock at the far register must be balanced against
 it.
 
@@ -294,7 +302,7 @@ port held, OpenSTA passes no rising edge through the gates, and flat timing and 
 hand-off read-back then left the gated registers untimed. The reset synchronizers and the clock-crossing synchronizers (10
 flops of the spine) are kept off the chains. Slice k (0 to 7) holds chains 16k to 16k+15 on
 ``scan_in`` and ``scan_out`` [16k+15:16k]. The chain lengths traced by ``scripts/scan_flush.sh`` on
-T13g with eight S9h slices are given in the following table.
+T24h with eight S16e2 slices are given in the following table.
 
 =================================  ============  ===================================  ======
 Chains                             Clock         Scan flops                           Length
@@ -308,8 +316,8 @@ Chains                             Clock         Scan flops                     
 
 The block holds 62,852 scan flops, 7,218 in each slice and 5,108 in the spine. The longest chain is
 chain 134 with 688 flops, so one pattern loads in 688 shift cycles, or 6.88 µs at 10 ns. The scan
-flush of T13g with eight S9h slices passed all 136 chains after 1,632 shift cycles, and that of the
-S9h slice alone all 16 chains after 1,160.
+flush of T24h with eight S16e2 slices passed all 136 chains after 1,632 shift cycles, and that of
+the S16e2 slice alone all 16 chains after 1,160.
 
 7 Supply and power
 ==================
@@ -317,7 +325,7 @@ S9h slice alone all 16 chains after 1,160.
 7.1 Grid and bumps
 ------------------
 
-The block has one supply pair, VDD and VSS, and no power domains. The top grid of T13g is made of
+The block has one supply pair, VDD and VSS, and no power domains. The top grid of T24h is made of
 the straps in the following table (``flow/ddp_top/pdn.tcl``), and the slices' M6 supply pins are
 joined to it through the M7 straps over each slice.
 
@@ -357,9 +365,9 @@ given in the following table.
 =============  ======  ====================================================  =====
 Level          Share   Measured                                              Run
 =============  ======  ====================================================  =====
-``ddp_top``    2.25%   VDD 1.440% (10.1 mV, at ``u_slice_5``), VSS 1.099%    T13g
-                       (7.7 mV, at the east edge in the band)
-``ddp_slice``  0.75%   VDD 0.42% (2.94 mV), VSS 0.40% (2.81 mV), both at a   S9h
+``ddp_top``    2.25%   VDD 1.42% (9.97 mV, at ``u_slice_5``), VSS 0.99%      T24h
+                       (6.94 mV, at the east edge in the band)
+``ddp_slice``  0.75%   VDD 0.42% (2.94 mV), VSS 0.40% (2.81 mV), both at a   S16e2
                        frame-buffer macro
 Sum            3.0%
 =============  ======  ====================================================  =====
@@ -374,11 +382,11 @@ power is left out.
 ========================================================  ========  =====
 Item                                                      Power     Run
 ========================================================  ========  =====
-Block                                                     751.6 mW  T13g
-Eight slices, each counted at the 88.91 mW of S9h         711.3 mW  T13g
-Spine cells (internal 20.1, switching 20.1, leakage 0.1)  40.3 mW   T13g
-One slice                                                 88.91 mW  S9h
-SRAM macros of one slice                                  66.67 mW  S9h
+Block                                                     748.6 mW  T24h
+Eight slices, each counted at the 87.88 mW of S16e2       703.0 mW  T24h
+Spine cells (internal 24.0, switching 21.5, leakage 0.1)  45.5 mW   T24h
+One slice                                                 87.88 mW  S16e2
+SRAM macros of one slice                                  66.67 mW  S16e2
 ========================================================  ========  =====
 
 8 SRAM macros and estimates
@@ -402,54 +410,55 @@ on those views and are estimates:
   derate the SRAMs' typical delays by 10% (0.90 early, 1.10 late) at every corner in place of slow
   and fast views. The slice's views SDC keeps the part above the top's 5% (0.947 and 1.048), but
   the views carry no derate (section 1).
-- The macro power, 66.67 mW of each slice's 88.91 mW (S9h) and so about 533 mW of the block's
-  751.6 mW (T13g).
+- The macro power, 66.67 mW of each slice's 87.88 mW (S16e2) and so about 533 mW of the block's
+  748.6 mW (T24h).
 - The IR drop of both levels, which follows from that power.
 
 9 Status
 ========
 
-The block is not signed off. The whole sign-off runs of both layouts of record give SIGNOFF PASS,
-but the project's flat timing and top clock check do not pass on them, and no ``make signoff`` from
-a clean checkout has passed at both levels with every own check. The whole sign-off run of the
-slice on S9h gives SIGNOFF PASS, with setup +8.8 ps at SS and hold +10.4 ps at FF. The whole
-sign-off run of the top on T13g checks every item,
-including drc, LVS, bench, coverage and mutants, and gives SIGNOFF PASS with 29 checks passed. Its
-main figures are given in the following table.
+The whole sign-off runs of both layouts of record give SIGNOFF PASS. The slice's run on S16e2 passes
+28 checks, with setup +9.5 ps at SS and hold +11.0 ps at FF. The top's run on T24h checks every
+item, including drc, LVS, bench, coverage and mutants, and passes 29 checks. Its main figures are
+given in the following table.
 
 ============================  ==================================================================
-Item (T13g sign-off)          Result
+Item (T24h sign-off)          Result
 ============================  ==================================================================
-Setup, SS                     +2.6 ps (func), crossbar source FIFO to an arbiter
-Hold, FF                      +4.0 ps in both modes
-Slew and capacitance          no pin over its limit, worst slew 0.3199 ns at SS
+Setup, SS                     +11.9 ps (func), crossbar source FIFO to an arbiter
+Hold, FF                      +2.5 ps in both modes, a scan hop in the east replication stage
+Slew and capacitance          no pin over its limit, worst slew 0.3126 ns at FF (limit 0.32 ns)
 IR drop and power             as in section 7
 Routing, drc, LVS             no router violation, no drc violation, no short and no open
 Bench                         12 runs pass, 992.3 Mbeat/s per port, verdict in 14 cycles
-Coverage                      100% of lines, 99.7% of branches (382 of 383)
+Coverage                      100% of lines, 99.7% of branches (384 of 385)
 Mutants                       29 of 30 caught, 18 of 20 control mutants caught
 ============================  ==================================================================
 
-The drc deck ran on 665 of the die's 3,321 windows, and its 635,803 markers in the 18 rules that
+The drc deck ran on 665 of the die's 3,321 windows, and its 651,385 markers in the 17 rules that
 stock blocks also break were not judged.
 
-The block is not released, because the items in the following table are open. Both stand as
-pending in the sign-off configuration (``signoff/pending``).
+The project's own checks of T24h with eight S16e2 slices are given in the following table.
 
-==========================  ==========================================================  ===================
-Item                        State                                                       Run
-==========================  ==========================================================  ===================
-Flat timing, hold, FF       -2.7 ps in func mode on five ``rx`` ports into slice        flat timing of T13g
-                            ``rx_if`` registers (``rx6_data[56]`` worst, TNS -5.5 ps).
-                            The repair passes did not keep the flow's margins at the
-                            slice ``clk`` pins (section 1). Setup is +2.6 ps at SS.
-                            Shift mode misses on the same ports (-2.7 ps) once its
-                            constraints leave the slices' gated registers timed
-                            (+0.9 ps with ``scan_en`` held at the port).
-Top clock skew              The clean runs' tops missed the project's clock check,      clean runs
-                            T16g at FF (slices 2 and 6 at +62.5 ps from the spine
-                            mean) and T19g at SS (spine registers spread 62.4 ps).
-                            T13g passes it.
-Clean run                   five ``make signoff`` runs from a clean checkout, none      runs/signoff_run.rst
-                            with SIGNOFF PASS at both levels and every own check
-==========================  ==========================================================  ===================
+=====================  ==============================================================  ====================================
+Check                  Result                                                          Made by
+=====================  ==============================================================  ====================================
+Flat timing            passes in both modes at SS and FF, setup +11.9 ps at SS, hold   ``make flat-sta``
+                       +1.6 ps at FF (``scan_in[55]`` into slice 3), no pin over its
+                       slew or capacitance limit
+Top clock              passes at SS and FF, as in section 3                            ``scripts/check_clock_tree_top.tcl``
+Channels               slice columns 11.904 µm from the west edge and 11.982 µm from   ``scripts/check_channels.sh``
+                       the east edge, 10.038 µm between slices, rows 10 µm from the
+                       north and south edges
+Floorplan              5,831 signal pins on their designed edges, none above M7, 215   ``scripts/check_floorplan_top.sh``
+                       tie cells with one load each, chains 128 to 135 with 5,108
+                       scan flops
+Scan flush             136 chains pass after 1,632 shift cycles                        ``scripts/scan_flush.sh``
+Hand-off read-back     both levels, both modes, every corner within 1 ps (section 1)   ``make handoff-check``
+=====================  ==============================================================  ====================================
+
+The block is not signed off, because no ``make signoff`` from a clean checkout has been run with the
+scripts that built S16e2 and T24h. Both layouts were built stage by stage while those scripts
+changed. This is the one item pending in the sign-off configuration (``signoff/pending``). None of
+the six earlier clean runs gave SIGNOFF PASS at both levels with every own check
+(``runs/signoff_run.rst``).

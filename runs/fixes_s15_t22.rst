@@ -530,5 +530,10 @@ read as on T24g, with SLVT 9.77% of 49,142 cells and the slices -33.7 to
 136 scan chains flush in 1,632 shift cycles. ``images/top_small_t24h.png``
 is T24h's merged GDS, drawn with ``flow/ddp_top/gds_image.py``.
 
+``make top-views`` on T24h and ``make handoff handoff-check`` on both
+layouts pass: each of the 12 hand-off SDC files equals its source
+constraints, and each of the 12 read-backs (two levels, two modes, three
+corners) gives sign-off's slacks within 1 ps.
+
 T24h and S16e2 are the layouts of record. They were built stage by stage,
 not by a clean ``make signoff``, which was not run with these scripts.

@@ -65,7 +65,7 @@ The following table gives each target against the measured result.
 | Slice size | planned 27,000 cells | 49,690 cells after synthesis (corrected plan) | S16e2 sign-off, runs/hdr_bytes.rst |
 | Coverage | 90% lines and branches | top 100% / 99.7%; slice 100% / 99.6% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30, 18 of 20; slice 27 of 30, 20 of 20 | signoff mutants (slice: --only bench,mutants on `ca73672`) |
-| Hand-off read-back | sign-off's slacks | not yet run on S16e2 and T24h | make handoff-check |
+| Hand-off read-back | sign-off's slacks | both levels, both modes, every corner: equal within 1 ps; every hand-off SDC equals its source constraints | make handoff-check on S16e2 and T24h |
 
 The top is timed against the slice's Liberty views, and flat timing against
 the slice's netlist and sign-off extraction under each of the eight
@@ -74,8 +74,8 @@ instances.
 ## Closed and open
 
 Closed:
-- Specification, interface, integration notes (with the figures of T13g
-  and S9h), memory map with the macros' places read from the final slice,
+- Specification, interface, integration notes (figures of T24h and S16e2),
+  memory map with the macros' places read from the final slice,
   and review table (doc/).
 - Murphi models of the lookup messages and the shard pipeline (`make model`).
 - Python reference model with unit tests (model/), unit benches (`make check-unit`).
@@ -103,7 +103,7 @@ Closed:
   and FF, one corner a session and without input driving cells, `make
   handoff` collects database, GDS, LEF, Liberty, netlist, SPEF and a
   stand-alone SDC for each mode and corner of both levels, and `make
-  handoff-check` reads them back (on S9h and T13g; see Open).
+  handoff-check` reads them back.
 - `make signoff` runs both levels from a clean checkout, side by side where
   memory allows (scripts/signoff_all.sh), restarts a repair route that
   stops on DRT-1231 (flow/common/eco_run.sh), and checks that the top's
@@ -114,9 +114,6 @@ Open (each miss of a check stands in signoff/pending):
   `f0267bd`, so the block is not signed off (signoff/pending). The top's
   flow needs three repair passes, each with a detailed route of 25 to 30
   minutes, and the whole run more than six hours.
-- doc/integration.rst still gives the pins, clock arrivals and hand-off
-  figures of T13g and S9h; it has not been rewritten for T24h and S16e2,
-  and the hand-off read-back has not yet been run on them.
 - The slice's timing views are written without the slice's derates. The
   top derates the views' delay arcs as its own cells, but not their check
   arcs, so a view's hold constraint is short by the slice's derates
